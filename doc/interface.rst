@@ -1,0 +1,491 @@
+Scan integrator interface
+=========================
+
+The scan integrator takes one range-Doppler cell of the current scan every
+P clk_core cycles on its west edge, adds the decayed power of the same Doppler
+bin in the three previous scans along each of H velocity hypotheses, and gives
+the largest track sum and its hypothesis on its east edge a fixed number of
+cycles later. H is the parameter ``HYPOTHESES`` (12, 16 or 20) and P is H/4.
+This page gives everything that you can see at the ports and registers, so
+that you can drive the block and check its results.
+
+Ports
+-----
+
+Every port is sampled or driven on the rising edge of its clock. A transfer on
+a valid/ready pair takes place at an edge where both are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 137.5 MHz in function mode
+   * - ``clk_cfg``
+     - in
+     - 
+     - Register clock, clk_core divided by two, rising edges aligned with
+       every other clk_core rising edge
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on clk_core
+   * - ``rst_cfg_n``
+     - in
+     - async
+     - Register reset, active low, released through a two-stage synchronizer
+       on clk_cfg
+   * - ``cell_valid``
+     - in
+     - clk_core
+     - A current-scan cell is present
+   * - ``cell_power[15:0]``
+     - in
+     - clk_core
+     - Cell power, unsigned
+   * - ``cell_range[9:0]``
+     - in
+     - clk_core
+     - Range cell, 0 to 1023
+   * - ``cell_doppler[3:0]``
+     - in
+     - clk_core
+     - Doppler bin
+   * - ``cell_dwell[10:0]``
+     - in
+     - clk_core
+     - Dwell within the scan, 0 to 2047
+   * - ``hist_valid``
+     - in
+     - clk_core
+     - A history beat is present
+   * - ``hist_ready``
+     - out
+     - clk_core
+     - The block accepts a beat at the next edge; driven from a register
+   * - ``hist_data[63:0]``
+     - in
+     - clk_core
+     - Four unsigned 16-bit samples, range 4q in bits 15:0 up to range
+       4q+3 in bits 63:48
+   * - ``hist_dwell[10:0]``
+     - in
+     - clk_core
+     - Dwell of the beat
+   * - ``hist_row[7:0]``
+     - in
+     - clk_core
+     - Row q, the range cells 4q to 4q+3
+   * - ``hist_doppler[3:0]``
+     - in
+     - clk_core
+     - Doppler bin of the beat
+   * - ``hist_age[1:0]``
+     - in
+     - clk_core
+     - Age in scans, 1 to 3
+   * - ``res_valid``
+     - out
+     - clk_core
+     - A result is present for one cycle
+   * - ``res_data[31:0]``
+     - out
+     - clk_core
+     - Result word, see below
+   * - ``res_range[9:0]``, ``res_doppler[3:0]``, ``res_dwell[10:0]``
+     - out
+     - clk_core
+     - Tags of the cell that gave the result
+   * - ``cfg_aw*``, ``cfg_w*``, ``cfg_b*``, ``cfg_ar*``, ``cfg_r*``
+     - 
+     - clk_cfg
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no protection signals
+   * - ``cfg_irq``
+     - out
+     - clk_cfg
+     - Interrupt, high while any enabled sticky flag is set
+   * - ``test_mode``
+     - in
+     - static
+     - Bypasses the reset synchronizers; 0 in function mode
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable and clock-gate test enable; 0 in function mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 
+     - Eight scan chains. ``scan_out`` is low until the chains are stitched
+       in the layout
+
+The AXI4-Lite signals are ``cfg_awvalid``, ``cfg_awready``,
+``cfg_awaddr[11:0]``, ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``,
+``cfg_wstrb[3:0]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``,
+``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[11:0]``, ``cfg_rvalid``,
+``cfg_rready``, ``cfg_rdata[31:0]`` and ``cfg_rresp[1:0]``.
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - ``SUM``
+     - Largest track sum, unsigned
+   * - 24:20
+     - ``HYPOTHESIS``
+     - Hypothesis that gave ``SUM``; the lowest one on a tie
+   * - 27:25
+     - ``MISSING``
+     - One bit per age (bit 25 for age 1): that age was left out of every
+       track sum of this cell for missing history
+   * - 31:28
+     - 
+     - Zero
+
+Integration
+-----------
+
+For a cell with power c at range r, Doppler bin d and dwell n, the block forms
+one track sum for each hypothesis h from 0 to H-1:
+
+``sum(h) = c + product(h, 1) + product(h, 2) + product(h, 3)``
+
+``product(h, a) = (sample(a, r - shift(h, a)) * decay(h, a)) >> 8``
+
+where ``sample(a, x)`` is the history sample of age a, range x, Doppler bin d
+and dwell n. Each product keeps bits 23 to 8 of the 24-bit product, so the
+fraction is truncated before the sum. A product is zero when:
+
+* age a is not in use (``CONTROL.AGES`` below a),
+* range r - shift(h, a) lies outside 0 to 1023, or
+* age a is missing for this cell (see History window).
+
+The result carries the largest sum. Where two or more sums are equal, the
+lowest hypothesis wins. The largest possible sum is 261,372, so the 20-bit
+field never saturates.
+
+Timing of cells and results
+---------------------------
+
+A cell is sampled at the edge where ``cell_valid`` is high. Cells arrive in
+order of dwell, range and Doppler bin. The block accepts a cell when it is
+active (``STATUS.ACTIVE``) and at least P cycles have passed since the last
+accepted cell. A cell that comes sooner is dropped, sets ``FLAGS.OVERRUN``
+and is counted in ``OVERRUN_COUNT``, and the spacing still counts from the
+last accepted cell. A cell that arrives while the block is inactive is
+ignored and is not counted. A cell out of order, or a range that never
+arrives, is processed like any other cell, with the history that the window
+holds at that time. No check is made on the order of cells.
+
+The result of a cell accepted at edge n is driven right after edge n + L,
+with ``res_valid`` high for exactly one cycle. L does not depend on data,
+gaps or flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H
+     - P
+     - Latency L (clk_core cycles)
+     - Cell rate at 137.5 MHz
+   * - 12
+     - 3
+     - 12
+     - 45.8 M cells/s
+   * - 16
+     - 4
+     - 13
+     - 34.4 M cells/s
+   * - 20
+     - 5
+     - 14
+     - 27.5 M cells/s
+
+History stream
+--------------
+
+The history controller sends, for each row of the current dwell, first the
+16 Doppler bins of age 1, then those of age 2, then age 3, each bin as one
+beat, and then the next row. After row 255 comes row 0 of the next dwell, and
+after dwell 2047 comes dwell 0. Ages above ``CONTROL.AGES`` are not sent, so a
+row has 16 x AGES beats. With ``AGES`` at 0, ``hist_ready`` stays low.
+
+The history writer keeps the tags of the beat that it expects next.
+
+1. After the block becomes active it accepts, as the first beat, any beat of
+   age 1 and Doppler bin 0. Beats before that are dropped.
+2. A beat whose dwell, row, age and Doppler tags equal the expected ones is
+   written, and the expectation moves to the next beat in the order above.
+3. Any other beat is dropped. The writer then expects age 1, Doppler bin 0 of
+   the row after the dropped beat's row (dwell and row taken from the dropped
+   beat, with the wrap above). The rows that were being written stay
+   incomplete.
+
+Every dropped beat sets ``FLAGS.BEAT_ORDER`` and is counted in
+``BEAT_DROP_COUNT``. One lost beat therefore costs its own row and, where the
+controller goes on with the rest of that row, nothing more: the next row
+is written normally.
+
+An age-1 or age-3 beat takes one write cycle. An age-2 beat takes two, and
+``hist_ready`` is low in the edge after an age-2 beat is accepted.
+
+History window
+--------------
+
+A row position is ``dwell * 256 + row``, taken modulo 2^19, and the
+distance from position a to position b is the signed 19-bit difference
+b - a. For each age the window keeps the last 16 row positions, and a row is
+held in slot ``row mod 16``. Writing the first beat of a row clears that
+slot.
+
+Let W be the row position of the next beat that the writer expects. A row at
+position p is complete for age a when its slot holds position p, all 16
+beats of age a of that row have been written since the block became active,
+and W - p lies between 0 and 15. The window is cleared (every row
+incomplete) when the block becomes active, and when a cell is accepted whose
+first row, defined below, lies after W. The second rule keeps rows of an
+earlier scan from being taken as current after the history stream has
+stopped for a long time.
+
+A cell at range r and dwell n needs, at each age, the rows from
+``lo = max(0, (r - 24) div 4)`` to ``hi = min(255, (r + 24) div 4)`` of dwell
+n. Its first row is at position ``n * 256 + lo``. The block decides once per
+cell and age, on the window as it stands after the edge that follows the
+cell's acceptance, whether every needed row is complete. If one is not, that
+age is missing: its product is zero for every hypothesis of the cell, its bit
+in ``MISSING`` is set, ``FLAGS.MISSING_HISTORY`` is set, and the cell is
+counted once in ``MISSING_COUNT``. A row that completes later does not change
+the decision, so all hypotheses of a cell are compared on the same history.
+The missing rule applies only to ages in use.
+
+``hist_ready`` is low when the row of the next expected beat would overwrite
+a row that an accepted cell may still read. With p the first row of the last
+accepted cell, and also of the cell accepted before it while that cell's
+reads are still to come, ``hist_ready`` is low while W - p lies between 16
+and 31. It is not held low when the history is behind the cells (W - p
+negative) or far ahead (32 or more), because no cell then reads a row that
+the writer can reach. Before the first cell after activation, the first
+accepted row takes the place of p, so the writer can fill 16 rows before
+cells start.
+
+A cell accepted at edge n is counted in ``hist_ready`` from the value driven
+after edge n + 1. A beat accepted at edge n + 1 can therefore still start a
+row, and the completeness decision for the cell takes that beat into account.
+
+With history at this limit, the window holds 16 rows, of which a cell needs
+13, so the history controller has 3 rows (768 clk_core cycles at H = 16) of
+slack.
+
+Read schedule and enable check
+------------------------------
+
+A cell is processed in P read cycles. In read cycle c, lane j (0 to 3) serves
+hypothesis h = 4c + j for all three ages. The read for hypothesis h and age a
+targets range x = r - shift(h, a) in a bank and address given by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Age
+     - Bank
+     - Address
+   * - 1 and 3
+     - x mod 4
+     - ``{(x div 4) mod 16, d}``
+   * - 2
+     - (x div 2) mod 4
+     - ``{(x div 8) mod 8, x mod 2, d}``
+
+Two lanes with the same shift at an age share one read. When the block is
+enabled it checks every group of four hypotheses, every age in use and every
+range modulo 8: two lanes of a group with different shifts must never reach
+the same bank. It also checks that every shift of an age in use lies within
+-24 to +24. A configuration that fails either check is refused: the block
+stays inactive and sets ``FLAGS.SCHEDULE_CONFLICT`` or ``FLAGS.SHIFT_RANGE``.
+Software clears ``CONTROL.ENABLE``, corrects the shifts and enables again.
+
+Any four hypotheses whose velocities (shift at age 1, with age 2 and 3 shifts
+of two and three times that) differ modulo 4 pass the check. The integer
+velocities -8 to 7, numbered in order, pass at H = 16.
+
+Registers
+---------
+
+Addresses are byte addresses on ``cfg_awaddr`` and ``cfg_araddr``. Bits 1:0
+must be zero. An access with either bit set, or a write to a shift or decay
+register while ``CONTROL.ENABLE`` is 1, has no effect and is answered with
+SLVERR (2'b10). Every other access is answered with OKAY. Unmapped addresses
+read as zero and ignore writes. ``cfg_wstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - Bit 0 ``ENABLE`` (reset 0). Bits 5:4 ``AGES``, ages in use, 0 to 3
+       (reset 3). Bit 8 ``CLEAR_COUNTERS``, write 1 to clear every counter,
+       reads 0.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - Bit 0 ``ACTIVE``: the core has accepted the configuration and takes
+       cells and beats. Bit 1 ``SYNCED``: the history writer has accepted a
+       beat since activation.
+   * - 0x008
+     - ``FLAGS``
+     - W1C
+     - Sticky flags. Bit 0 ``OVERRUN``, bit 1 ``MISSING_HISTORY``, bit 2
+       ``BEAT_ORDER``, bit 3 ``SCHEDULE_CONFLICT``, bit 4 ``SHIFT_RANGE``.
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - One enable per flag, same bits as ``FLAGS``, reset 0
+   * - 0x010
+     - ``HYPOTHESES``
+     - RO
+     - H
+   * - 0x014
+     - ``CELL_COUNT``
+     - RO
+     - Accepted cells, 32 bits, wraps
+   * - 0x018
+     - ``OVERRUN_COUNT``
+     - RO
+     - Cells dropped for spacing, 16 bits, holds at 65,535
+   * - 0x01C
+     - ``BEAT_DROP_COUNT``
+     - RO
+     - Dropped history beats, 16 bits, holds at 65,535
+   * - 0x020
+     - ``MISSING_COUNT``
+     - RO
+     - Cells with at least one missing age, 16 bits, holds at 65,535
+   * - 0x100 + 4h
+     - ``SHIFT[h]``
+     - RW
+     - Signed range shifts of hypothesis h: bits 7:0 age 1, 15:8 age 2,
+       23:16 age 3. Reset 0.
+   * - 0x200 + 4h
+     - ``DECAY[h]``
+     - RW
+     - Unsigned decays, fractions of 256: bits 7:0 age 1, 15:8 age 2,
+       23:16 age 3. Reset 0.
+
+Bits not listed read as zero. ``SHIFT`` and ``DECAY`` exist for h from 0 to
+H-1; higher addresses in their ranges are unmapped.
+
+Enable and configuration copy
+-----------------------------
+
+When ``CONTROL.ENABLE`` rises, the core copies ``AGES`` and every shift and
+decay, runs the checks, and sets ``ACTIVE`` within 64 clk_core cycles if they
+pass. From then on it takes cells and beats with the copied configuration.
+Shift and decay writes are refused while ``ENABLE`` is 1, so the copy is
+never taken while they change. A write of ``AGES`` while enabled is stored and
+takes effect at the next enable. When ``ENABLE`` falls, the core stops
+accepting cells and beats within 4 clk_core cycles. Cells already accepted
+still give their results at the fixed latency.
+
+The sticky flags and counters live in the core. The register block keeps a
+copy of them and of ``STATUS``, refreshed by a request and acknowledge
+handshake every few clk_cfg cycles, so a read shows the core's state of at
+most 16 clk_cfg cycles earlier. ``cfg_irq`` follows that copy.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - AXI write and read of one register in the same edge
+     - The read returns the value from before the write
+   * - AW and W on different edges
+     - The write takes place when both have been received; either may come
+       first. One write and one read are handled at a time.
+   * - Software clears a flag in the cycle that the core sets it
+     - The flag stays set; a clear removes only events before it
+   * - Shift or decay write while ``ENABLE`` is 1
+     - No effect, SLVERR
+   * - History write and a cell read of one row slot
+     - Never at one address in one cycle: a row is read only while complete,
+       and ``hist_ready`` keeps the writer off every row that an accepted cell
+       may still read. The SRAM wrapper asserts this in simulation.
+   * - Two lanes of a read cycle on one bank
+     - One read when their shifts are equal; otherwise the configuration
+       was refused at enable
+   * - A cell sooner than P cycles after the last accepted cell
+     - Dropped and counted, ``FLAGS.OVERRUN``
+   * - A missing, misordered or repeated cell
+     - Processed as any other cell; no flag
+   * - A history beat that is not the expected one
+     - Dropped and counted, ``FLAGS.BEAT_ORDER``; the writer resynchronizes
+       at the next row
+   * - History that stops, or falls far behind
+     - Cells go on with missing history for each age whose rows are not
+       complete; when the history resumes, the first row that it sends is
+       dropped and the one after it is written
+
+Resets
+------
+
+Each reset is asserted asynchronously and is released two edges of its own
+clock after the pin rises. Hold each reset low for at least 16 clk_core
+cycles, which is 8 clk_cfg cycles, alone or together. Both clocks run during
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - ``rst_core_n``
+     - The core becomes inactive. The pipeline, window, history writer,
+       flags and counters clear. ``hist_ready`` and ``res_valid`` are low,
+       and cells are ignored, while the reset is asserted and until the core
+       is active again.
+     - The registers keep their values. The copy of ``STATUS``, flags and
+       counters shows the cleared core after the next refresh. If
+       ``CONTROL.ENABLE`` is still 1, the core copies the configuration and
+       becomes active again after the reset ends.
+   * - ``rst_cfg_n``
+     - Every register returns to its reset value, and the AXI ready and
+       valid outputs and ``cfg_irq`` are low, while the reset is asserted.
+       ``AGES``, shift and decay registers clear 4 clk_cfg cycles after
+       assertion, after the core has stopped using the enable as a
+       qualifier.
+     - ``ENABLE`` falls, so the core stops accepting cells and beats as
+       above. Its flags and counters keep counting and reappear in the
+       register copy after the reset ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Every one-bit signal between the domains passes a two-stage synchronizer in
+the receiving domain. Multi-bit values (the configuration, flags and
+counters) are sampled only while a synchronized qualifier says that they are
+stable. A reset drops the qualifier first, and the data that it qualifies is
+cleared only after the receiving synchronizer must have seen the drop, so an
+asynchronous reset edge never reaches a capturing register while it samples.
