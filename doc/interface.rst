@@ -229,10 +229,18 @@ The history writer keeps the tags of the beat that it expects next.
    age 1 and Doppler bin 0. Beats before that are dropped.
 2. A beat whose dwell, row, age and Doppler tags equal the expected ones is
    written, and the expectation moves to the next beat in the order above.
-3. Any other beat is dropped. The writer then expects age 1, Doppler bin 0 of
-   the row after the dropped beat's row (dwell and row taken from the dropped
-   beat, with the wrap above). The rows that were being written stay
-   incomplete.
+3. Any other beat is dropped. If the dropped beat's row lies before the
+   expected row (a negative signed distance, see History window), the
+   expectation does not change. Otherwise the writer expects age 1, Doppler
+   bin 0 of the row after the dropped beat's row (dwell and row taken from the
+   dropped beat, with the wrap above). The rows that were being written stay
+   incomplete. The writer never steps back to an earlier row, because such a
+   row would overwrite a slot that a cell may be reading.
+4. When a cell is accepted whose first row lies after W (the window is then
+   cleared, see History window), the writer also takes any beat of age 1 and
+   Doppler bin 0 as the start of a new row, besides the expected beat, until
+   the next beat is written. This lets a history controller that stopped and
+   resumed at the cells' position start again at once.
 
 Every dropped beat sets ``FLAGS.BEAT_ORDER`` and is counted in
 ``BEAT_DROP_COUNT``. One lost beat therefore costs its own row and, where the
@@ -240,7 +248,9 @@ controller goes on with the rest of that row, nothing more: the next row
 is written normally.
 
 An age-1 or age-3 beat takes one write cycle. An age-2 beat takes two, and
-``hist_ready`` is low in the edge after an age-2 beat is accepted.
+``hist_ready`` is low in the cycle after an age-2 beat is written (not after
+a dropped one). A beat counts as written, for every rule below, from the
+edge at which it is accepted.
 
 History window
 --------------
@@ -254,7 +264,9 @@ slot.
 Let W be the row position of the next beat that the writer expects. A row at
 position p is complete for age a when its slot holds position p, all 16
 beats of age a of that row have been written since the block became active,
-and W - p lies between 0 and 15. The window is cleared (every row
+and W - p lies between 0 and 16. At 16 the slot still holds row p, because
+the first beat of row p + 16 has not been written; once it is, the slot no
+longer holds p. The window is cleared (every row
 incomplete) when the block becomes active, and when a cell is accepted whose
 first row, defined below, lies after W. The second rule keeps rows of an
 earlier scan from being taken as current after the history stream has
@@ -273,9 +285,10 @@ The missing rule applies only to ages in use.
 
 ``hist_ready`` is low when the row of the next expected beat would overwrite
 a row that an accepted cell may still read. With p the first row of the last
-accepted cell, and also of the cell accepted before it while that cell's
-reads are still to come, ``hist_ready`` is low while W - p lies between 16
-and 31. It is not held low when the history is behind the cells (W - p
+accepted cell, and also of the cell accepted before it (at edge m) for the
+values driven after edges up to m + P + 1, while its reads are still to
+come, ``hist_ready`` is low while W - p lies between 16 and 31. W here is the
+row of the beat expected after the current edge. It is not held low when the history is behind the cells (W - p
 negative) or far ahead (32 or more), because no cell then reads a row that
 the writer can reach. Before the first cell after activation, the first
 accepted row takes the place of p, so the writer can fill 16 rows before
@@ -327,7 +340,7 @@ Registers
 Addresses are byte addresses on ``cfg_awaddr`` and ``cfg_araddr``. Bits 1:0
 must be zero. An access with either bit set, or a write to a shift or decay
 register while ``CONTROL.ENABLE`` is 1, has no effect and is answered with
-SLVERR (2'b10). Every other access is answered with OKAY. Unmapped addresses
+SLVERR (2'b10), and a read of it returns zero. Every other access is answered with OKAY. Unmapped addresses
 read as zero and ignore writes. ``cfg_wstrb`` selects the bytes written.
 
 .. list-table::
@@ -425,7 +438,10 @@ Requests that meet
      - The write takes place when both have been received; either may come
        first. One write and one read are handled at a time.
    * - Software clears a flag in the cycle that the core sets it
-     - The flag stays set; a clear removes only events before it
+     - The clear reaches the core a few cycles after the write. An event up
+       to the write's edge is cleared, an event 8 or more clk_core cycles
+       after the write response sets the flag again, and in between the
+       order is free. The same holds for ``CLEAR_COUNTERS``.
    * - Shift or decay write while ``ENABLE`` is 1
      - No effect, SLVERR
    * - History write and a cell read of one row slot

@@ -1,0 +1,316 @@
+// History writer
+
+module history_writer (
+  input  logic                  clock,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+
+  input  logic                  active_next,
+  input  logic                  activating,
+  input  logic [1:0]            ages,
+
+  input  logic                  hist_valid,
+  output logic                  hist_ready,
+  input  logic [63:0]           hist_data,
+  input  logic [10:0]           hist_dwell,
+  input  logic [7:0]            hist_row,
+  input  logic [3:0]            hist_doppler,
+  input  logic [1:0]            hist_age,
+
+  input  logic                  cell_start,
+  input  logic [18:0]           current_first_position,
+  input  logic                  has_cell,
+  input  logic                  previous_live,
+  input  logic [18:0]           previous_first_position,
+
+  input  logic                  cell_decision,
+  input  logic [18:0]           decision_first_position,
+  input  logic [18:0]           decision_last_position,
+  output logic [2:0]            decision_missing,
+
+  input  logic [3:0]            odd_read,
+
+  output logic [2:0][3:0]       write_enable,
+  output logic [2:0][3:0][7:0]  write_address,
+  output logic [2:0][3:0][15:0] write_data,
+
+  output logic                  synced,
+  output logic                  drop_event
+);
+
+  logic        take;
+  logic [18:0] input_position;
+  logic        matches_expected;
+  logic        starts_sync;
+  logic        written;
+  logic        dropped;
+  logic [18:0] distance_dropped;
+  logic        dropped_behind;
+  logic        open_start;
+  logic        open_start_next;
+
+  logic [18:0] expected_position;
+  logic [1:0]  expected_age;
+  logic [3:0]  expected_doppler;
+  logic [18:0] first_position;
+
+  logic [18:0] written_position;
+  logic [1:0]  written_age;
+  logic [3:0]  written_doppler;
+
+  logic [18:0] position_next;
+  logic [1:0]  age_next;
+  logic [3:0]  doppler_next;
+  logic        synced_next;
+  logic [18:0] first_position_next;
+
+  logic [18:0] distance_cell;
+  logic        cell_after_window;
+  logic        clear_window;
+  logic        row_start;
+  logic        row_finish;
+
+  logic [15:0][14:0] slot_tag;
+  logic [2:0][15:0]  slot_complete;
+
+  logic [18:0] distance_recent;
+  logic [18:0] distance_previous;
+  logic [18:0] distance_first;
+  logic        window_limit;
+  logic        ready_next;
+
+  logic [18:0] distance_low;
+  logic [18:0] distance_high;
+  logic        window_holds;
+  logic [3:0]  low_slot;
+  logic [3:0]  row_span;
+  logic [14:0] low_tag;
+  logic [14:0] wrapped_tag;
+  logic [15:0] slot_needed;
+  logic [15:0] slot_current;
+  logic [2:0][15:0] slot_ready;
+  logic [2:0]  age_in_use;
+
+  logic        beat_clock;
+  logic [63:0] beat_data;
+  logic [3:0]  beat_row;
+  logic [3:0]  beat_doppler;
+  logic [1:0]  beat_age;
+  logic        first_write;
+  logic        second_write;
+  logic [1:0]  odd_first;
+  logic [1:0]  odd_second;
+
+  // Sort each transfer into written or dropped
+  assign take = hist_valid && hist_ready;
+  assign input_position = {hist_dwell, hist_row};
+  assign matches_expected = synced && input_position == expected_position && hist_age == expected_age && hist_doppler == expected_doppler;
+  assign starts_sync = (!synced || open_start) && hist_age == 2'd1 && hist_doppler == 4'd0;
+  assign written = take && (matches_expected || starts_sync);
+  assign dropped = take && !written;
+
+  assign written_position = starts_sync ? input_position : expected_position;
+  assign written_age = starts_sync ? 2'd1 : expected_age;
+  assign written_doppler = starts_sync ? 4'd0 : expected_doppler;
+
+  // Keep the expectation when the dropped beat lies behind it, so that the writer never steps back
+  assign distance_dropped = expected_position - input_position;
+  assign dropped_behind = distance_dropped != 19'd0 && !distance_dropped[18];
+
+  // Move the expectation to the next beat
+  always_comb begin
+    position_next = expected_position;
+    age_next = expected_age;
+    doppler_next = expected_doppler;
+    if (written) begin
+      position_next = written_position;
+      age_next = written_age;
+      doppler_next = written_doppler + 4'd1;
+      if (written_doppler == 4'd15) begin
+        if (written_age >= ages) begin
+          position_next = written_position + 19'd1;
+          age_next = 2'd1;
+        end else begin
+          age_next = written_age + 2'd1;
+        end
+      end
+    end else if (dropped && synced && !dropped_behind) begin
+      position_next = input_position + 19'd1;
+      age_next = 2'd1;
+      doppler_next = 4'd0;
+    end
+  end
+
+  assign synced_next = !activating && (synced || written);
+  assign open_start_next = !activating && ((cell_start && cell_after_window) || (open_start && !written));
+  assign first_position_next = (written && !synced) ? input_position : first_position;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      synced <= 1'b0;
+      expected_position <= '0;
+      expected_age <= 2'd1;
+      expected_doppler <= 4'd0;
+      first_position <= '0;
+      open_start <= 1'b0;
+    end else begin
+      open_start <= open_start_next;
+      synced <= synced_next;
+      expected_position <= position_next;
+      expected_age <= age_next;
+      expected_doppler <= doppler_next;
+      first_position <= first_position_next;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= dropped;
+    end
+  end
+
+  // Clear the window at activation and when a cell overtakes the history
+  assign distance_cell = expected_position - current_first_position;
+  assign cell_after_window = distance_cell[18];
+  assign clear_window = activating || (cell_start && cell_after_window);
+  assign row_start = written && written_age == 2'd1 && written_doppler == 4'd0;
+  assign row_finish = written && written_doppler == 4'd15;
+
+  // Update slot tags and completed ages
+  always_ff @(posedge clock) begin
+    if (row_start) begin
+      slot_tag[written_position[3:0]] <= written_position[18:4];
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_complete <= '0;
+    end else begin
+      for (int age = 0; age < 3; age++) begin
+        for (int slot = 0; slot < 16; slot++) begin
+          if (clear_window || (row_start && written_position[3:0] == 4'(slot))) begin
+            slot_complete[age][slot] <= 1'b0;
+          end else if (row_finish && written_age == 2'(age + 1) && written_position[3:0] == 4'(slot)) begin
+            slot_complete[age][slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Hold the writer off rows that accepted cells may still read
+  assign distance_recent = position_next - current_first_position;
+  assign distance_previous = position_next - previous_first_position;
+  assign distance_first = position_next - first_position_next;
+
+  always_comb begin
+    if (!synced_next) begin
+      window_limit = 1'b0;
+    end else if (has_cell) begin
+      window_limit = distance_recent[18:4] == 15'd1 || (previous_live && distance_previous[18:4] == 15'd1);
+    end else begin
+      window_limit = distance_first[18:4] == 15'd1;
+    end
+  end
+
+  assign ready_next = active_next && ages != 2'd0 && !(written && hist_age == 2'd2) && !window_limit;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      hist_ready <= 1'b0;
+    end else begin
+      hist_ready <= ready_next;
+    end
+  end
+
+  // Decide per age whether every row of the cell is complete. A distance of 16 still holds the
+  // oldest row until the next row starts, and the slot tag catches the start.
+  assign distance_low = expected_position - decision_first_position;
+  assign distance_high = expected_position - decision_last_position;
+  assign window_holds = distance_low <= 19'd16 && distance_high <= 19'd16;
+  assign low_slot = decision_first_position[3:0];
+  assign row_span = 4'(decision_last_position[7:0] - decision_first_position[7:0]);
+  assign low_tag = decision_first_position[18:4];
+  assign wrapped_tag = low_tag + 15'd1;
+
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      slot_needed[slot] = 4'(4'(slot) - low_slot) <= row_span;
+      slot_current[slot] = slot_tag[slot] == ((4'(slot) < low_slot) ? wrapped_tag : low_tag);
+      for (int age = 0; age < 3; age++) begin
+        slot_ready[age][slot] = !slot_needed[slot] || (slot_current[slot] && slot_complete[age][slot]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int age = 0; age < 3; age++) begin
+      age_in_use[age] = ages > 2'(age);
+      decision_missing[age] = cell_decision && age_in_use[age] && !(window_holds && &slot_ready[age]);
+    end
+  end
+
+  // Hold each written beat for its write cycles
+  clock_gate u_beat_gate (
+    .clock(clock),
+    .enable(written),
+    .test_enable(scan_en),
+    .gated_clock(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= hist_data;
+    beat_row <= written_position[3:0];
+    beat_doppler <= written_doppler;
+    beat_age <= written_age;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_write <= 1'b0;
+      second_write <= 1'b0;
+      odd_second <= 2'b00;
+    end else begin
+      first_write <= written;
+      second_write <= first_write && beat_age == 2'd2;
+      odd_second <= ~odd_first;
+    end
+  end
+
+  // Write the odd range of an age-2 pair first where the next read wants it, so that the
+  // second write cycle never meets that read on one word
+  assign odd_first[0] = odd_read[{beat_row[0], 1'b0}];
+  assign odd_first[1] = odd_read[{beat_row[0], 1'b1}];
+
+  // Drive the write ports of the banks
+  always_comb begin
+    write_enable = '0;
+    write_address = '0;
+    write_data = '0;
+    if (first_write && beat_age != 2'd2) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        write_enable[beat_age - 2'd1][bank] = 1'b1;
+        write_address[beat_age - 2'd1][bank] = {beat_row, beat_doppler};
+        write_data[beat_age - 2'd1][bank] = beat_data[16*bank +: 16];
+      end
+    end
+    if (first_write && beat_age == 2'd2) begin
+      for (int half = 0; half < 2; half++) begin
+        write_enable[1][{beat_row[0], 1'(half)}] = 1'b1;
+        write_address[1][{beat_row[0], 1'(half)}] = {beat_row[3:1], odd_first[half], beat_doppler};
+        write_data[1][{beat_row[0], 1'(half)}] = beat_data[32*half + 16*odd_first[half] +: 16];
+      end
+    end
+    if (second_write) begin
+      for (int half = 0; half < 2; half++) begin
+        write_enable[1][{beat_row[0], 1'(half)}] = 1'b1;
+        write_address[1][{beat_row[0], 1'(half)}] = {beat_row[3:1], odd_second[half], beat_doppler};
+        write_data[1][{beat_row[0], 1'(half)}] = beat_data[32*half + 16*odd_second[half] +: 16];
+      end
+    end
+  end
+
+endmodule
