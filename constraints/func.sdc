@@ -1,0 +1,4 @@
+# Scan integrator, function mode
+
+set constraint_mode func
+source [file join [file dirname [info script]] scan_integrator.sdc]
