@@ -1,0 +1,83 @@
+# Synthesis and equivalence commands
+
+tools_default_goal := $(.DEFAULT_GOAL)
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELLS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+
+# Design files, in the order of design.json
+design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['$(1)'] or []))")
+RTL_TOP = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])")
+RTL_FILES = $(call design_list,files)
+RTL_INCLUDES = $(call design_list,inc)
+
+# Synthesis
+# HYPOTHESES is set only for trial counts; the netlist for layout takes the RTL's own value.
+SYNTH_DIR = $(CURDIR)/build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/scan_integrator.synth.v
+SYNTH_TRIALS = 12 20
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/scan_integrator.sdc tools/synth.tcl
+
+define run_synthesis
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_TOP=$(RTL_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	  SYNTH_PARAMETERS="$(2)" bash -o pipefail -c \
+	  '$(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log'
+endef
+
+.PHONY: synth synth-trials
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	$(call run_synthesis,$(SYNTH_DIR),)
+	cp constraints/scan_integrator.sdc $(SYNTH_DIR)/scan_integrator.sdc
+
+$(SYNTH_DIR)/h%/scan_integrator.synth.v: $(SYNTH_INPUTS)
+	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*)
+
+synth-trials: $(SYNTH_NETLIST) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)/scan_integrator.synth.v)
+	@for folder in $(SYNTH_DIR) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)); do \
+	  echo "== $$folder"; cat $$folder/counts.txt; done
+
+# Equivalence of a netlist with the RTL
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down.
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
+EQCHECK_DIR = $(CURDIR)/build/eqcheck
+EQCHECK_WALL_S = 3600
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(RTL_TOP) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) $(addprefix -I ,$(RTL_INCLUDES)) \
+	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
+	cp -r $(EQCHECK_HINTS) $(EQCHECK_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(RTL_TOP)'" \
+	  "verilog_design2_top: '$(RTL_TOP)'" \
+	  "liberty_files: ['$(SLOW_CELLS)', '$(SLOW_SRAM)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_cfg']" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: 8" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
+
+.DEFAULT_GOAL := $(tools_default_goal)
