@@ -248,8 +248,10 @@ controller goes on with the rest of that row, nothing more: the next row
 is written normally.
 
 An age-1 or age-3 beat takes one write cycle. An age-2 beat takes two, and
-``hist_ready`` is low in the cycle after an age-2 beat is written (not after
-a dropped one). A beat counts as written, for every rule below, from the
+``hist_ready`` is low in the cycle after an age-2 beat is written. It is
+also low in the cycle after a dropped beat and after a beat that starts the
+writer at a new position (rules 1 and 4), because the row that such a beat
+leaves expected is known only from its tags. A beat counts as written, for every rule below, from the
 edge at which it is accepted.
 
 History window

@@ -73,10 +73,11 @@ module history_writer (
   logic [15:0][14:0] slot_tag;
   logic [2:0][15:0]  slot_complete;
 
-  logic [18:0] distance_recent;
-  logic [18:0] distance_previous;
-  logic [18:0] distance_first;
-  logic        window_limit;
+  logic        row_end;
+  logic [18:0] position_after;
+  logic        limit_hold;
+  logic        limit_after;
+  logic        new_start;
   logic        ready_next;
 
   logic [18:0] distance_low;
@@ -202,21 +203,39 @@ module history_writer (
   end
 
   // Hold the writer off rows that accepted cells may still read
-  assign distance_recent = position_next - current_first_position;
-  assign distance_previous = position_next - previous_first_position;
-  assign distance_first = position_next - first_position_next;
-
-  always_comb begin
-    if (!synced_next) begin
-      window_limit = 1'b0;
-    end else if (has_cell) begin
-      window_limit = distance_recent[18:4] == 15'd1 || (previous_live && distance_previous[18:4] == 15'd1);
+  function automatic logic reaches_window(input logic [18:0] position);
+    logic [18:0] distance_recent;
+    logic [18:0] distance_previous;
+    logic [18:0] distance_first;
+    distance_recent = position - current_first_position;
+    distance_previous = position - previous_first_position;
+    distance_first = position - first_position;
+    if (has_cell) begin
+      reaches_window = distance_recent[18:4] == 15'd1 || (previous_live && distance_previous[18:4] == 15'd1);
     end else begin
-      window_limit = distance_first[18:4] == 15'd1;
+      reaches_window = distance_first[18:4] == 15'd1;
+    end
+  endfunction
+
+  // Judge both outcomes of the next beat from registers alone, so that the west inputs only select
+  assign row_end = expected_doppler == 4'd15 && expected_age >= ages;
+  assign position_after = row_end ? expected_position + 19'd1 : expected_position;
+  assign limit_hold = synced && !activating && reaches_window(expected_position);
+  assign limit_after = reaches_window(position_after);
+  assign new_start = written && !matches_expected;
+
+  // Drop ready for one cycle after a dropped beat or a new start, whose row comes from the inputs
+  always_comb begin
+    if (!active_next || ages == 2'd0) begin
+      ready_next = 1'b0;
+    end else if (dropped || new_start) begin
+      ready_next = 1'b0;
+    end else if (matches_expected && take) begin
+      ready_next = expected_age != 2'd2 && !limit_after;
+    end else begin
+      ready_next = !limit_hold;
     end
   end
-
-  assign ready_next = active_next && ages != 2'd0 && !(written && hist_age == 2'd2) && !window_limit;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
