@@ -1,0 +1,78 @@
+# Scan integrator layout settings
+
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = scan_integrator
+export DESIGN_NICKNAME = scan_integrator
+export PLATFORM = ihp-sg13g2
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/scan_integrator.synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/scan_integrator.sdc
+
+export SRAM_NAME = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan
+# The core holds the standard cells and the twelve macros at 52% utilization,
+# in a rectangle twice as wide as it is high:
+#   macros  12 x 419.95 x 136.97 um           =   690,257 um2
+#   cells   estimate after scan, tree, repair  =   CELL_AREA_UM2
+#   core    (cells + macros) / 0.52, width = sqrt(2 x core), height = width / 2
+# With 450,000 um2 of cells that is 2,094 x 1,047 um. The height is rounded to
+# whole rows (3.78 um) and the width to whole sites (0.48 um). The core sits
+# three rows above the die's edge and 21 sites inside its sides, because the
+# rows start on the row grid of the die; both margins are also whole numbers
+# of Metal1 to Metal5 tracks.
+CELL_AREA_UM2 ?= 450000
+MACRO_AREA_UM2 = 690257
+UTILIZATION = 0.52
+CORE_MARGIN_X_UM = 10.08
+CORE_MARGIN_Y_UM = 11.34
+CORE_HEIGHT_UM := $(shell awk 'BEGIN { a = ($(CELL_AREA_UM2) + $(MACRO_AREA_UM2)) / $(UTILIZATION); \
+  printf "%.2f", int(sqrt(a / 2) / 3.78 + 0.5) * 3.78 }')
+CORE_WIDTH_UM := $(shell awk 'BEGIN { printf "%.2f", int(2 * $(CORE_HEIGHT_UM) / 0.48 + 0.5) * 0.48 }')
+export CORE_AREA := $(shell awk 'BEGIN { x = $(CORE_MARGIN_X_UM); y = $(CORE_MARGIN_Y_UM); \
+  printf "%.2f %.2f %.2f %.2f", x, y, x + $(CORE_WIDTH_UM), y + $(CORE_HEIGHT_UM) }')
+export DIE_AREA := $(shell awk 'BEGIN { \
+  printf "0 0 %.2f %.2f", 2 * $(CORE_MARGIN_X_UM) + $(CORE_WIDTH_UM), 2 * $(CORE_MARGIN_Y_UM) + $(CORE_HEIGHT_UM) }')
+
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+# Drop the synthesis buffers, since placement buffers with the wires known
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# Macros and pins
+export SRAM_INSTANCE_PATTERN = g_age\[([0-9])\].*g_bank\[([0-9])\]
+# Halos in x and y: 10 um beside the spine, 5 um along the pin edges, so that
+# four rows of registers fit within 30 um of the SRAM pins
+export MACRO_HALO = 10 5
+export MACRO_PLACE_HALO = $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Scan
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export SKIP_REPORT_METRICS = 1
