@@ -4,6 +4,9 @@ tools_default_goal := $(.DEFAULT_GOAL)
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
+
+# The layout flow runs on laypnr, which takes OpenROAD's Tcl
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
 PYTHON ?= python3
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELLS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
