@@ -28,7 +28,8 @@ $(FLOW_RESULTS)/1_constraints.ok: $(FLOW_RESULTS)/1_synth.odb flow/checks.tcl fl
 	touch $@
 
 # Stages, each restarting from the database that the one before saved
-.PHONY: flow-floorplan flow-macros flow-pdn flow-scan flow-global-place flow-place flow-clean
+.PHONY: flow-floorplan flow-macros flow-pdn flow-scan flow-global-place flow-place flow-cts flow-route flow-final \
+  flow-clean
 flow-floorplan: $(FLOW_RESULTS)/1_constraints.ok
 	$(FLOW) $(FLOW_RESULTS)/2_1_floorplan.odb
 
@@ -46,6 +47,16 @@ flow-global-place: $(FLOW_RESULTS)/1_constraints.ok
 
 flow-place: $(FLOW_RESULTS)/1_constraints.ok
 	$(FLOW) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc
+
+flow-cts: $(FLOW_RESULTS)/1_constraints.ok
+	$(FLOW) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+
+flow-route: $(FLOW_RESULTS)/1_constraints.ok
+	$(FLOW) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+# Final database, DEF, netlist and the GDS merged with the SRAM layouts
+flow-final: $(FLOW_RESULTS)/1_constraints.ok
+	$(FLOW) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
@@ -65,9 +76,16 @@ flow-timing: flow-place
 PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
 LAYOUT_IMAGE ?= $(CURDIR)/build/scan_integrator_placed.png
 
-.PHONY: flow-image check-floorplan check-floorplan-cases
+ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROUTED_IMAGE ?= $(CURDIR)/build/scan_integrator_routed.png
+
+.PHONY: flow-image flow-image-routed check-floorplan check-floorplan-cases
 flow-image: flow-place
 	LAYOUT_DEF=$(PLACED_DEF) LAYOUT_IMAGE=$(LAYOUT_IMAGE) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl
+
+flow-image-routed: flow-final
+	LAYOUT_DEF=$(ROUTED_DEF) LAYOUT_IMAGE=$(ROUTED_IMAGE) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_image.tcl
 
 check-floorplan: flow-place

@@ -76,3 +76,42 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Leaves drive at most 8 sinks, the fanout limit of the cell library, on
+# the clock nets too. The SRAM clock pins are left off the tree and hung
+# on an earlier point of it afterwards (cts_finish.tcl).
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export CLOCK_DELAY_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SRAM_CLOCK_ADVANCE = 0.35
+export SRAM_CLOCK_TOLERANCE = 0.03
+export SRAM_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SRAM_CLOCK_INVERTERS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+# Slew aim at the SRAM clock pins, under their Liberty limit of 0.595 ns
+export SRAM_CLOCK_SLEW = 0.45
+
+# Timing repair after the tree
+# The port budgets follow the built tree, so the flow's own repair after
+# the tree is skipped and cts_finish.tcl repairs once the constraints are
+# read again. The stage itself drops SDC_FILE, hence a name of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE := $(SDC_FILE)
+# Hold margin for the SRAM address and data inputs
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+# The layer adjustments are set in routing_layers.tcl. Antennas are
+# repaired after global routing, within the stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Detailed route and fill
+# Filler cells alone: the decap cells break the kit's rule M1.b.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final views
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

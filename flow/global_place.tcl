@@ -1,4 +1,8 @@
 # Global placement follow-up
 
 source $::env(FLOW_DIR)/sram_registers.tcl
+
+# Stitch the scan chains by the placed locations
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
