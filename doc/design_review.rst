@@ -1,0 +1,189 @@
+Design review
+=============
+
+This table keeps every fault that the reviews of the scan integrator's plan
+showed with a failing case, with its severity, the fix or the reason for none,
+and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every age banked on range mod 4, all age-2 shifts are even and a
+       cell's age-2 reads reach only two banks. The group of velocities 0 to 3
+       reads banks 0, 2, 0 and 2 at age 2, no grouping of any set passes at
+       H = 12, 16 or 20, and every enable would be refused.
+     - High
+     - Age 2 is banked on (x div 2) mod 4. Four integer velocities that are
+       distinct modulo 4 are then conflict-free at every age and range. H = 20
+       is ruled out, because no evenly spaced set of 20 that spans 15 cells
+       per scan passes.
+     - Schedule check script (H = 16 and H = 12 proved over every range,
+       H = 20 searched, known-bad set refused). Bench run registers (set
+       -8 to 7 at full rate, refused configurations).
+   * - R2
+     - The row position wraps from dwell 2047 to dwell 0. A plain compare
+       holds ``hist_ready`` low for a scan, or lets rows 0 to 15 of dwell 0
+       overwrite rows that ranges 987 to 1023 of dwell 2047 still read.
+     - High
+     - Positions are compared as signed 19-bit differences in the ready rule
+       and in the row-complete test.
+     - Bench run gaps (dwell 2047 to 0 with history at the ready limit).
+   * - R3
+     - A stray beat tagged row 40, written by its tags while cells at range
+       100 read rows 19 to 31, lands in the slot of row 24 and corrupts
+       results without a flag.
+     - High
+     - Only the beat that the order expects is written. Any other beat is
+       dropped, flagged and counted, and the rows left incomplete count as
+       missing history.
+     - Bench run history (skipped, repeated, swapped and mistagged beats).
+   * - R4
+     - The SRAM clock and input pins allow 0.595 ns (slow) and 0.38 ns
+       (fast). A 0.7 ns leaf meets the 0.9 ns tree target but fails the macro,
+       and the frozen tree cannot be mended in the ECO.
+     - High
+     - SRAM leaves are built to 0.5 ns or less at the slow corner, and SRAM
+       input nets are held to the macro's limits.
+     - Own clock-slew measurement over every tree pin, the 24 SRAM clock
+       pins included, at every corner and mode. Sign-off check electrical.
+   * - R5
+     - At H = 20 the latency is 9 + 5 = 14 cycles, and an added stage in both
+       the multiply and the lane sum gives 16, over the limit of 15.
+     - Medium
+     - At most one stage may be added at H = 20, and the specification gives
+       the latency for each H.
+     - ``FIGURE latency_cycles`` of every bench run, and sign-off check goals.
+   * - R6
+     - ``rst_cfg_n`` asserted 0.2 ns before a clk_core edge clears the enable
+       inside the setup window of core flops, and ``rst_core_n`` clears
+       status under an AXI read.
+     - Medium
+     - One-bit controls pass a two-flop synchronizer in the receiving domain.
+       Multi-bit values are sampled under a synchronized qualifier. The
+       interface states what each reset does to the other domain.
+     - Bench runs reset_core, reset_cfg and reset_sweep. Sign-off check
+       crossings.
+   * - R7
+     - An AXI input with 7.3 ns of input delay that reaches a clk_core
+       register gets 7.27 ns and fails by 0.55 ns. A core flag that drives
+       ``cfg_irq`` directly fails by 0.25 ns.
+     - Medium
+     - Every ``cfg_`` input goes only to clk_cfg registers, and every
+       ``cfg_`` output comes from one.
+     - Placed timing in mode func. Sign-off checks sdc, constrained and
+       slack.
+   * - R8
+     - A shift of +25 passes the enable and reads a row that may already be
+       overwritten, and only a sticky flag records it.
+     - Medium
+     - The enable check refuses every shift outside -24 to +24 at the ages in
+       use.
+     - Bench run registers (shifts of +24 and -24 accepted, past 24
+       refused). Schedule check script (shift range).
+   * - R9
+     - With ideal-clock budgets, a 3.0 ns insertion delay at the east
+       register leaves less than 0.1 ns of the east output budget.
+     - None
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so only a port register's offset from that mean matters,
+       and port registers are placed within the port skew of the mean.
+     - Sign-off checks clocks (port skew) and slack after the tree.
+   * - R10
+     - With gaps of 8 cycles or more no cell has reads to come. Taking that
+       as no limit let the writer overrun the window, with 719 wrong reads in
+       one dwell at 5% random gaps of 1 to 12 cycles.
+     - High
+     - The ready rule uses the last accepted cell when none is pending, and
+       the start of the window before the first cell.
+     - Bench runs workload and gaps (random gaps, history at the ready
+       limit).
+   * - R11
+     - Cell (dwell 5, range 1019, Doppler 5) reads range 1039 at age 3,
+       masked, from bank 3 word 0x35 on the edge at which dwell 6 row 3
+       age 3 Doppler 5 is written there. The macro has no conflict handling.
+     - Medium
+     - A masked read does not enable the port. The SRAM wrapper asserts that
+       a write and a read never meet on one word in a cycle.
+     - Wrapper assertion in every bench run. Bench run cases (dwell end with
+       history at the limit and far ahead).
+   * - R12
+     - Sample 257 with decay 128 at three ages gives 384 when each product is
+       truncated, 387 when each is rounded, and 385 or 386 when the sum is
+       rounded, so model and RTL could disagree.
+     - Medium
+     - Each product keeps bits 23 to 8. Ties go to the lowest hypothesis at
+       every compare stage.
+     - Model against RTL in every bench run. Bench run cases (odd products
+       and ties).
+   * - R13
+     - SRAM address and data hold is 0.75 to 0.85 ns at the slow corner
+       against 0.3 to 0.45 ns of flop clock-to-output, on 432 pins. Without an
+       early macro clock that is about 0.5 ns of delay cells a pin, against
+       the 6% hold-buffer share.
+     - Medium
+     - The SRAMs are clocked 0.3 ns early, which also helps the read-data
+       path. Write masks are tied to all ones.
+     - Own skew script (macro clock offset). Own hold-buffer share script.
+       Sign-off check slack (hold).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After one lost history beat the writer kept expecting the lost beat,
+       so the history stopped until the stream came round to it a scan later,
+       or for good.
+     - High
+     - After a dropped beat the writer expects the first beat of the row
+       after the dropped beat's row (Scan integrator interface, History
+       stream).
+     - Bench run history (skipped, repeated, swapped and mistagged beats).
+   * - S2
+     - After half a scan without history, rows of an earlier scan still in
+       the window passed as complete, and ``hist_ready`` stayed low for a
+       controller that had recovered further on.
+     - High
+     - A row is complete only when its slot holds its exact position within
+       0 to 15 rows behind W. The window is cleared when a cell passes W, and
+       ``hist_ready`` is low only while W is 16 to 31 rows ahead of the
+       cell's first row.
+     - Bench run history (history stops and resumes further on, stale rows
+       stay out after the window clears).
+   * - S3
+     - A reset of the source domain cleared a multi-bit value at the same
+       moment as its qualifier, while the receiving domain still saw the
+       synchronized qualifier high for two cycles and could sample the value
+       as it changed.
+     - Medium
+     - A reset drops the qualifier first and clears the data registers four
+       cycles later. Each reset lasts at least 16 clk_core cycles.
+     - Bench runs reset_cfg and reset_sweep (minimum-length resets at every
+       cycle of the configuration and status copies). Sign-off check
+       crossings.
+   * - S4
+     - Two rules for partly missing history contradicted each other, one
+       zeroing single reads and one a whole age, so hypotheses of one cell
+       could be compared on different history.
+     - Medium
+     - Missing history is decided once per cell and age, and then masks that
+       age for every hypothesis of the cell.
+     - Bench run history (a row missing at one age masks that age only).

@@ -1,0 +1,14 @@
+Scan integrator
+===============
+
+The scan integrator is the scan-to-scan integration stage of the
+moving-target detector of a marine surveillance radar, hardened as one block
+in IHP SG13G2.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review

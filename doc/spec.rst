@@ -1,0 +1,908 @@
+Scan integrator specification
+=============================
+
+The scan integrator is the scan-to-scan integration stage of the
+moving-target detector in a solid-state marine surveillance radar. For every
+range-Doppler cell of the current scan it reads the same Doppler bin in the
+three previous scans along each of H velocity hypotheses, adds the decayed
+samples to the current power, and passes the largest track sum and its
+hypothesis on to the CFAR and plot extractor. The block, ``scan_integrator``,
+is hardened flat in IHP SG13G2 for 137.5 MHz. It holds twelve two-port SRAMs
+(RM_IHPSG13_2P_256x16_c2_bm_bist) and about 31,000 placed cells.
+
+The ports, registers and the behaviour that the testbench checks are
+specified in Scan integrator interface. Where this page and the interface
+differ, the interface holds.
+
+Sizes and rates
+---------------
+
+The sizing parameter is ``HYPOTHESES`` (H). Four lanes each serve one
+hypothesis at all three ages in a read cycle, so a cell takes P = H/4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Range cells per dwell
+     - 1,024
+   * - Doppler bins
+     - 16
+   * - Dwells per scan
+     - 2,048
+   * - Past scans (ages)
+     - 3
+   * - Hypotheses H
+     - 16 planned, 12 to 20 accepted after trial synthesis
+   * - Largest shift
+     - 24 range cells either way
+   * - Window per age
+     - 64 range cells by 16 Doppler bins, held as 16 rows of four cells
+   * - SRAMs
+     - 12 of RM_IHPSG13_2P_256x16_c2_bm_bist, 419.95 by 136.97 um
+   * - Latency
+     - 9 + P clk_core cycles
+
+Throughput
+~~~~~~~~~~
+
+A scan has 2,048 dwells of 1,024 range cells by 16 Doppler bins, which is
+33,554,432 cells. At 48 rpm a scan lasts 1.25 s, so the block must take
+26.8 M cells/s, which the requirements round to 27 M cells/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H
+     - P
+     - Cell rate at 137.5 MHz
+     - Margin over 26.8 M cells/s
+   * - 12
+     - 3
+     - 45.8 M cells/s
+     - 71%
+   * - 16
+     - 4
+     - 34.4 M cells/s
+     - 28%
+   * - 20
+     - 5
+     - 27.5 M cells/s
+     - 2.4%
+
+The largest shift of 24 range cells covers 40 kn over three scans. In
+3.75 s a target at 40 kn moves 77 m, which is 24 cells of 3.2 m. A velocity of
+8 cells per scan is therefore 40 kn for range cells of 3.2 m.
+
+Latency
+~~~~~~~
+
+The latency counts clk_core edges from the west input register to the east
+output register. It is 9 + P: 12 cycles at H = 12, 13 at H = 16 and 14 at
+H = 20, within the 15 cycles that the requirements allow. If placed timing
+asks for it, one stage can be added in the multiply or in the lane sum, which
+gives 10 + P. At H = 20 only one such stage fits. Any added stage changes the
+latency table of Scan integrator interface.
+
+Track sum width
+~~~~~~~~~~~~~~~
+
+A decay is an 8-bit fraction of 256, so its largest value is 255/256. A
+product keeps bits 23 to 8, and its largest value is
+floor(65,535 x 255 / 256) = 65,279. The largest track sum is therefore
+65,535 + 3 x 65,279 = 261,372, which is below 2^20 (1,048,576), and the
+20-bit sum never saturates. It is even below 2^18, so the two top bits of the
+sum are always zero.
+
+History window
+~~~~~~~~~~~~~~
+
+The reads of a cell at range r lie within ranges r - 24 to r + 24. Because
+24 is a multiple of four, these always lie in the 13 rows from (r - 24) div 4 to (r + 24) div 4.
+The window holds 16 rows, so 3 rows are spare. Cells use up one row (four
+ranges by 16 Doppler bins) in 64 x P cycles, which gives the history
+controller 768 cycles of slack at H = 16 and 576 at H = 12.
+
+A row of history is 48 beats, 16 for each age. An age-2 beat takes two write
+cycles, so a row takes 64 write cycles. On average the history stream is
+busy for 64 of every 256 cycles at H = 16, and for 64 of every 192 at
+H = 12.
+
+Hypothesis count
+----------------
+
+H is 16 as planned. The requirements accept 12 to 20 after trial synthesis,
+and H must be a multiple of four because the lanes serve four hypotheses a
+cycle. The count is chosen by the rule below.
+
+* H = 20 is not a candidate. No evenly spaced set of 20 velocities that
+  spans 15 cells per scan or more passes the enable check (see Read
+  schedule), so 20 hypotheses would cover a narrower range of velocities than
+  16.
+* H = 16 is used when its trial synthesis fits the outline at 52%
+  utilization and its placed design meets setup at the slow corner.
+* Otherwise H = 12 is used. Its evenly spaced sets span at most about 12
+  cells per scan (the set -6 to 5 reaches 30 kn). To reach 40 kn at H = 12
+  you must program a set with gaps, for example the velocities -8 to -5,
+  -1 to 2 and 5 to 8, which passes because each group of four consecutive
+  velocities is distinct modulo 4.
+
+.. Result of the trial synthesis: enter the count chosen, with the cell area
+   and placed slack of each trial, in the paragraph below.
+
+The trial synthesis results and the count chosen are entered here once the
+trials have run.
+
+Units
+-----
+
+Each unit is one module in its own file. SRAMs, clock gates and reset
+synchronizers are reached only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``cell_ingress``
+     - clk_core
+     - West input register, spacing check that drops and counts a cell
+       arriving less than P cycles after the last accepted one, and the tags of
+       cells in flight
+   * - ``history_writer``
+     - clk_core
+     - Takes history beats in the expected order, drives ``hist_ready``,
+       writes each beat into the banks of its age and keeps the row status
+   * - ``window_buffers``
+     - clk_core
+     - Twelve ``sram_2p_256x16`` wrappers, written on port A and read on
+       port B
+   * - ``read_scheduler``
+     - clk_core
+     - The 12 shifted addresses of each read cycle, bank routing, the range
+       and missing-history masks, and the schedule check at enable
+   * - ``alignment_crossbar``
+     - clk_core
+     - Routes the 12 bank outputs to the 12 decay slots
+   * - ``decay_integrate``
+     - clk_core
+     - Twelve 16 by 8 bit products, four lane sums and the store of H track
+       sums
+   * - ``track_select``
+     - clk_core
+     - Compare tree over the H track sums, with the lowest hypothesis winning
+       a tie, and the east output register
+   * - ``config_registers``
+     - clk_cfg
+     - AXI4-Lite slave and register file
+   * - ``core_control``
+     - clk_core
+     - Active copy of the configuration, enable sequence, flags and counters
+
+Pipeline
+--------
+
+Edges are counted on clk_core from the west input register. Read group c runs
+c cycles behind group 0, and the table gives group 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Stage
+   * - 0
+     - West input register
+   * - 1
+     - Shifted ranges, banks and masks
+   * - 2
+     - Bank address register beside each SRAM
+   * - 3
+     - SRAM read
+   * - 4
+     - Read-data register at the SRAM's pin edge
+   * - 5
+     - Crossbar register
+   * - 6
+     - Decay products
+   * - 7
+     - Lane sums into the track store, group P - 1 at 6 + P
+   * - 7 + P
+     - Compare stage 1, H sums to four
+   * - 8 + P
+     - Compare stage 2, four sums to one
+   * - 9 + P
+     - East output register
+
+The next cell writes its group 0 into the track store on the edge at which
+compare stage 1 reads the previous cell, so one store of H sums is enough.
+
+Memories and address map
+------------------------
+
+Each age has four banks, one SRAM each, holding 256 words of 16 bits. A bank
+word holds one sample, and the four banks of an age hold the 64 ranges by
+16 Doppler bins of the window. For a sample of range x and Doppler bin d, the
+bank and word address are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Age
+     - Bank
+     - Address bits 7:0
+   * - 1 and 3
+     - x mod 4
+     - ``{(x div 4) mod 16, d}``
+   * - 2
+     - (x div 2) mod 4
+     - ``{(x div 8) mod 8, x mod 2, d}``
+
+Row q of the window is held in slot q mod 16. An age-1 or age-3 beat (ranges
+4q to 4q + 3) writes one sample into each of the four banks in one cycle. An
+age-2 beat covers the range pairs 4q, 4q + 1 and 4q + 2, 4q + 3, which fall
+into two banks with two samples each, so it takes two write cycles.
+
+Port A of every SRAM writes and port B reads. The SRAM pins are tied as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Connection
+   * - ``A_MEN``, ``A_WEN``
+     - Write enable of the history writer
+   * - ``A_ADDR``, ``A_DIN``
+     - Write address and sample
+   * - ``B_MEN``, ``B_REN``
+     - Read request from the bank address register
+   * - ``B_ADDR``
+     - Bank address register
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``
+     - Tied low
+   * - ``A_BM``, ``B_BM``
+     - Tied to all ones
+   * - ``A_DLY``, ``B_DLY``
+     - Tied high
+   * - ``*_BIST_*``
+     - Tied low, so the BIST multiplexers select the functional pins
+
+A read that is masked, because its range lies outside 0 to 1023 or its age is
+not in use or missing, does not enable port B. Its address can equal the word
+that port A writes in the same cycle, and the macro has no conflict handling.
+The SRAM wrapper asserts in simulation that a write and a read never meet on
+one word.
+
+Read schedule
+-------------
+
+In read cycle c of a cell at range r, lane j (0 to 3) serves hypothesis
+h = 4c + j at all three ages. The read for hypothesis h and age a targets
+range x = r - shift(h, a), so the 12 reads of a cycle go to 12 decay slots,
+one for each lane and age. Each bank can give one word a cycle, so no two
+lanes may need different words of one bank in the same cycle. Two lanes with
+equal shifts at an age share one read.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+A hypothesis moves v range cells per scan, and its shifts are v, 2v and 3v
+at ages 1, 2 and 3. Any four integer velocities that are distinct modulo 4
+read four different banks at every age and every range.
+
+* At age 1 the bank is (r - v) mod 4, which differs for velocities that
+  differ modulo 4.
+* At age 3 the bank is (r - 3v) mod 4. Multiplying by 3 permutes the
+  residues modulo 4 (3 x 3 = 9, which is 1 modulo 4), so the banks differ.
+* At age 2, write r = 2u + e with e equal to 0 or 1. Then
+  r - 2v = 2(u - v) + e, and the bank ((r - 2v) div 2) mod 4 is
+  (u - v) mod 4, which differs for velocities that differ modulo 4.
+
+Age 2 is interleaved on range pairs because all of its shifts are even.
+With x mod 4 as the bank at age 2 as well, the age-2 reads of a cell could
+reach only the banks r mod 4 and (r + 2) mod 4, and no grouping of more than
+eight velocities would fit into four read cycles.
+
+Residues are taken from the low bits of the two's-complement value, which is
+the floor modulo. The shifts -3 and 1 are equal modulo 4, but a signed
+remainder gives -3 and 1 and would accept the pair.
+
+Enable check
+~~~~~~~~~~~~
+
+When the enable rises, the block runs the check given in Scan integrator
+interface, Read schedule and enable check. It visits every group at every
+range modulo 8, one group and range a cycle, which takes 8P cycles (32 at
+H = 16), well within the 64 cycles allowed before ``STATUS.ACTIVE``. Range modulo 8 covers every
+case, because the bank at age 2 depends on x mod 8 and at ages 1 and 3 on
+x mod 4. Software numbers the hypotheses so that each group of four passes.
+
+Set for H = 16
+~~~~~~~~~~~~~~
+
+The integer velocities -8 to 7, numbered in order, make four groups of four
+consecutive integers, each distinct modulo 4. The banks are given for a range
+that is a multiple of 8. At any other range they are rotated alike within the
+group, so they stay distinct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - Group
+     - Velocity
+     - Shift age 1
+     - Shift age 2
+     - Shift age 3
+     - Bank age 1
+     - Bank age 2
+     - Bank age 3
+   * - 0
+     - 0
+     - -8
+     - -8
+     - -16
+     - -24
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0
+     - -7
+     - -7
+     - -14
+     - -21
+     - 3
+     - 3
+     - 1
+   * - 2
+     - 0
+     - -6
+     - -6
+     - -12
+     - -18
+     - 2
+     - 2
+     - 2
+   * - 3
+     - 0
+     - -5
+     - -5
+     - -10
+     - -15
+     - 1
+     - 1
+     - 3
+   * - 4
+     - 1
+     - -4
+     - -4
+     - -8
+     - -12
+     - 0
+     - 0
+     - 0
+   * - 5
+     - 1
+     - -3
+     - -3
+     - -6
+     - -9
+     - 3
+     - 3
+     - 1
+   * - 6
+     - 1
+     - -2
+     - -2
+     - -4
+     - -6
+     - 2
+     - 2
+     - 2
+   * - 7
+     - 1
+     - -1
+     - -1
+     - -2
+     - -3
+     - 1
+     - 1
+     - 3
+   * - 8
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 9
+     - 2
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 3
+     - 1
+   * - 10
+     - 2
+     - 2
+     - 2
+     - 4
+     - 6
+     - 2
+     - 2
+     - 2
+   * - 11
+     - 2
+     - 3
+     - 3
+     - 6
+     - 9
+     - 1
+     - 1
+     - 3
+   * - 12
+     - 3
+     - 4
+     - 4
+     - 8
+     - 12
+     - 0
+     - 0
+     - 0
+   * - 13
+     - 3
+     - 5
+     - 5
+     - 10
+     - 15
+     - 3
+     - 3
+     - 1
+   * - 14
+     - 3
+     - 6
+     - 6
+     - 12
+     - 18
+     - 2
+     - 2
+     - 2
+   * - 15
+     - 3
+     - 7
+     - 7
+     - 14
+     - 21
+     - 1
+     - 1
+     - 3
+
+Set for H = 12
+~~~~~~~~~~~~~~
+
+The integer velocities -6 to 5, numbered in order, form the groups -6 to -3,
+-2 to 1 and 2 to 5. The shifts are v, 2v and 3v, within 18 cells at every
+age.
+
+H = 20
+~~~~~~
+
+There are only 17 integer velocities from -8 to 8, so a set of 20 has to use
+fractional velocities with rounded shifts. The set searched is
+v(h) = v0 + h s for h = 0 to 19, with every velocity within -8 to 8 and
+shift(h, a) = round(v(h) a), halves rounded up, so that every shift lies
+within 24. The search covers every shift table that such a set can give and
+tries every grouping of its 20 hypotheses into five groups of four.
+
+Among the sets whose 20 hypotheses have distinct shifts, only those with a
+step of about 0.6 or less pass. The widest passing set spans 11.5 cells per
+scan, a spread of about 57 kn against 75 kn for the H = 16 set, and no set
+that spans 15 cells per scan passes. H = 20 is therefore ruled out.
+
+Schedule check results
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/schedule/check_schedule.py`` implements the enable check as Scan
+integrator interface states it and proves the planned sets cycle by cycle. It
+runs in about a minute on one core.
+
+.. code-block:: console
+
+   $ python3 tests/schedule/check_schedule.py
+   $ python3 tests/schedule/check_schedule.py --table FILE --ages 3
+
+With ``--table`` it checks one shift table (lines of hypothesis and the
+three shifts), prints each conflict and exits with 1 when the block would
+refuse the set. The run gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - Window address map
+     - Every 64 consecutive ranges by 16 bins fall on distinct words at
+       every age. An age-2 row needs two write cycles, the others one.
+   * - Integer groups
+     - All 320 groups of four velocities from -8 to 8 that are distinct
+       modulo 4 pass. All 28 pairs that are equal modulo 4 are refused.
+   * - H = 16, velocities -8 to 7
+     - Passes the enable check. Over ranges 0 to 1023, 48,768 reads, and no
+       bank gives two words in a cycle.
+   * - H = 12, velocities -6 to 5
+     - Passes the enable check. Over ranges 0 to 1023, 36,648 reads, and no
+       bank gives two words in a cycle.
+   * - Shift range
+     - Velocities -9 to 6 raise ``SHIFT_RANGE`` for the age-3 shift of -27
+       only, and pass when age 3 is not in use.
+   * - Known-bad set (``tests/cases/schedule_conflict.txt``)
+     - Refused with exit status 1. Velocities -8 to 7 with hypotheses 3 and 4
+       exchanged put -8 and -4 into group 0 and -5 and -1 into group 1.
+   * - H = 12, evenly spaced
+     - 100,556 tables with 12 distinct hypotheses, 2,932 pass. The widest
+       spans 12.2 cells per scan, none spans 15.
+   * - H = 20, evenly spaced
+     - 213,942 tables with 20 distinct hypotheses, 3,952 pass. The widest
+       spans 11.5 cells per scan, none spans 15.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Source
+   * - ``clk_core``
+     - 7.27 ns (137.5 MHz)
+     - 40 ns
+     - The chip's clock source
+   * - ``clk_cfg``
+     - 14.54 ns (68.75 MHz)
+     - 40 ns
+     - The same source divided by two, rising edges aligned with every other
+       clk_core rising edge
+
+The two clocks are synchronous, so paths between them are timed as ordinary
+paths, and the tree balances clk_cfg to clk_core. Setup uncertainty is
+0.22 ns and hold uncertainty 0.04 ns in both modes (0.06 ns in the ECO
+revision). Cell and net delays carry a 5% derate.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer wrapper in its own domain. ``test_mode`` bypasses the
+synchronizers, so that the tester controls every register reset in scan
+shift. Either domain can be reset alone, and its reset edge is not timed in
+the other domain, so every signal between the domains is protected.
+
+* A one-bit control (the enable, clear requests, interrupt sources) passes a
+  two-flop synchronizer in the receiving domain.
+* A multi-bit value (the configuration copy, flags and counters) is sampled
+  only while a synchronized qualifier says that it is stable.
+* A reset of the source domain drops the qualifier at once and clears the
+  data registers four cycles later, after the receiving synchronizer has
+  seen the drop.
+
+Each reset must be held for at least 16 clk_core cycles (8 clk_cfg cycles),
+so that the four-cycle delayed clear and the synchronizers on both sides
+complete inside it. What each reset does is given in Scan integrator
+interface, Resets.
+
+Modes
+~~~~~
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift``
+both are 1 and the tester clocks both clocks at 25 MHz. Every flop is a scan
+flop (sg13g2_sdfrbpq_1) on one of eight chains, and no chain mixes the two
+clocks. The layout flow swaps the scan flops in and stitches the chains, so
+``scan_out`` is tied low in the RTL.
+
+Clock gates are sg13g2_slgcp_1 cells behind a wrapper. Their test enable is
+driven by ``scan_en``, so every gate is open during shift. They gate the
+track-store groups, the history write path, the configuration registers and
+the core's configuration copy.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as it is high, with the long side
+east-west, sized for 52% utilization counted as standard cells plus macros
+over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - SRAMs, 12 x 419.95 x 136.97 um
+     - 690,247 um2
+   * - Standard cells after scan, tree and repair (estimate)
+     - 450,000 um2
+   * - Core at 52%, (690,247 + 450,000) / 0.52
+     - 2,192,783 um2
+   * - Core, 277 rows of 3.78 um by 4,363 sites of 0.48 um
+     - 2,094.24 by 1,047.06 um, 52.0% utilization
+   * - Die, with 10.08 um at the sides and 11.34 um at top and bottom
+     - 2,114.40 by 1,069.74 um
+
+The cell area is replaced by the figure of the synthesized netlist at RTL
+freeze, and the outline is then fixed for both revisions.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+Banks 0 and 1 of every age form the west macro block, flush with the west
+edge of the core. Banks 2 and 3 form the east block, flush with the east
+edge. Between them, a spine of 2,094.24 - 4 x 419.95 = 414 um holds the read
+scheduler, crossbar, decay slots, lane sums and compare tree. No bank lies
+more than 840 um from the spine.
+
+The SRAM pins all sit on one long edge, so the rows are turned to face two
+channels. Age 3 stands on the south edge with its pins facing north. Ages 2
+and 1 stand back to back above it, age 2 with its pins facing south and age 1
+with its pins facing north. The 636 um left by the three macro rows is split
+between the south channel (317 um, the pins of ages 2 and 3) and the north
+channel (320 um, the pins of age 1, with the configuration registers under
+the north pins). The read-data and bank address registers sit in the
+channel within 30 um of their SRAM pins, and the halos are 10 um beside the
+spine and 5 um along the pin edges.
+
+.. code-block:: text
+
+    north: cfg_, clocks, resets, test (over the spine)
+   +---------------------------------------------------------------+
+   |  north channel: age 1 pins, configuration registers           |
+   |  [a1 b0][a1 b1]  MX                        MX  [a1 b2][a1 b3] |
+   W  [a2 b0][a2 b1]  R0          spine         R0  [a2 b2][a2 b3] E
+   |  south channel: age 2 and age 3 pins                          |
+   |  [a3 b0][a3 b1]  MX                        MX  [a3 b2][a3 b3] |
+   +---------------------------------------------------------------+
+    south: no pins
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 16 34
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - West
+     - ``cell_*`` (42 pins)
+     - Metal3
+     - Height of the north channel, 71 um at 1.68 um pitch
+   * - West
+     - ``hist_*`` (91 pins)
+     - Metal3
+     - Height of the south channel, 153 um
+   * - East
+     - ``res_*`` (58 pins)
+     - Metal3
+     - Height of the north channel, 97 um
+   * - North
+     - ``cfg_*`` (107 pins), ``clk_cfg``, ``clk_core``, resets and test
+       (22 pins)
+     - Metal2
+     - Over the spine at 1.92 um pitch, configuration west of the clocks,
+       resets and test east of them
+   * - South
+     - None
+     -
+     -
+
+The east output register sits at the east edge.
+
+Layers
+~~~~~~
+
+Signals route on Metal2 to Metal5, and Metal1 is used inside the cells and for
+the rails. The power grid uses Metal1 rails along the rows, TopMetal1 straps
+running north-south that are the block's supply pins, and Metal5 straps over
+the SRAMs that join the macros' Metal4 supply pins to TopMetal1. Metal5 is not
+strapped across the rows, because such straps would cut rails off from the
+via stacks of their own net. Nothing is drawn on TopMetal2, which belongs to
+the level above. The kit's TM2.bR spacing rule for wide TopMetal2 lines
+therefore has nothing to apply to in this block.
+
+The static IR drop on VDD and on VSS must stay within 2% at the workload's
+power.
+
+SRAM timing
+-----------
+
+Read-data path
+~~~~~~~~~~~~~~
+
+The path from the SRAM's ``B_DOUT`` pins to the read-data register is the
+tightest in the block. Its budget at the slow corner (1.08 V, 125 C) is
+below. The clock-to-output figure is the Liberty table's, so the margin is an
+estimate until it is timed with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.27
+   * - Setup uncertainty
+     - -0.22
+   * - Setup of the read-data register (sg13g2_sdfrbpq_1)
+     - -0.30
+   * - SRAM clock to ``B_DOUT`` (5.1 to 5.4, largest 5.39 x 1.05 derate)
+     - -5.66
+   * - Left for the wire and the clock difference
+     - 1.09
+   * - SRAM clock 0.30 ns early
+     - +0.30
+   * - Left with the planned offset
+     - 1.39
+
+No logic goes between a ``B_DOUT`` pin and its register, and each register
+sits within 30 um of its pin, so the wire takes a few tens of picoseconds.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins (``A_CLK`` and ``B_CLK`` of the twelve macros) arrive
+0.30 ns before the mean clock arrival at the flops, within 0.1 ns, at the
+slow corner. The offset helps the read-data path above and the SRAM input
+hold, and is bounded by the skew target.
+
+The SRAM's hold requirement on address and data is 0.75 to 0.85 ns at the
+slow corner, for a clock slew of about 0.1 ns and a data slew of about 0.1 ns.
+It grows with the clock slew, to about 0.9 ns at 0.2 ns and 1.1 ns or more at
+0.5 ns. There are 36 timed input pins a macro (``A_MEN`` and ``A_WEN`` on one
+net, ``A_ADDR``, ``A_DIN``, ``B_MEN`` and ``B_REN`` on one net, ``B_ADDR``),
+432 in all, each launched by a clk_core flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Hold on an SRAM input, ns
+     - Slow corner
+     - Fast corner
+   * - SRAM hold, address and data
+     - 0.75 to 0.85
+     - 0.30 to 0.40
+   * - Hold uncertainty
+     - 0.04
+     - 0.04
+   * - Clock offset
+     - -0.30
+     - about -0.14
+   * - Delay needed after the flop's clock
+     - 0.49 to 0.59
+     - 0.20 to 0.30
+   * - Flop clock to Q, 10 to 25 fF
+     - 0.35 to 0.45
+     - 0.15 to 0.19
+   * - Left for hold repair
+     - up to 0.24
+     - up to 0.15
+
+Without the offset each of the 432 pins would need about 0.5 ns of delay
+cells at the slow corner. With it, a small delay cell or a weaker driver on
+the worst pins is enough. The offset at the fast corner scales with the
+buffer delays of the tree, which are about 0.45 times those at the slow
+corner.
+
+The offset costs the paths into the SRAMs 0.30 ns of setup slack, which they
+can spare. The read address and enable registers sit beside the macro, the
+write path has most of a cycle, and the SRAM's setup on address and data is
+negative at the slow corner. The read
+data changes no sooner than 1.8 ns after the SRAM clock at the fast corner,
+so the read-data registers see no hold risk from it.
+
+Counting the SRAM clock pins as sinks, the skew is the offset with its
+tolerance (at most 0.4 ns) plus the time by which the latest flop follows the
+mean. To keep the skew within 0.6 ns, no flop may arrive more than 0.2 ns
+after the mean.
+
+Clock tree
+----------
+
+Both clock pins sit on the north edge over the spine. Each tree has a trunk
+down the spine and branches along the two channels, with the SRAM clock pins
+on leaves of their own that are tuned for the offset above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Value
+   * - Insertion delay
+     - 3.0 ns or less
+   * - Skew
+     - 0.6 ns or less
+   * - Transition on the tree, slow corner
+     - 0.9 ns or less
+   * - Transition at the SRAM clock pins, slow corner
+     - 0.5 ns or less
+   * - SRAM clock offset
+     - 0.30 ns early, within 0.1 ns
+
+The SRAM's Liberty allows 0.595 ns at the slow corner and 0.38 ns at the
+fast corner on its clock and on every input pin, and its clock-to-output table
+ends there. The leaves are built to 0.5 ns to stay inside those tables, and
+as sharp as the tree allows, since the hold requirement grows with the clock
+slew. The tree is built to 0.9 ns in the base revision because it is frozen
+for the ECO revision, which tightens the transition limit to 0.9 ns.
+
+The registers behind the ports sit within the sign-off's port skew of the
+mean arrival, because the port budgets count from that mean. clk_cfg is
+balanced to clk_core, since the two domains trade data every cycle.
+
+Revisions
+---------
+
+The base revision tapes out with the targets of the requirements. The ECO
+revision answers a reliability review for a 15-year shipboard service life.
+Its approval is pending, so both revisions are delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Target
+     - Base
+     - ECO revision
+   * - Hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - Maximum transition, core nets
+     - 1.2 ns
+     - 0.9 ns
+   * - Hold buffers, share of cell area
+     - 6%
+     - 8%
+   * - West input and east output delay
+     - 2.9 ns and 3.3 ns
+     - same
+   * - AXI4-Lite input and output delay on clk_cfg
+     - 7.3 ns
+     - same
+   * - Clock skew and insertion delay
+     - 0.6 ns and 3.0 ns
+     - frozen
+   * - Static IR drop per rail
+     - 2%
+     - 2%
+   * - Utilization
+     - 52% at RTL freeze
+     - outline unchanged
+
+The ECO is a script on the routed base database. It adds or resizes cells,
+moves at most 2% of the instances and adds no flops. The RTL, clock tree,
+macros, outline and pins stay frozen. The ECO revision is accepted when it
+has no hold or transition violation under the new figures at the slow and
+fast corners, keeps a setup WNS of zero or better at the slow corner, and
+keeps hold buffers within 8% of the cell area.
+
+Both revisions are signed off under the level name ``scan_integrator``, as
+the variants ``base`` and ``eco`` of one configuration with the same limits.
+The testbench prints ``FIGURE mcells_per_s`` from its sustained workload and
+``FIGURE latency_cycles`` from every run.
