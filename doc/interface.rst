@@ -30,8 +30,9 @@ a valid/ready pair takes place at an edge where both are high.
    * - ``clk_cfg``
      - in
      - 
-     - Register clock, clk_core divided by two, rising edges aligned with
-       every other clk_core rising edge
+     - Register clock at half the clk_core frequency, divided from the
+       source of clk_core, rising edges aligned with every other clk_core
+       rising edge
    * - ``rst_core_n``
      - in
      - async
@@ -40,8 +41,8 @@ a valid/ready pair takes place at an edge where both are high.
    * - ``rst_cfg_n``
      - in
      - async
-     - Register reset, active low, released through a two-stage synchronizer
-       on clk_cfg
+     - Register reset, active low, asserted asynchronously, released through
+       a two-stage synchronizer on clk_cfg
    * - ``cell_valid``
      - in
      - clk_core
@@ -212,7 +213,8 @@ gaps or flags.
    * - 20
      - 5
      - 14
-     - 27.5 M cells/s
+     - 27.5 M cells/s (no shift set passes the enable check, see the
+       specification)
 
 History stream
 --------------
@@ -229,13 +231,12 @@ The history writer keeps the tags of the beat that it expects next.
    age 1 and Doppler bin 0. Beats before that are dropped.
 2. A beat whose dwell, row, age and Doppler tags equal the expected ones is
    written, and the expectation moves to the next beat in the order above.
-3. Any other beat is dropped. If the dropped beat's row lies before the
-   expected row (a negative signed distance, see History window), the
-   expectation does not change. Otherwise the writer expects age 1, Doppler
-   bin 0 of the row after the dropped beat's row (dwell and row taken from the
-   dropped beat, with the wrap above). The rows that were being written stay
-   incomplete. The writer never steps back to an earlier row, because such a
-   row would overwrite a slot that a cell may be reading.
+3. Any other beat is dropped. If it belongs to the expected row or to the
+   row after it, the writer then expects age 1, Doppler bin 0 of the row
+   after the dropped beat's row, and the rows that were being written stay
+   incomplete. A dropped beat of any other row leaves the expectation as it
+   is, because a step back or a jump ahead could overwrite a slot that a cell
+   is reading.
 4. When a cell is accepted whose first row lies after W (the window is then
    cleared, see History window), the writer also takes any beat of age 1 and
    Doppler bin 0 as the start of a new row, besides the expected beat, until
@@ -243,9 +244,11 @@ The history writer keeps the tags of the beat that it expects next.
    resumed at the cells' position start again at once.
 
 Every dropped beat sets ``FLAGS.BEAT_ORDER`` and is counted in
-``BEAT_DROP_COUNT``. One lost beat therefore costs its own row and, where the
-controller goes on with the rest of that row, nothing more: the next row
-is written normally.
+``BEAT_DROP_COUNT``. One lost beat therefore costs its own row, and the next
+row is written normally. Where the lost beat was the last one of its row,
+the first beat of the next row is dropped as well, and that row is lost too.
+A history controller that skips rows or restarts elsewhere is taken up again
+once the cells pass the expected row (rule 4).
 
 An age-1 or age-3 beat takes one write cycle. An age-2 beat takes two, and
 ``hist_ready`` is low in the cycle after an age-2 beat is written. It is
@@ -263,7 +266,8 @@ b - a. For each age the window keeps the last 16 row positions, and a row is
 held in slot ``row mod 16``. Writing the first beat of a row clears that
 slot.
 
-Let W be the row position of the next beat that the writer expects. A row at
+Let W be the row position of the next beat that the writer expects. Before
+the first beat after activation there is no W, and no row is complete. A row at
 position p is complete for age a when its slot holds position p, all 16
 beats of age a of that row have been written since the block became active,
 and W - p lies between 0 and 16. At 16 the slot still holds row p, because
@@ -423,7 +427,13 @@ still give their results at the fixed latency.
 The sticky flags and counters live in the core. The register block keeps a
 copy of them and of ``STATUS``, refreshed by a request and acknowledge
 handshake every few clk_cfg cycles, so a read shows the core's state of at
-most 16 clk_cfg cycles earlier. ``cfg_irq`` follows that copy.
+most 16 clk_cfg cycles earlier. ``cfg_irq`` follows that copy, one clk_cfg
+cycle behind it. A write of 1 to a ``FLAGS`` bit clears that bit of the copy
+at once, and a write of ``CLEAR_COUNTERS`` clears the copied counters at
+once. Copies taken in the core before the clear reached it are then ignored
+for those bits, so a cleared flag or counter never reappears from an old
+copy. A count event in the cycle in which the clear reaches the core is
+counted after the clear.
 
 Requests that meet
 ------------------

@@ -45,7 +45,7 @@ module history_writer (
   logic        written;
   logic        dropped;
   logic [18:0] distance_dropped;
-  logic        dropped_behind;
+  logic        dropped_near;
   logic        open_start;
   logic        open_start_next;
 
@@ -114,9 +114,10 @@ module history_writer (
   assign written_age = starts_sync ? 2'd1 : expected_age;
   assign written_doppler = starts_sync ? 4'd0 : expected_doppler;
 
-  // Keep the expectation when the dropped beat lies behind it, so that the writer never steps back
-  assign distance_dropped = expected_position - input_position;
-  assign dropped_behind = distance_dropped != 19'd0 && !distance_dropped[18];
+  // Move on only for a dropped beat of the expected row or the next one. A beat from anywhere else is
+  // taken as stray, because a step back or a jump ahead could overwrite a slot that a cell is reading.
+  assign distance_dropped = input_position - expected_position;
+  assign dropped_near = distance_dropped[18:1] == 18'd0;
 
   // Move the expectation to the next beat
   always_comb begin
@@ -135,7 +136,7 @@ module history_writer (
           age_next = written_age + 2'd1;
         end
       end
-    end else if (dropped && synced && !dropped_behind) begin
+    end else if (dropped && synced && dropped_near) begin
       position_next = input_position + 19'd1;
       age_next = 2'd1;
       doppler_next = 4'd0;
