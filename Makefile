@@ -1,6 +1,8 @@
 # Scan integrator build
 
 include tools/tools.mk
+include tools/poppy_xcheck.mk
+include scripts/signoff/signoff.mk
 
 .DEFAULT_GOAL := flow-place
 
