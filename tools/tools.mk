@@ -83,4 +83,37 @@ eqcheck: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
 	  > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
 
+# Equivalence of the placed netlist with the RTL
+# Scan is compared in function mode: scan_en is held low and the scan outputs, which the RTL ties low until the
+# chains are stitched, are taken off both sides.
+LAYOUT_NETLIST ?= $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base/3_place.v
+EQCHECK_LAYOUT_DIR = $(CURDIR)/build/eqcheck_layout
+
+.PHONY: eqcheck-layout
+eqcheck-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
+	rm -rf $(EQCHECK_LAYOUT_DIR)
+	mkdir -p $(EQCHECK_LAYOUT_DIR)/in
+	$(GATESYN) ref --top $(RTL_TOP) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) $(addprefix -I ,$(RTL_INCLUDES)) \
+	  --remove-port scan_out --findings $(EQCHECK_LAYOUT_DIR)/in/ref.findings -o $(EQCHECK_LAYOUT_DIR)/in/ref.v $(RTL_FILES)
+	$(PYTHON) scripts/drop_port.py scan_out $(LAYOUT_NETLIST) $(EQCHECK_LAYOUT_DIR)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(RTL_TOP)'" \
+	  "verilog_design2_top: '$(RTL_TOP)'" \
+	  "liberty_files: ['$(SLOW_CELLS)', '$(SLOW_SRAM)']" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_cfg']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: 8" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  > $(EQCHECK_LAYOUT_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_LAYOUT_DIR)) && $(EQCHECK) --config job.yaml
+
 .DEFAULT_GOAL := $(tools_default_goal)
