@@ -186,8 +186,8 @@ order of dwell, range and Doppler bin. The block accepts a cell when it is
 active (``STATUS.ACTIVE``) and at least P cycles have passed since the last
 accepted cell. A cell that comes sooner is dropped, sets ``FLAGS.OVERRUN``
 and is counted in ``OVERRUN_COUNT``, and the spacing still counts from the
-last accepted cell. A cell that arrives while the block is inactive is
-ignored and is not counted. A cell out of order, or a range that never
+last accepted cell, also across a disable and a new enable. A cell that
+arrives while the block is inactive is ignored and is not counted. A cell out of order, or a range that never
 arrives, is processed like any other cell, with the history that the window
 holds at that time. No check is made on the order of cells.
 
@@ -276,7 +276,11 @@ longer holds p. The window is cleared (every row
 incomplete) when the block becomes active, and when a cell is accepted whose
 first row, defined below, lies after W. The second rule keeps rows of an
 earlier scan from being taken as current after the history stream has
-stopped for a long time.
+stopped for a long time. For a cell accepted at edge n the comparison uses W
+as it stands after edge n, and the clear takes effect at edge n + 1; an age
+whose last beat is written at that same edge stays incomplete. An age whose
+last beat is written after the clear is complete again, since its earlier
+beats still hold their data.
 
 A cell at range r and dwell n needs, at each age, the rows from
 ``lo = max(0, (r - 24) div 4)`` to ``hi = min(255, (r + 24) div 4)`` of dwell
@@ -334,7 +338,8 @@ range modulo 8: two lanes of a group with different shifts must never reach
 the same bank. It also checks that every shift of an age in use lies within
 -24 to +24. A configuration that fails either check is refused: the block
 stays inactive and sets ``FLAGS.SCHEDULE_CONFLICT`` or ``FLAGS.SHIFT_RANGE``.
-Software clears ``CONTROL.ENABLE``, corrects the shifts and enables again.
+Where both checks fail, both flags are set. Software clears
+``CONTROL.ENABLE``, corrects the shifts and enables again.
 
 Any four hypotheses whose velocities (shift at age 1, with age 2 and 3 shifts
 of two and three times that) differ modulo 4 pass the check. The integer
@@ -367,8 +372,8 @@ read as zero and ignore writes. ``cfg_wstrb`` selects the bytes written.
      - ``STATUS``
      - RO
      - Bit 0 ``ACTIVE``: the core has accepted the configuration and takes
-       cells and beats. Bit 1 ``SYNCED``: the history writer has accepted a
-       beat since activation.
+       cells and beats. Bit 1 ``SYNCED``: the history writer has written a
+       beat since the last activation (it keeps its value while inactive).
    * - 0x008
      - ``FLAGS``
      - W1C
@@ -410,7 +415,8 @@ read as zero and ignore writes. ``cfg_wstrb`` selects the bytes written.
        23:16 age 3. Reset 0.
 
 Bits not listed read as zero. ``SHIFT`` and ``DECAY`` exist for h from 0 to
-H-1; higher addresses in their ranges are unmapped.
+H-1; higher addresses in their ranges are unmapped, so a write there is
+ignored with OKAY even while enabled.
 
 Enable and configuration copy
 -----------------------------
