@@ -102,3 +102,15 @@ check-floorplan-cases:
 	fi
 	@grep "res_valid is on the south edge" build/south_pin.log
 	@echo "south_pin.def: rejected for its south pin"
+
+# Landing checks, as .ci/run calls them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off of the base revision, from the netlist to GDS
+SIGNOFF_OUT ?= build/signoff/scan_integrator-base
+.PHONY: signoff
+signoff: flow-final flow-image-routed
+	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory own-checks own-checks-bad

@@ -62,6 +62,11 @@ set config_inputs [get_ports cfg_* -filter "direction == input"]
 set config_outputs [get_ports cfg_* -filter "direction == output"]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
+# Chains 0 to 5 hold clk_core registers and chains 6 and 7 clk_cfg registers, as the layout flow stitches them.
+set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set config_test_inputs [get_ports {scan_in[6] scan_in[7]}]
+set config_test_outputs [get_ports {scan_out[6] scan_out[7]}]
 
 # Drivers and loads
 # The tester drives and loads every port alike in scan shift.
@@ -95,6 +100,7 @@ if {$constraint_mode eq "shift"} {
     set east_output_budget 10.0
     set config_budget 10.0
     set test_budget 10.0
+    set config_test_budget 10.0
 } else {
     set west_input_budget 2.9
     set west_output_budget 3.3
@@ -102,8 +108,10 @@ if {$constraint_mode eq "shift"} {
     set config_budget 7.3
     if {$constraint_mode eq "func"} {
         set test_budget 7.3
+        set config_test_budget 7.3
     } else {
         set test_budget [expr {0.25 * $core_period}]
+        set config_test_budget [expr {0.25 * $config_period}]
     }
 }
 
@@ -118,9 +126,11 @@ port_budget output $core_reference $east_output_budget $east_outputs
 port_budget input $config_reference $config_budget $config_inputs
 port_budget output $config_reference $config_budget $config_outputs
 
-# Test ports on clk_core
-port_budget input $core_reference $test_budget $test_inputs
-port_budget output $core_reference $test_budget $test_outputs
+# Test ports on the clock of their chain
+port_budget input $core_reference $test_budget $core_test_inputs
+port_budget output $core_reference $test_budget $core_test_outputs
+port_budget input $config_reference $config_test_budget $config_test_inputs
+port_budget output $config_reference $config_test_budget $config_test_outputs
 
 # Resets
 # rst_core_n and rst_cfg_n are asynchronous. Bound each raw reset to one function-mode core period on its way to
@@ -130,22 +140,24 @@ set_max_delay -ignore_clock_latency 7.27 -from $resets
 set_false_path -hold -from $resets
 
 # Scan chain ends in function mode
-# With scan_en low no register samples scan_in and no receiver samples scan_out, but both paths stay timed, also
-# into a chain of the other clock. Two core cycles let a test port's 7.3 ns budget fit a 7.27 ns clock. Before the
-# chains are stitched, scan_in drives nothing and scan_out is tied low, so there is nothing to relax.
+# With scan_en low no register samples scan_in and no receiver samples scan_out, but both paths stay timed. Two
+# clk_core cycles let the 7.3 ns budget of a clk_core chain's ports fit the 7.27 ns clock; the clk_cfg chains need
+# no exception. The equivalence of the placed netlist with the RTL, in which scan_in is unread and scan_out tied
+# low, holds scan_en low and so proves that neither path carries function data. Before the chains are stitched,
+# scan_in drives nothing and scan_out is tied low, so there is nothing to relax.
 set stitched 0
 if {$constraint_mode eq "func"} {
     set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]
 }
 if {$stitched} {
-    # A chain's first register samples scan_in only while scan_en is high
-    set_multicycle_path -setup 2 -from [get_ports scan_in*]
+    # A clk_core chain's first register samples scan_in only while scan_en is high
+    set_multicycle_path -setup 2 -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
     # Keep the hold check on the first edge
-    set_multicycle_path -hold 1 -from [get_ports scan_in*]
-    # A chain's last register drives scan_out, which is sampled only while scan_en is high
-    set_multicycle_path -setup 2 -to [get_ports scan_out*]
+    set_multicycle_path -hold 1 -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+    # A clk_core chain's last register drives scan_out, which is sampled only while scan_en is high
+    set_multicycle_path -setup 2 -to $core_test_outputs
     # Keep the hold check on the first edge
-    set_multicycle_path -hold 1 -to [get_ports scan_out*]
+    set_multicycle_path -hold 1 -to $core_test_outputs
 }
 
 unset constraint_mode

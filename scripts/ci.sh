@@ -1,0 +1,51 @@
+#!/bin/bash
+# Landing checks
+# Runs each step to its end, prints its verdict, and closes with the count of steps passed and failed.
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "== $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log"
+    fi
+}
+
+# Check the sign-off command's verdict line as well as its exit code
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 0 ] && tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|PARTIAL)"
+}
+
+step signoff-function signoff_step build/ci/signoff-function.out run signoff/scan_integrator.toml \
+    --only lock,design,bench,mutants -j 12 --out build/signoff-ci
+step schedule python3 tests/schedule/check_schedule.py
+step flow-place make flow-place
+step eqcheck-layout make eqcheck-layout
+step signoff-early signoff_step build/ci/signoff-early.out run signoff/scan_integrator.toml \
+    --early build/orfs/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def -j 12
+step check-floorplan make check-floorplan
+step check-floorplan-cases make check-floorplan-cases
+step check-x-reset make check-x-reset check-x-reset-bad
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
