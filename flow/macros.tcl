@@ -38,13 +38,16 @@ puts "Spine between the macro blocks: [format %.2f $spine] um"
 # Rows: age 3 on the south edge with its pins up, ages 2 and 1 back to back
 # with their pins down and up, so that each pin edge faces a channel. The two
 # channels share what the macro rows leave, and age 2 starts on a row.
-set free_height [expr {$core_top - $core_bottom - 3 * $macro_height}]
+# Keep one row between the back-to-back rows: abutted, the SRAMs' edge NWell
+# and Metal2 shapes break NW.b1 (1.8 um) and M2.b (0.21 um) all along the seam.
+set back_gap $row_height
+set free_height [expr {$core_top - $core_bottom - 3 * $macro_height - $back_gap}]
 set age2_y [expr {$core_bottom + \
   round(($macro_height + $free_height / 2) / $row_height) * $row_height}]
-set row_y [list [expr {$age2_y + $macro_height}] $age2_y $core_bottom]
+set row_y [list [expr {$age2_y + $macro_height + $back_gap}] $age2_y $core_bottom]
 set row_orientation {MX R0 MX}
 puts "South channel: [format %.2f [expr {$age2_y - $core_bottom - $macro_height}]] um,\
-  north channel: [format %.2f [expr {$core_top - $age2_y - 2 * $macro_height}]] um"
+  north channel: [format %.2f [expr {$core_top - $age2_y - 2 * $macro_height - $back_gap}]] um"
 
 # Place each macro on the manufacturing grid and fix it
 set grid [ord::dbu_to_microns [[ord::get_db_tech] getManufacturingGrid]]
