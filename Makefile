@@ -114,3 +114,21 @@ SIGNOFF_OUT ?= build/signoff/scan_integrator-base
 signoff: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
+
+# Picture for the README, made from the routed layout and reduced to 640 px and 32 colours
+.PHONY: doc-image
+doc-image: flow-image-routed
+	convert build/scan_integrator_routed.png -resize 640x -colors 32 doc/images/scan_integrator_routed.png
+
+# Scan chain targets: count, clocks, balance and chain ends
+.PHONY: check-scan-chains check-scan-chains-cases
+check-scan-chains: flow-place
+	python3 scripts/check_scan_chains.py $(FLOW_RESULTS)/scan_chains.txt
+
+check-scan-chains-cases:
+	@if python3 scripts/check_scan_chains.py tests/cases/scan_chains_mixed.txt > build/scan_chains_mixed.log 2>&1; then \
+	  echo "scan_chains_mixed.txt passed the scan chain check"; exit 1; \
+	fi
+	@grep "chain 1 mixes clocks" build/scan_chains_mixed.log
+	@grep "chain 2 ends on a synchronizer's first stage" build/scan_chains_mixed.log
+	@echo "scan_chains_mixed.txt: rejected"

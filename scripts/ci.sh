@@ -44,6 +44,7 @@ step signoff-early signoff_step build/ci/signoff-early.out run signoff/scan_inte
     --early build/orfs/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def -j 12
 step check-floorplan make check-floorplan
 step check-floorplan-cases make check-floorplan-cases
+step check-scan-chains make check-scan-chains check-scan-chains-cases
 step check-x-reset make check-x-reset check-x-reset-bad
 
 echo "failed steps:${failures:- none}"
