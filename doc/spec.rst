@@ -129,11 +129,12 @@ cycle. The count is chosen by the rule below.
   -1 to 2 and 5 to 8, which passes because each group of four consecutive
   velocities is distinct modulo 4.
 
-.. Result of the trial synthesis: enter the count chosen, with the cell area
-   and placed slack of each trial, in the paragraph below.
-
-The trial synthesis results and the count chosen are entered here once the
-trials have run.
+The trial syntheses of commit ``e59a365`` gave 22,985 cells (366,920 um2 of
+standard cells) at H = 12, 24,455 cells (397,202 um2) at H = 16 and 26,249
+cells (431,725 um2) at H = 20, each with the 12 SRAMs. H = 16 met setup at
+the slow corner after placement with +1.20 ns, so H = 16 is kept. Its routed
+design holds about 30,900 cells, against the estimate of 31,000. The
+figures are in the run record Trial synthesis and the hypothesis count.
 
 Units
 -----
