@@ -29,7 +29,20 @@
     "top": "scan_integrator_tb",
     "files": ["tb/scan_integrator_model.sv", "tb/scan_integrator_tb.sv"],
     "inc": [],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=gaps +seed=2",
+      "+test=gaps +seed=12",
+      "+test=history +seed=3",
+      "+test=window +seed=9",
+      "+test=registers +seed=4",
+      "+test=clears +seed=10",
+      "+test=cases +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_cfg +seed=7",
+      "+test=reset_sweep +seed=8"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/scan_integrator_model.sv",

@@ -457,9 +457,12 @@ Requests that meet
        first. One write and one read are handled at a time.
    * - Software clears a flag in the cycle that the core sets it
      - The clear reaches the core a few cycles after the write. An event up
-       to the write's edge is cleared, an event 8 or more clk_core cycles
-       after the write response sets the flag again, and in between the
-       order is free. The same holds for ``CLEAR_COUNTERS``.
+       to the write's edge is cleared, an event 48 or more clk_core cycles
+       after the write response is taken sets the flag again, and in
+       between the order is free. Clears of one bit pass one request and
+       acknowledge handshake at a time, so a clear written while the one
+       before it is still on its way can take about 32 cycles to reach the
+       core. The same holds for ``CLEAR_COUNTERS``.
    * - Shift or decay write while ``ENABLE`` is 1
      - No effect, SLVERR
    * - History write and a cell read of one row slot
@@ -478,8 +481,9 @@ Requests that meet
        at the next row
    * - History that stops, or falls far behind
      - Cells go on with missing history for each age whose rows are not
-       complete; when the history resumes, the first row that it sends is
-       dropped and the one after it is written
+       complete. Once the cells have passed the expected row, the history
+       is taken up again at the first beat of age 1 and Doppler bin 0 that
+       it sends (History stream, rule 4)
 
 Resets
 ------
