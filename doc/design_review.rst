@@ -54,8 +54,9 @@ First review
      - High
      - SRAM leaves are built to 0.5 ns or less at the slow corner, and SRAM
        input nets are held to the macro's limits.
-     - Own clock-slew measurement over every tree pin, the 24 SRAM clock
-       pins included, at every corner and mode. Sign-off check electrical.
+     - Own check ``make check-clock-tree`` (slew at every tree pin, the 24
+       SRAM clock pins included, at every corner and mode). Sign-off check
+       electrical.
    * - R5
      - At H = 20 the latency is 9 + 5 = 14 cycles, and an added stage in both
        the multiply and the lane sum gives 16, over the limit of 15.
@@ -131,10 +132,10 @@ First review
        early macro clock that is about 0.5 ns of delay cells a pin, against
        the 6% hold-buffer share.
      - Medium
-     - The SRAMs are clocked 0.3 ns early, which also helps the read-data
-       path. Write masks are tied to all ones.
-     - Own skew script (macro clock offset). Own hold-buffer share script.
-       Sign-off check slack (hold).
+     - The SRAMs are clocked about 0.35 ns early, which also helps the
+       read-data path. Write masks are tied to all ones.
+     - Own checks ``make check-clock-tree`` (macro clock offset) and
+       ``make check-hold-share``. Sign-off check slack (hold).
 
 Second review
 -------------
@@ -153,19 +154,21 @@ Second review
        so the history stopped until the stream came round to it a scan later,
        or for good.
      - High
-     - After a dropped beat the writer expects the first beat of the row
-       after the dropped beat's row (Scan integrator interface, History
-       stream).
-     - Bench run history (skipped, repeated, swapped and mistagged beats).
+     - After a dropped beat of the expected row or the next one, the writer
+       expects the first beat of the row after the dropped beat's row; a
+       beat of any other row is taken as stray (Scan integrator interface,
+       History stream).
+     - Bench runs history and window (one lost beat costs one row, stray
+       beats at every power-of-two distance, a skipped last beat).
    * - S2
      - After half a scan without history, rows of an earlier scan still in
        the window passed as complete, and ``hist_ready`` stayed low for a
        controller that had recovered further on.
      - High
      - A row is complete only when its slot holds its exact position within
-       0 to 15 rows behind W. The window is cleared when a cell passes W, and
-       ``hist_ready`` is low only while W is 16 to 31 rows ahead of the
-       cell's first row.
+       0 to 16 rows behind W. The window is cleared when a cell passes W, the
+       writer then takes the next row start, and ``hist_ready`` is low only
+       while W is 16 to 31 rows ahead of the cell's first row.
      - Bench run history (history stops and resumes further on, stale rows
        stay out after the window clears).
    * - S3
