@@ -755,10 +755,10 @@ estimate until it is timed with extracted parasitics.
      - -5.66
    * - Left for the wire and the clock difference
      - 1.09
-   * - SRAM clock 0.30 ns early
-     - +0.30
+   * - SRAM clock 0.35 ns early
+     - +0.35
    * - Left with the planned offset
-     - 1.39
+     - 1.44
 
 No logic goes between a ``B_DOUT`` pin and its register, and each register
 sits within 30 um of its pin, so the wire takes a few tens of picoseconds.
@@ -767,7 +767,7 @@ SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins (``A_CLK`` and ``B_CLK`` of the twelve macros) arrive
-0.30 ns before the mean clock arrival at the flops, within 0.1 ns, at the
+0.35 ns before the mean clock arrival at the flops, within 0.1 ns, at the
 slow corner. The offset helps the read-data path above and the SRAM input
 hold, and is bounded by the skew target.
 
@@ -792,17 +792,17 @@ net, ``A_ADDR``, ``A_DIN``, ``B_MEN`` and ``B_REN`` on one net, ``B_ADDR``),
      - 0.04
      - 0.04
    * - Clock offset
-     - -0.30
-     - about -0.14
+     - -0.35
+     - about -0.16
    * - Delay needed after the flop's clock
-     - 0.49 to 0.59
-     - 0.20 to 0.30
+     - 0.44 to 0.54
+     - 0.18 to 0.28
    * - Flop clock to Q, 10 to 25 fF
      - 0.35 to 0.45
      - 0.15 to 0.19
    * - Left for hold repair
-     - up to 0.24
-     - up to 0.15
+     - up to 0.19
+     - up to 0.13
 
 Without the offset each of the 432 pins would need about 0.5 ns of delay
 cells at the slow corner. With it, a small delay cell or a weaker driver on
@@ -810,7 +810,7 @@ the worst pins is enough. The offset at the fast corner scales with the
 buffer delays of the tree, which are about 0.45 times those at the slow
 corner.
 
-The offset costs the paths into the SRAMs 0.30 ns of setup slack, which they
+The offset costs the paths into the SRAMs 0.35 ns of setup slack, which they
 can spare. The read address and enable registers sit beside the macro, the
 write path has most of a cycle, and the SRAM's setup on address and data is
 negative at the slow corner. The read
@@ -818,9 +818,9 @@ data changes no sooner than 1.8 ns after the SRAM clock at the fast corner,
 so the read-data registers see no hold risk from it.
 
 Counting the SRAM clock pins as sinks, the skew is the offset with its
-tolerance (at most 0.4 ns) plus the time by which the latest flop follows the
-mean. To keep the skew within 0.6 ns, no flop may arrive more than 0.2 ns
-after the mean.
+tolerance (at most 0.45 ns) plus the time by which the latest flop follows
+the mean. To keep the skew within 0.6 ns, no flop may arrive more than
+0.15 ns after the mean.
 
 Clock tree
 ----------
@@ -844,7 +844,7 @@ on leaves of their own that are tuned for the offset above.
    * - Transition at the SRAM clock pins, slow corner
      - 0.5 ns or less
    * - SRAM clock offset
-     - 0.30 ns early, within 0.1 ns
+     - 0.35 ns early, within 0.1 ns
 
 The SRAM's Liberty allows 0.595 ns at the slow corner and 0.38 ns at the
 fast corner on its clock and on every input pin, and its clock-to-output table
