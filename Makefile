@@ -110,9 +110,11 @@ ci:
 
 # Whole sign-off of the base revision, from the netlist to GDS
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: flow-final flow-image-routed
-	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT)
+	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
 
 # Picture for the README, made from the routed layout and reduced to 640 px and 32 colours

@@ -23,14 +23,16 @@ export CORNERS = slow fast
 # The core holds the standard cells and the twelve macros at 52% utilization,
 # in a rectangle twice as wide as it is high:
 #   macros  12 x 419.95 x 136.97 um           =   690,257 um2
-#   cells   estimate after scan, tree, repair  =   CELL_AREA_UM2
+#   cells   after scan, tree and repair        =   CELL_AREA_UM2
 #   core    (cells + macros) / 0.52, width = sqrt(2 x core), height = width / 2
-# With 450,000 um2 of cells that is 2,094 x 1,047 um. The height is rounded to
+# At RTL freeze the routed design of the frozen RTL held 514,000 um2 of cells
+# without fill (run record Clock trees, routing and GDS), so the core is
+# 2,154.72 x 1,077.30 um. The height is rounded to
 # whole rows (3.78 um) and the width to whole sites (0.48 um). The core sits
 # three rows above the die's edge and 21 sites inside its sides, because the
 # rows start on the row grid of the die; both margins are also whole numbers
 # of Metal1 to Metal5 tracks.
-CELL_AREA_UM2 ?= 450000
+CELL_AREA_UM2 ?= 514000
 MACRO_AREA_UM2 = 690257
 UTILIZATION = 0.52
 CORE_MARGIN_X_UM = 10.08
