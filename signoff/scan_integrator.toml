@@ -52,8 +52,3 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives e
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
 reason = "no register field lies above bit 23"
-
-[[coverage.exclude]]
-module = "reset_synchronizer"
-text = ["assign reset_out_n = test_mode ? reset_in_n : second_stage;"]
-reason = "the bypass arm acts only with test_mode high, which function mode never sets; the scan flush of every chain on the final netlist runs with it"

@@ -41,8 +41,8 @@ the row says otherwise. "Sign-off" names a check of the `signoff` command,
 | Placed cells | about 31,000 | 31,901 | sign-off placement |
 | Throughput | 27 M cells/s | 34.38 M cells/s | testbench workload run |
 | Latency | 15 cycles at most, equal for every cell | 13 cycles for every cell | testbench, every run |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Scan | 8 chains, no clock mixed | 8 chains of 493 to 551 flops, each flushed | own check-scan-shift |
@@ -60,11 +60,11 @@ Open:
   buffers) is not started.
 - The kit's DRC extra rules and density rules were not run; sign-off leaves
   the extra rules out for a design of over 10,000 cells, as at a release.
-- Four mutants survive (the bar is met): the snapshot acknowledge and arrival
-  stuck-at mutants only refresh the register copy sooner, a synchronizer
-  output without reset settles within any reset of the stated length, and
-  the reset bypass arm acts only with `test_mode` high. The first three change
-  nothing that the interface specification defines at the ports.
+- Three mutants survive (the bar is met): the snapshot acknowledge and
+  arrival stuck-at mutants only refresh the register copy sooner, and a
+  synchronizer output without reset settles within any reset of the stated
+  length. None changes what the interface specification defines at the
+  ports, so no test of the specification can see them.
 - The hand-off views beyond GDS, DEF, netlist, SPEF and SDC (LEF and Liberty
   abstracts) are not yet made by the Makefile.
 
