@@ -19,7 +19,10 @@ Utilization was 54.9%, against 52% at RTL freeze, because the cell estimate
 was 450,000 um2 and the routed design held 514,000 um2. The outline was then
 sized from that area (commit ``78a4f9a``): core 2,154.72 x 1,077.30 um.
 
-Run 06, commit ``78a4f9a``, at RTL freeze, with ``--record``. Excerpt of the
+Run 06, commit ``78a4f9a``, at RTL freeze, with ``--record``. The whole
+``make signoff`` took 12.5 minutes of wall time with 12 cores for the
+sign-off command (flow to GDS about 2 minutes, sign-off about 8, own checks
+about 2). Excerpt of the
 sign-off report::
 
     PASS  lock         2 of 2 items passed
