@@ -55,8 +55,8 @@ EQCHECK_HINTS ?= $(SYNTH_DIR)/stages
 EQCHECK_DIR = $(CURDIR)/build/eqcheck
 EQCHECK_WALL_S = 3600
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
+.PHONY: equivalence
+equivalence: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top $(RTL_TOP) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) $(addprefix -I ,$(RTL_INCLUDES)) \
@@ -89,8 +89,8 @@ eqcheck: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
 LAYOUT_NETLIST ?= $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base/3_place.v
 EQCHECK_LAYOUT_DIR = $(CURDIR)/build/eqcheck_layout
 
-.PHONY: eqcheck-layout
-eqcheck-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
+.PHONY: equivalence-layout
+equivalence-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
 	rm -rf $(EQCHECK_LAYOUT_DIR)
 	mkdir -p $(EQCHECK_LAYOUT_DIR)/in
 	$(GATESYN) ref --top $(RTL_TOP) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) $(addprefix -I ,$(RTL_INCLUDES)) \
