@@ -1,7 +1,7 @@
 # Scan integrator build
 
 include tools/tools.mk
-include tools/poppy_xcheck.mk
+include tools/reset_xcheck.mk
 include scripts/signoff/signoff.mk
 
 .DEFAULT_GOAL := flow-place

@@ -39,7 +39,7 @@ step signoff-function signoff_step build/ci/signoff-function.out run signoff/sca
     --only lock,design,bench,mutants -j 12 --out build/signoff-ci
 step schedule python3 tests/schedule/check_schedule.py
 step flow-place make flow-place
-step eqcheck-layout make eqcheck-layout
+step equivalence-layout make equivalence-layout
 step signoff-early signoff_step build/ci/signoff-early.out run signoff/scan_integrator.toml \
     --early build/orfs/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def -j 12
 step check-floorplan make check-floorplan
