@@ -1,5 +1,5 @@
 # Scan integrator sign-off configuration
-include = "signoff/scan_integrator.limits.toml"
+include = ["signoff/scan_integrator.limits.toml", "signoff/$variant.toml"]
 name = "scan_integrator-$variant"
 design = "design.json"
 patience = 3
@@ -10,25 +10,12 @@ related_clocks = [["clk_core", "clk_cfg"]]
 [vars]
 variant = "base"
 
-[files]
-synth = "build/synth/scan_integrator.synth.v"
-def = "build/orfs/results/ihp-sg13g2/scan_integrator/$variant/6_final.def"
-gds = "build/orfs/results/ihp-sg13g2/scan_integrator/$variant/6_final.gds"
-
 # The extra rules run on one core for over half an hour here; a release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
