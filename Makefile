@@ -116,6 +116,40 @@ SIGNOFF_FLAGS ?=
 signoff: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory handoff check-handoff
+	$(MAKE) --no-print-directory handoff check-handoff FLOW_RESULTS=$(ECO_RESULTS) \
+	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco HANDOFF_SCRATCH=$(CURDIR)/build/handoff_scratch/eco
+
+# ECO revision on the routed base
+# The ECO starts from the base's final database and never writes into the base results. It has no rule that
+# rebuilds the base, so run flow-final first. The base DEF is copied beside it as the start of the frozen checks.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/eco
+ECO_START_DEF = $(CURDIR)/build/eco/base_6_final.def
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/scan_integrator-base/parasitics
+# Repair hold to 30 ps beyond the uncertainty, since the new nets are only estimated until sign-off extracts them
+ECO_HOLD_MARGIN ?= 0.03
+ECO_SDC = $(CURDIR)/eco/layout.sdc
+ECO_FLOW = $(FLOW) FLOW_VARIANT=eco BASE_RESULTS=$(FLOW_RESULTS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SDC_FILE=$(ECO_SDC)
+
+.PHONY: eco eco-signoff
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def eco/eco.tcl $(ECO_SDC) \
+    eco/func.sdc eco/shift.sdc $(FLOW_SDC)
+	mkdir -p $(ECO_RESULTS) $(dir $(ECO_START_DEF))
+	cp $(FLOW_RESULTS)/6_final.def $(ECO_START_DEF)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
+
+# The frozen checks compare with the base, and the hold buffers may take 8% of the cell area
+eco-signoff: eco
+	signoff run signoff/scan_integrator.toml -D variant=eco -j 6 --out build/signoff/scan_integrator-eco $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-hold-share OWN_RESULTS=$(ECO_RESULTS) HOLD_SHARE_LIMIT_PCT=8
 
 # Picture for the README, made from the routed layout and reduced to 640 px and 32 colours
 .PHONY: doc-image
@@ -134,3 +168,90 @@ check-scan-chains-cases:
 	@grep "chain 1 mixes clocks" build/scan_chains_mixed.log
 	@grep "chain 2 ends on a synchronizer's first stage" build/scan_chains_mixed.log
 	@echo "scan_chains_mixed.txt: rejected"
+
+# Hand-off views of the routed base database
+# The flow's abstract step writes each Liberty view in a session of its own with one corner loaded, because with
+# several corners loaded every view gets the slow corner's clock-to-output. The views are timed in function mode
+# from a copy of the constraints without the set_driving_cell lines, which the timing model would otherwise count
+# into every arc.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch
+HANDOFF_CORNERS = slow typ fast
+corner_slow = slow_1p08V_125C
+corner_typ = typ_1p20V_25C
+corner_fast = fast_1p32V_m40C
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_integrator_$(corner_$(corner)).lib)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v spef sdc pin_order.txt) $(HANDOFF_LIBS)
+view_results = $(HANDOFF_SCRATCH)/$(1)/results/ihp-sg13g2/scan_integrator/base
+
+.PHONY: handoff check-handoff handoff-clean
+handoff: $(HANDOFF_VIEWS)
+
+# Copy the constraints for the views
+$(HANDOFF_SCRATCH)/constraints/func.sdc: constraints/func.sdc constraints/scan_integrator.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell constraints/scan_integrator.sdc > $(@D)/scan_integrator.sdc
+	cp constraints/func.sdc $@
+
+# Write one corner's abstract
+# The step reads 6_final.sdc from its results folder, so each corner gets a folder that links the routed database
+# and its parasitics and holds that file. The SDC propagates the clocks and takes its port budgets from the
+# registers' mean arrival only once it is told that the tree is built.
+$(HANDOFF_SCRATCH)/%/scan_integrator.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+    $(HANDOFF_SCRATCH)/constraints/func.sdc
+	rm -rf $(HANDOFF_SCRATCH)/$*
+	mkdir -p $(call view_results,$*)
+	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(call view_results,$*)
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(HANDOFF_SCRATCH)/constraints/func.sdc \
+	  > $(call view_results,$*)/6_final.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(HANDOFF_SCRATCH)/$* NUM_CORES=4 CORNERS=$* do-generate_abstract
+	grep -q "^ *cell *( *\"*scan_integrator\"* *)" $(call view_results,$*)/scan_integrator_$*.lib
+	cp $(call view_results,$*)/scan_integrator_$*.lib $@
+	cp $(call view_results,$*)/scan_integrator.lef $(HANDOFF_SCRATCH)/$*/scan_integrator.lef
+
+$(HANDOFF_DIR)/scan_integrator_$(corner_slow).lib: $(HANDOFF_SCRATCH)/slow/scan_integrator.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_integrator_$(corner_typ).lib: $(HANDOFF_SCRATCH)/typ/scan_integrator.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_integrator_$(corner_fast).lib: $(HANDOFF_SCRATCH)/fast/scan_integrator.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Take the abstract LEF from the slow corner's session
+$(HANDOFF_DIR)/scan_integrator.lef: $(HANDOFF_SCRATCH)/slow/scan_integrator.lib
+	mkdir -p $(@D)
+	cp $(HANDOFF_SCRATCH)/slow/scan_integrator.lef $@
+
+$(HANDOFF_DIR)/scan_integrator.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_integrator.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# The flow extracts one SPEF, so every corner shares it
+$(HANDOFF_DIR)/scan_integrator.spef: $(FLOW_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Inline the common constraints, since func.sdc finds them beside itself
+$(HANDOFF_DIR)/scan_integrator.sdc: constraints/func.sdc constraints/scan_integrator.sdc
+	mkdir -p $(@D)
+	awk '/^source .*scan_integrator\.sdc/ { while ((getline line < "constraints/scan_integrator.sdc") > 0) print line; next } \
+	  { print }' constraints/func.sdc > $@
+
+$(HANDOFF_DIR)/scan_integrator.pin_order.txt: $(ROUTED_DEF) scripts/pin_order.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(ROUTED_DEF) $@
+
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(ROUTED_DEF)
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
