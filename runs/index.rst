@@ -75,6 +75,16 @@ something is listed under the table.
      - 0
      - 522,770
 
+   * - 07 ECO and both sign-offs
+     - ``a2ea197``
+     - ECO routed, sign-off of both revisions
+     - +0.917 (ECO), +0.829 (base)
+     - 0
+     - +0.055 (ECO, 60 ps), +0.058 (base)
+     - 
+     - 0
+     - 523,175 (ECO)
+
 Records:
 
 * 01-trial-synthesis.rst: Trial synthesis and the hypothesis count
@@ -82,3 +92,4 @@ Records:
 * 03-clock-tree-and-route.rst: Clock trees, routing and GDS
 * 04-first-signoff.rst: First sign-off of the routed layout
 * 05-whole-signoff.rst: Whole sign-off runs
+* 06-eco.rst: ECO revision

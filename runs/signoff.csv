@@ -15,3 +15,19 @@ scan_integrator-base,setup_slack_ns,0.828841
 scan_integrator-base,synth_cells,24680
 scan_integrator-base,timed_endpoints,19190
 scan_integrator-base,wire_length_um,2.10702e+06
+scan_integrator-eco,bench_latency_cycles,13
+scan_integrator-eco,bench_mcells_per_s,34.38
+scan_integrator-eco,cell_area_um2,523175
+scan_integrator-eco,core_area_um2,2.32128e+06
+scan_integrator-eco,die_area_um2,2.39232e+06
+scan_integrator-eco,excepted_endpoints,2608
+scan_integrator-eco,exceptions,10
+scan_integrator-eco,hold_slack_ns,0.055338
+scan_integrator-eco,max_delays_ns,7.27
+scan_integrator-eco,multicycles,3
+scan_integrator-eco,period_ns,7.27
+scan_integrator-eco,power_mw,44.6585
+scan_integrator-eco,setup_slack_ns,0.916897
+scan_integrator-eco,synth_cells,24680
+scan_integrator-eco,timed_endpoints,19190
+scan_integrator-eco,wire_length_um,2.09543e+06

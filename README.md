@@ -16,8 +16,9 @@ age 3 on the south edge, and the datapath in the spine and the two channels.
 
 ## Targets and results
 
-Figures are from the whole sign-off of run 06 (commit `78a4f9a`, the RTL
-freeze, see [runs/05-whole-signoff.rst](runs/05-whole-signoff.rst)) at the
+Figures are from the whole sign-off of the base revision in runs 06 and 07
+(commits `78a4f9a` and `a2ea197`, identical figures, see
+[runs/05-whole-signoff.rst](runs/05-whole-signoff.rst)) at the
 slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
 the row says otherwise. "Sign-off" names a check of the `signoff` command,
 "own" one of the project's scripts in `scripts/signoff/`.
@@ -49,15 +50,22 @@ the row says otherwise. "Sign-off" names a check of the `signoff` command,
 
 ## What is closed and what is open
 
-The base revision is signed off: `make signoff` at commit `78a4f9a` gave
-`SIGNOFF PASS scan_integrator-base` with every check of the `signoff` command,
-and every own check passed. The RTL is frozen at commit `78a4f9a`; later RTL
-changes need a reason from a report, a review or a failing test.
+Both revisions are signed off. `make signoff` at commit `a2ea197` gave
+`SIGNOFF PASS scan_integrator-base` and `SIGNOFF PASS scan_integrator-eco`
+with every check of the `signoff` command, every own check passed, and the
+hand-off views of both revisions were built and checked. The RTL is frozen
+at commit `78a4f9a`; later RTL changes need a reason from a report, a review
+or a failing test.
+
+The ECO revision (run 07, [runs/06-eco.rst](runs/06-eco.rst)) is a script on
+the routed base database. With 60 ps of hold uncertainty and a 0.9 ns
+transition limit it added 46 cells, resized 19 and moved 1 of 31,913: worst
+hold slack +0.055 ns, setup +0.917 ns, no transition over 0.9 ns, hold
+buffers 1.84% of cell area (limit 8%). The sign-off of the ECO freezes logic,
+clock tree, pins, pin order and outline against the base.
 
 Open:
 
-- The ECO revision (60 ps hold uncertainty, 0.9 ns transition limit, 8% hold
-  buffers) is not started.
 - The kit's DRC extra rules and density rules were not run; sign-off leaves
   the extra rules out for a design of over 10,000 cells, as at a release.
 - Three mutants survive (the bar is met): the snapshot acknowledge and
@@ -65,8 +73,12 @@ Open:
   synchronizer output without reset settles within any reset of the stated
   length. None changes what the interface specification defines at the
   ports, so no test of the specification can see them.
-- The hand-off views beyond GDS, DEF, netlist, SPEF and SDC (LEF and Liberty
-  abstracts) are not yet made by the Makefile.
+- The Liberty views leave out the two-cycle exceptions to `scan_out[0]` to
+  `scan_out[5]` (the timing model drops exceptions with `-to`), so those arcs
+  are pessimistic. The ECO views are timed with the base constraints; the
+  ECO's own constraints are `eco/func.sdc` and `eco/shift.sdc`.
+- The flow extracts one SPEF, so the hand-off has one parasitics file; the
+  sign-off command extracts each corner afresh.
 
 ## Working with the repository
 
@@ -81,15 +93,19 @@ equivalence checker, and the versions in use, are listed in
 | `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan, scan-chain and reset checks. It ends with a line `N passed, N failed`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
-| `make signoff` | The whole flow to GDS, the sign-off command on it, and the project's own checks |
+| `make signoff` | The whole flow to GDS, the sign-off command on it, the project's own checks, the ECO and its sign-off, and the hand-off views of both revisions |
+| `make eco`, `make eco-signoff` | The ECO script on the routed base, and its sign-off |
+| `make handoff`, `make check-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order under `build/handoff/` |
 | `make own-checks` | Clock skew, insertion and slew, hold-buffer share, utilization, no TopMetal2, scan flush and four-state reset check, each on the final layout |
 
-The build folder is `build/`. The hand-off views come from `make flow-final`
-under `build/orfs/results/ihp-sg13g2/scan_integrator/base/`.
+The build folder is `build/`. The routed databases are under
+`build/orfs/results/ihp-sg13g2/scan_integrator/` (`base/` and `eco/`), and
+the hand-off views under `build/handoff/` (the ECO's in `build/handoff/eco/`).
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | The RTL, one module per file |
+| `eco/` | The ECO script and the ECO revision's constraints |
 | `tb/` | The self-checking testbench and its reference model |
 | `constraints/` | Constraints for modes `func` and `shift` and for the layout flow |
 | `flow/` | Flow settings and the floorplan, macro, pin, power-grid, scan, clock-tree and routing scripts |
