@@ -48,6 +48,17 @@ the row says otherwise. "Sign-off" names a check of the `signoff` command,
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Scan | 8 chains, no clock mixed | 8 chains of 493 to 551 flops, each flushed | own check-scan-shift |
 
+The ECO revision (run 07, commit `a2ea197`) against its own targets:
+
+| Item | ECO target | Measured | By |
+|---|---|---|---|
+| Hold uncertainty | 60 ps | worst hold slack +0.055 ns over both modes and all corners | sign-off slack |
+| Max transition, core nets | 0.9 ns | 0.821 ns worst, no violation | sign-off electrical |
+| Hold buffers, share of cell area | 8% | 1.84% | own check-hold-share |
+| Setup at the slow corner | WNS of zero or better | +0.917 ns | sign-off slack |
+| Instances moved | 2% at most | 1 of 31,913 | ECO script, sign-off frozen |
+| Frozen RTL, tree, macros, outline, pins | unchanged | unchanged, no new flop | sign-off frozen, equiv |
+
 ## What is closed and what is open
 
 Both revisions are signed off. `make signoff` at commit `a2ea197` gave
