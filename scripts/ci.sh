@@ -36,7 +36,7 @@ signoff_step() {
 }
 
 step signoff-function signoff_step build/ci/signoff-function.out run signoff/scan_integrator.toml \
-    --only lock,design,bench,mutants -j 12 --out build/signoff-ci
+    --only lock,design,bench,mutants,coverage -j 12 --out build/signoff-ci
 step schedule python3 tests/schedule/check_schedule.py
 step flow-place make flow-place
 step equivalence-layout make equivalence-layout

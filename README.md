@@ -53,7 +53,7 @@ The ECO revision (run 07, commit `a2ea197`) against its own targets:
 | Item | ECO target | Measured | By |
 |---|---|---|---|
 | Hold uncertainty | 60 ps | worst hold slack +0.055 ns over both modes and all corners | sign-off slack |
-| Max transition, core nets | 0.9 ns | 0.821 ns worst, no violation | sign-off electrical |
+| Max transition, core nets | 0.9 ns | no violation; 0.821 ns worst in the ECO script's own report | sign-off electrical |
 | Hold buffers, share of cell area | 8% | 1.84% | own check-hold-share |
 | Setup at the slow corner | WNS of zero or better | +0.917 ns | sign-off slack |
 | Instances moved | 2% at most | 1 of 31,913 | ECO script, sign-off frozen |
@@ -101,7 +101,7 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan, scan-chain and reset checks. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan, scan-chain and reset checks. It ends with a line `N passed, N failed`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
 | `make signoff` | The whole flow to GDS, the sign-off command on it, the project's own checks, the ECO and its sign-off, and the hand-off views of both revisions |
