@@ -224,13 +224,17 @@ and clock tree, so you can exchange them without changing the chip floorplan.
    * - LEF
      - Abstract with the outline, the pins and the blockages
    * - Liberty
-     - Abstract timing at the slow and fast corners
+     - Abstract timing at the slow, typical and fast corners, each written
+       with only its own corner loaded
    * - Netlist and SPEF
      - Verilog netlist with the stitched chains, and its parasitics
    * - Constraints
-     - SDC for mode func and mode shift
+     - SDC for mode func in one file; the repository's ``constraints/``
+       (and ``eco/`` for the ECO revision) hold both modes
    * - Pin order
      - Every pin with its edge, layer and position
 
-The repository's README gives the sign-off status and the measured figures of
-each revision.
+``make handoff`` writes these views under ``build/handoff/`` from the routed
+database, and ``make signoff`` also writes the ECO revision's under
+``build/handoff/eco/``. The repository's README gives the sign-off status and
+the measured figures of each revision.
