@@ -634,33 +634,37 @@ over the core.
      - Value
    * - SRAMs, 12 x 419.95 x 136.97 um
      - 690,247 um2
-   * - Standard cells after scan, tree and repair (estimate)
-     - 450,000 um2
-   * - Core at 52%, (690,247 + 450,000) / 0.52
-     - 2,192,783 um2
-   * - Core, 277 rows of 3.78 um by 4,363 sites of 0.48 um
-     - 2,094.24 by 1,047.06 um, 52.0% utilization
+   * - Standard cells after scan, tree and repair, routed at RTL freeze
+     - 514,000 um2
+   * - Core at 52%, (690,247 + 514,000) / 0.52
+     - 2,315,860 um2
+   * - Core, 285 rows of 3.78 um by 4,489 sites of 0.48 um
+     - 2,154.72 by 1,077.30 um
    * - Die, with 10.08 um at the sides and 11.34 um at top and bottom
-     - 2,114.40 by 1,069.74 um
+     - 2,174.88 by 1,099.98 um
 
-The cell area is replaced by the figure of the synthesized netlist at RTL
-freeze, and the outline is then fixed for both revisions.
+The first outline took an estimate of 450,000 um2 of cells, which gave a core
+of 2,094.24 by 1,047.06 um. The routed design of the frozen RTL held
+514,000 um2 (run record Clock trees, routing and GDS), 54.9% of that core,
+so the outline was sized again from that area at RTL freeze. The routed
+design measures 52.3%. The outline is fixed for both revisions.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
 Banks 0 and 1 of every age form the west macro block, flush with the west
 edge of the core. Banks 2 and 3 form the east block, flush with the east
-edge. Between them, a spine of 2,094.24 - 4 x 419.95 = 414 um holds the read
+edge. Between them, a spine of 2,154.72 - 4 x 419.95 = 475 um holds the read
 scheduler, crossbar, decay slots, lane sums and compare tree. No bank lies
 more than 840 um from the spine.
 
 The SRAM pins all sit on one long edge, so the rows are turned to face two
 channels. Age 3 stands on the south edge with its pins facing north. Ages 2
 and 1 stand back to back above it, age 2 with its pins facing south and age 1
-with its pins facing north. The 636 um left by the three macro rows is split
-between the south channel (317 um, the pins of ages 2 and 3) and the north
-channel (320 um, the pins of age 1, with the configuration registers under
+with its pins facing north. The 666 um left by the three macro rows, less one
+row of 3.78 um between the back-to-back rows, is split between the south
+channel (332 um, the pins of ages 2 and 3) and the north channel (331
+330 um, the pins of age 1, with the configuration registers under
 the north pins). The read-data and bank address registers sit in the
 channel within 30 um of their SRAM pins, and the halos are 10 um beside the
 spine and 5 um along the pin edges.
