@@ -663,8 +663,8 @@ channels. Age 3 stands on the south edge with its pins facing north. Ages 2
 and 1 stand back to back above it, age 2 with its pins facing south and age 1
 with its pins facing north. The 666 um left by the three macro rows, less one
 row of 3.78 um between the back-to-back rows, is split between the south
-channel (332 um, the pins of ages 2 and 3) and the north channel (331
-330 um, the pins of age 1, with the configuration registers under
+channel (332 um, the pins of ages 2 and 3) and the north channel (331 um,
+the pins of age 1, with the configuration registers under
 the north pins). The read-data and bank address registers sit in the
 channel within 30 um of their SRAM pins, and the halos are 10 um beside the
 spine and 5 um along the pin edges.
