@@ -19,13 +19,17 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_synth.odb: $(NETLIST) $(FLOW_SDC) $(wildcard flow/*)
+# Redo the layout when the contents of the netlist, the constraints or the flow scripts change, not their dates
+$(STAMP_DIR)/flow.sha: $(NETLIST) content-stamps
+	@bash scripts/content_stamp.sh $@ $(NETLIST) $(FLOW_SDC) $(wildcard flow/*)
+
+$(FLOW_RESULTS)/1_synth.odb: $(STAMP_DIR)/flow.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(FLOW_RESULTS)/1_constraints.ok: $(FLOW_RESULTS)/1_synth.odb flow/checks.tcl flow/constraints.tcl
+$(FLOW_RESULTS)/1_constraints.ok: $(FLOW_RESULTS)/1_synth.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/constraints.tcl RUN_LOG_NAME_STEM=1_constraints
 	touch $@
 
@@ -136,8 +140,11 @@ ECO_FLOW = $(FLOW) FLOW_VARIANT=eco BASE_RESULTS=$(FLOW_RESULTS) ECO_SPEF_DIR=$(
 .PHONY: eco eco-signoff
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def eco/eco.tcl $(ECO_SDC) \
-    eco/func.sdc eco/shift.sdc $(FLOW_SDC)
+# Redo the ECO when the contents of the base result or of the ECO files change
+$(STAMP_DIR)/eco.sha: $(FLOW_RESULTS)/6_final.def content-stamps
+	@bash scripts/content_stamp.sh $@ $(FLOW_RESULTS)/6_final.def $(wildcard eco/*) $(FLOW_SDC)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha
 	mkdir -p $(ECO_RESULTS) $(dir $(ECO_START_DEF))
 	cp $(FLOW_RESULTS)/6_final.def $(ECO_START_DEF)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

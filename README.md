@@ -88,6 +88,11 @@ Open:
   `scan_out[5]` (the timing model drops exceptions with `-to`), so those arcs
   are pessimistic. The ECO views are timed with the base constraints; the
   ECO's own constraints are `eco/func.sdc` and `eco/shift.sdc`.
+- The project's own stages (synthesis, the start of the layout flow and the
+  ECO) are redone when the contents of their inputs change, by content
+  stamps under `build/stamps/`. Inside the layout flow the stages of the flow
+  scripts still compare the dates of their hook scripts, so touching a file
+  in `flow/` without changing it redoes the layout stages (about 2 minutes).
 - The flow extracts one SPEF, so the hand-off has one parasitics file; the
   sign-off command extracts each corner afresh.
 
