@@ -36,11 +36,18 @@ endef
 .PHONY: synth synth-trials
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# Redo synthesis when the contents of its inputs change, not their dates
+STAMP_DIR = $(CURDIR)/build/stamps
+$(STAMP_DIR)/synth.sha: content-stamps
+	@bash scripts/content_stamp.sh $@ $(SYNTH_INPUTS)
+
+content-stamps:
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR),)
 	cp constraints/scan_integrator.sdc $(SYNTH_DIR)/scan_integrator.sdc
 
-$(SYNTH_DIR)/h%/scan_integrator.synth.v: $(SYNTH_INPUTS)
+$(SYNTH_DIR)/h%/scan_integrator.synth.v: $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*)
 
 synth-trials: $(SYNTH_NETLIST) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)/scan_integrator.synth.v)
