@@ -82,7 +82,7 @@ flow-timing: flow-place
 PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
 LAYOUT_IMAGE ?= $(CURDIR)/build/scan_integrator_placed.png
 
-ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+ROUTED_DEF ?= $(HANDOFF_RESULTS)/6_final.def
 ROUTED_IMAGE ?= $(CURDIR)/build/scan_integrator_routed.png
 
 .PHONY: flow-image flow-image-routed check-floorplan check-floorplan-cases
@@ -122,7 +122,7 @@ signoff: flow-final flow-image-routed
 	$(MAKE) --no-print-directory own-checks own-checks-bad
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory handoff check-handoff
-	$(MAKE) --no-print-directory handoff check-handoff FLOW_RESULTS=$(ECO_RESULTS) \
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_RESULTS=$(ECO_RESULTS) \
 	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco HANDOFF_SCRATCH=$(CURDIR)/build/handoff_scratch/eco
 
 # ECO revision on the routed base
@@ -181,6 +181,8 @@ check-scan-chains-cases:
 # several corners loaded every view gets the slow corner's clock-to-output. The views are timed in function mode
 # from a copy of the constraints without the set_driving_cell lines, which the timing model would otherwise count
 # into every arc.
+# The routed database to take the views from: the base's, or the ECO's
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch
 HANDOFF_CORNERS = slow typ fast
@@ -204,11 +206,11 @@ $(HANDOFF_SCRATCH)/constraints/func.sdc: constraints/func.sdc constraints/scan_i
 # The step reads 6_final.sdc from its results folder, so each corner gets a folder that links the routed database
 # and its parasitics and holds that file. The SDC propagates the clocks and takes its port budgets from the
 # registers' mean arrival only once it is told that the tree is built.
-$(HANDOFF_SCRATCH)/%/scan_integrator.lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+$(HANDOFF_SCRATCH)/%/scan_integrator.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef \
     $(HANDOFF_SCRATCH)/constraints/func.sdc
 	rm -rf $(HANDOFF_SCRATCH)/$*
 	mkdir -p $(call view_results,$*)
-	ln -s $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(call view_results,$*)
+	ln -s $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(call view_results,$*)
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(HANDOFF_SCRATCH)/constraints/func.sdc \
 	  > $(call view_results,$*)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -234,16 +236,16 @@ $(HANDOFF_DIR)/scan_integrator.lef: $(HANDOFF_SCRATCH)/slow/scan_integrator.lib
 	mkdir -p $(@D)
 	cp $(HANDOFF_SCRATCH)/slow/scan_integrator.lef $@
 
-$(HANDOFF_DIR)/scan_integrator.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/scan_integrator.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/scan_integrator.v: $(FLOW_RESULTS)/6_final.v
+$(HANDOFF_DIR)/scan_integrator.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # The flow extracts one SPEF, so every corner shares it
-$(HANDOFF_DIR)/scan_integrator.spef: $(FLOW_RESULTS)/6_final.spef
+$(HANDOFF_DIR)/scan_integrator.spef: $(HANDOFF_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
