@@ -54,3 +54,12 @@ and the antenna check found nothing. Sign-off of the ECO revision
    * - Placed cells
      - 31,901
      - 31,947
+
+In the runs of ``make signoff`` at commits ``a2ea197`` and ``35b355d``, the
+step that makes the ECO's hand-off views pointed the flow's result folder at
+the ECO results, and the ECO rule then took the ECO result as its base: after
+the ECO sign-off, the ECO ran a second time on its own output, and the ECO
+database and views left on disk came from that second pass. The sign-off of
+the ECO revision had already run on the first pass. The views now read their
+own variable, and ``make eco-signoff`` with the views was run again at commit
+``ccdf2f4`` on an ECO made from the base.

@@ -17,7 +17,7 @@ age 3 on the south edge, and the datapath in the spine and the two channels.
 ## Targets and results
 
 Figures are from the whole sign-off of the base revision in runs 06 and 07
-(commits `78a4f9a` and `a2ea197`, identical figures, see
+(commits `78a4f9a`, `a2ea197` and `35b355d`, identical figures, see
 [runs/05-whole-signoff.rst](runs/05-whole-signoff.rst)) at the
 slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
 the row says otherwise. "Sign-off" names a check of the `signoff` command,
@@ -61,7 +61,9 @@ The ECO revision (run 07, commit `a2ea197`) against its own targets:
 
 ## What is closed and what is open
 
-Both revisions are signed off. `make signoff` at commit `a2ea197` gave
+Both revisions are signed off. `make signoff` at commits `a2ea197` and
+`35b355d` (the latter after a rebuild from the synthesis on), with the ECO
+and its views made again from the base at `ccdf2f4`, gave
 `SIGNOFF PASS scan_integrator-base` and `SIGNOFF PASS scan_integrator-eco`
 with every check of the `signoff` command, every own check passed, and the
 hand-off views of both revisions were built and checked. The RTL is frozen
