@@ -233,6 +233,10 @@ module x_after_reset_tb;
     core_cycles(80);
     register_read(12'h004, status);
     $display("x_after_reset: STATUS reads %h 80 clk_core cycles later", status);
+    if (status[0] !== 1'b1) begin
+      $display("x_after_reset: STATUS.ACTIVE is %b after the enable, so the block never became active", status[0]);
+      faults++;
+    end
     phase = "after enable";
     wait (checked_cycles >= RESET_CYCLES + RUN_CYCLES);
     checking = 1'b0;
