@@ -179,44 +179,75 @@ proc spread {entries} {
   return [list $first $last [expr {$sum / [llength $entries]}]]
 }
 
-# Insertion delay and skew of each clock and of both together
+# Split each clock's sinks into registers and SRAM clock pins
+set registers {}
+set srams {}
+foreach clock {clk_core clk_cfg} {
+  dict set registers $clock {}
+  dict set srams $clock {}
+  foreach entry [dict get $arrivals $clock] {
+    if {[lindex $entry 2] eq "macro clock pins"} {
+      dict lappend srams $clock $entry
+    } else {
+      dict lappend registers $clock $entry
+    }
+  }
+  if {![llength [dict get $registers $clock]]} {
+    fail_check "$clock reaches no register"
+  }
+}
+if {![llength [dict get $srams clk_core]]} {
+  fail_check "clk_core reaches no SRAM clock pin"
+}
+
+# Print the arrival spread of each group of sinks
+# Skew is judged on the registers alone, because the SRAM clock pins are placed early on purpose. Insertion delay
+# is judged over every sink.
 puts ""
 puts "Rising-edge clock arrival at the sinks in ns, midway between early and late"
-puts [format "%-18s %6s %9s %9s %9s %9s" group sinks earliest latest mean skew]
-set groups [list clk_core [dict get $arrivals clk_core] clk_cfg [dict get $arrivals clk_cfg] \
-  "both clocks" [concat [dict get $arrivals clk_core] [dict get $arrivals clk_cfg]]]
+puts [format "%-22s %6s %9s %9s %9s %9s" group sinks earliest latest mean spread]
+set groups [list \
+  "clk_core registers" [dict get $registers clk_core] \
+  "clk_core SRAM pins" [dict get $srams clk_core] \
+  "clk_core all sinks" [dict get $arrivals clk_core] \
+  "clk_cfg registers" [dict get $registers clk_cfg] \
+  "both clocks registers" [concat [dict get $registers clk_core] [dict get $registers clk_cfg]]]
+set summary {}
 foreach {group entries} $groups {
   lassign [spread $entries] first last mean
-  set skew [expr {[lindex $last 0] - [lindex $first 0]}]
-  puts [format "%-18s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $entries] [lindex $first 0] [lindex $last 0] $mean $skew]
+  set width [expr {[lindex $last 0] - [lindex $first 0]}]
+  dict set summary $group [list [lindex $first 0] [lindex $last 0] $mean $width]
+  puts [format "%-22s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $entries] [lindex $first 0] [lindex $last 0] \
+    $mean $width]
   puts "    latest   [lindex $last 1] ([lindex $last 2])"
   puts "    earliest [lindex $first 1] ([lindex $first 2])"
-  if {[lindex $last 0] > $insertion_limit} {
-    lappend failures [format "%s insertion delay %.3f ns over %.3f" $group [lindex $last 0] $insertion_limit]
-  }
+}
+
+# Judge the register skew and the insertion delay
+puts ""
+foreach {clock group} {clk_core "clk_core registers" clk_cfg "clk_cfg registers" "both clocks" "both clocks registers"} {
+  set skew [lindex [dict get $summary $group] 3]
+  puts [format "%s register skew: %.3f ns, limit %.3f" $clock $skew $skew_limit]
   if {$skew > $skew_limit} {
-    lappend failures [format "%s skew %.3f ns over %.3f" $group $skew $skew_limit]
+    lappend failures [format "%s register skew %.3f ns over %.3f" $clock $skew $skew_limit]
+  }
+}
+foreach clock {clk_core clk_cfg} {
+  set latest [lindex [lindex [spread [dict get $arrivals $clock]] 1] 0]
+  puts [format "%s insertion delay: %.3f ns over %d sinks, limit %.3f" $clock $latest \
+    [llength [dict get $arrivals $clock]] $insertion_limit]
+  if {$latest > $insertion_limit} {
+    lappend failures [format "%s insertion delay %.3f ns over %.3f" $clock $latest $insertion_limit]
   }
 }
 
-# Offset of the SRAM clock pins from the registers of their clock
-set sram_arrivals {}
-set register_arrivals {}
-foreach entry [dict get $arrivals clk_core] {
-  if {[lindex $entry 2] eq "macro clock pins"} {
-    lappend sram_arrivals $entry
-  } else {
-    lappend register_arrivals $entry
-  }
-}
-if {[llength $sram_arrivals] == 0 || [llength $register_arrivals] == 0} {
-  fail_check "clk_core reaches [llength $sram_arrivals] SRAM clock pins and [llength $register_arrivals] registers"
-}
-set sram_mean [lindex [spread $sram_arrivals] 2]
-set register_mean [lindex [spread $register_arrivals] 2]
-puts ""
-puts [format "SRAM clock offset: %.3f ns (%d SRAM clock pins at %.3f ns mean, %d clk_core registers at %.3f ns mean)" \
-  [expr {$sram_mean - $register_mean}] [llength $sram_arrivals] $sram_mean [llength $register_arrivals] $register_mean]
+# Advance of the SRAM clock pins on the registers of their clock
+set register_mean [lindex [dict get $summary "clk_core registers"] 2]
+lassign [dict get $summary "clk_core SRAM pins"] sram_earliest sram_latest sram_mean sram_spread
+puts [format "SRAM clock advance: %.3f ns (%d clk_core registers at %.3f ns mean, %d SRAM clock pins at %.3f ns mean)" \
+  [expr {$register_mean - $sram_mean}] [llength [dict get $registers clk_core]] $register_mean \
+  [llength [dict get $srams clk_core]] $sram_mean]
+puts [format "SRAM clock pins: spread %.3f ns, from %.3f to %.3f ns" $sram_spread $sram_earliest $sram_latest]
 
 # Slew at every pin of both trees
 set worst {}

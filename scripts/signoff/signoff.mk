@@ -59,7 +59,7 @@ check-clock-tree:
 	if [ -n "$$failed" ]; then echo "clock_tree: FAIL in$$failed"; exit 1; fi; \
 	echo "clock_tree: PASS in $(CLOCK_TREE_RUNS)"
 
-# The final layout with its SRAM clock leaves driven by delay cells must fail
+# The final layout with its SRAM clock leaves, or one register leaf, driven by delay cells must fail
 check-clock-tree-bad:
 	@mkdir -p $(OWN_DIR)/clock_tree_bad
 	LAYOUT_DEF=$(FINAL_DEF) EDITED_DEF=$(OWN_DIR)/clock_tree_bad/delay_leaf.def \
@@ -72,6 +72,15 @@ check-clock-tree-bad:
 	@grep -A12 "^group\|^tree pins" $(OWN_DIR)/clock_tree_bad/check.log
 	@grep "clock_tree func slow: FAIL, [0-9]* targets missed" $(OWN_DIR)/clock_tree_bad/check.log
 	@echo "check-clock-tree-bad: PASS, the delayed SRAM clock leaves were rejected"
+	LAYOUT_DEF=$(FINAL_DEF) EDITED_DEF=$(OWN_DIR)/clock_tree_bad/register_leaf.def \
+	  $(OWN_OPENROAD) tests/cases/clock_tree_register_leaf.tcl 2>&1 | $(OWN_QUIET)
+	@if MODE=func CORNER=slow LAYOUT_DEF=$(OWN_DIR)/clock_tree_bad/register_leaf.def \
+	    EXTRACTED_SPEF=$(OWN_DIR)/clock_tree_bad/register_leaf.spef $(clock_tree_variables) \
+	    $(OWN_OPENROAD) scripts/signoff/clock_tree.tcl > $(OWN_DIR)/clock_tree_bad/register_check.log 2>&1; then \
+	  echo "check-clock-tree-bad: FAIL, the delayed register clock leaf passed"; exit 1; \
+	fi
+	@grep "clk_core register skew [0-9.]* ns over" $(OWN_DIR)/clock_tree_bad/register_check.log
+	@echo "check-clock-tree-bad: PASS, the delayed register clock leaf was rejected"
 
 # Hold buffer share
 check-hold-share:
