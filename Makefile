@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/reset_xcheck.mk
 include scripts/signoff/signoff.mk
+include scripts/report/report.mk
 
 .DEFAULT_GOAL := flow-place
 
@@ -112,18 +113,20 @@ check-floorplan-cases:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of the base revision, from the netlist to GDS
+# Whole sign-off of both revisions, from the netlist to GDS and the hand-off views
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# --release applies the release bars, under which nothing may be open
+SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff: flow-final flow-image-routed
-	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
+	$(MAKE) --no-print-directory timing-figures REVISION=base
 	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory handoff check-handoff
-	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_RESULTS=$(ECO_RESULTS) \
-	  HANDOFF_DIR=$(CURDIR)/build/handoff/eco HANDOFF_SCRATCH=$(CURDIR)/build/handoff_scratch/eco
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
+	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_REVISION=eco
 
 # ECO revision on the routed base
 # The ECO starts from the base's final database and never writes into the base results. It has no rule that
@@ -153,10 +156,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
 
-# The frozen checks compare with the base, and the hold buffers may take 8% of the cell area
+# The frozen checks compare with the base, and the hold buffers may take 8% of the cell area. The own checks of the
+# layout run on the ECO revision too, into a folder of their own.
 eco-signoff: eco
-	signoff run signoff/scan_integrator.toml -D variant=eco -j 6 --out build/signoff/scan_integrator-eco $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-hold-share OWN_RESULTS=$(ECO_RESULTS) HOLD_SHARE_LIMIT_PCT=8
+	signoff run signoff/scan_integrator.toml -D variant=eco -j 12 --out build/signoff/scan_integrator-eco \
+	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
+	$(MAKE) --no-print-directory check-hold-share check-clock-tree check-scan-shift check-x-reset-netlist \
+	  OWN_RESULTS=$(ECO_RESULTS) OWN_DIR=$(CURDIR)/build/owncheck/eco HOLD_SHARE_LIMIT_PCT=8 \
+	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt
+	$(MAKE) --no-print-directory timing-figures REVISION=eco
 
 # Picture for the README, made from the routed layout and reduced to 640 px and 32 colours
 .PHONY: doc-image
@@ -176,60 +184,117 @@ check-scan-chains-cases:
 	@grep "chain 2 ends on a synchronizer's first stage" build/scan_chains_mixed.log
 	@echo "scan_chains_mixed.txt: rejected"
 
-# Hand-off views of the routed base database
-# The flow's abstract step writes each Liberty view in a session of its own with one corner loaded, because with
-# several corners loaded every view gets the slow corner's clock-to-output. The views are timed in function mode
-# from a copy of the constraints without the set_driving_cell lines, which the timing model would otherwise count
-# into every arc.
-# The routed database to take the views from: the base's, or the ECO's
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_DIR ?= $(CURDIR)/build/handoff
-HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch
+# Hand-off views of a routed revision
+# make handoff check-handoff takes the base revision and HANDOFF_REVISION=eco the ECO revision, each from its own
+# results folder into a folder of its own, and each with its own constraints.
+HANDOFF_REVISION ?= base
+ifeq ($(filter $(HANDOFF_REVISION),base eco),)
+  $(error HANDOFF_REVISION is '$(HANDOFF_REVISION)', not base or eco)
+endif
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/$(HANDOFF_REVISION)
+ifneq ($(notdir $(HANDOFF_RESULTS)),$(HANDOFF_REVISION))
+  $(error HANDOFF_RESULTS holds revision $(notdir $(HANDOFF_RESULTS)) and HANDOFF_REVISION is $(HANDOFF_REVISION))
+endif
+HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_REVISION)
+HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch/$(HANDOFF_REVISION)
+HANDOFF_BAD ?= $(CURDIR)/build/handoff_bad/$(HANDOFF_REVISION)
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_SDC_DIR = $(if $(filter eco,$(HANDOFF_REVISION)),eco,constraints)
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 corner_slow = slow_1p08V_125C
 corner_typ = typ_1p20V_25C
 corner_fast = fast_1p32V_m40C
+HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_integrator_$(corner_$(corner)).spef)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_integrator_$(corner_$(corner)).lib)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v spef sdc pin_order.txt) $(HANDOFF_LIBS)
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/scan_integrator.$(mode).sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v pin_order.txt) \
+  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 view_results = $(HANDOFF_SCRATCH)/$(1)/results/ihp-sg13g2/scan_integrator/base
+HANDOFF_STA = sta -no_init -no_splash -threads 2 -exit
+HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=2
 
-.PHONY: handoff check-handoff handoff-clean
+.PHONY: handoff check-handoff check-handoff-bad handoff-clean
 handoff: $(HANDOFF_VIEWS)
 
-# Copy the constraints for the views
-$(HANDOFF_SCRATCH)/constraints/func.sdc: constraints/func.sdc constraints/scan_integrator.sdc
+# Keep the exit status of each session through the pipe into its log
+$(HANDOFF_DIR)/% $(HANDOFF_SCRATCH)/%: SHELL = /bin/bash
+$(HANDOFF_DIR)/% $(HANDOFF_SCRATCH)/%: .SHELLFLAGS = -o pipefail -c
+
+# Extraction rules of each corner
+# The kit's pattern rules are nominal. Its rules made from magic's tables (ihp-sg13g2.min, nom and
+# max.magic.rules) order the corners, but give this block 2.3 to 2.9 times the wire capacitance of the pattern
+# rules, with four times their coupling between Metal2 wires at minimum spacing, over five times the
+# parallel-plate value of the kit's layer stack. Every corner therefore takes the pattern rules, and the slow and
+# fast corners scale the extracted capacitance by 1.12 and 0.88 for maximum and minimum RC, as sign-off does.
+# The router has no command that scales extracted parasitics, so flow/scale_spef.py scales the written SPEF.
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+EXTRACT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+capacitance_scale_slow = 1.12
+capacitance_scale_typ = 1.0
+capacitance_scale_fast = 0.88
+
+# Extract one corner's parasitics
+# The script loads the design as the flow's final report does, from a results folder that links the routed
+# database and its constraints.
+$(HANDOFF_SCRATCH)/extract_%/scan_integrator.spef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.sdc \
+    flow/extract.tcl flow/scale_spef.py
+	rm -rf $(@D)
+	mkdir -p $(call view_results,extract_$*)
+	ln -s $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.sdc $(call view_results,extract_$*)
+	EXTRACT_RULES=$(RCX_RULES) EXTRACT_TECH_LEF=$(EXTRACT_TECH_LEF) EXTRACT_SPEF=$(@D)/nominal.spef \
+	  $(HANDOFF_FLOW) WORK_HOME=$(@D) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract | grep -v '^\[INFO \(ODB\|RCX\)'
+	$(PYTHON) flow/scale_spef.py $(@D)/nominal.spef $@ $(capacitance_scale_$*)
+	grep -q '^\*DESIGN "scan_integrator"' $@
+
+# Write one mode's constraints
+# The session reads the repository's constraints on the hand-off netlist and parasitics, and the generated file
+# names the register clock pins that they chose as references.
+$(HANDOFF_DIR)/scan_integrator.%.sdc: $(HANDOFF_SDC_DIR)/%.sdc constraints/%.sdc constraints/scan_integrator.sdc \
+    scripts/handoff_sdc.tcl scripts/handoff_session.tcl $(HANDOFF_DIR)/scan_integrator.v \
+    $(HANDOFF_DIR)/scan_integrator_$(corner_slow).spef $(HANDOFF_DIR)/scan_integrator_$(corner_fast).spef
+	mkdir -p $(HANDOFF_SCRATCH)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$(HANDOFF_REVISION) HANDOFF_MODE=$* \
+	  HANDOFF_SOURCE_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SDC=$@.new \
+	  $(HANDOFF_STA) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_SCRATCH)/sdc_$*.log | grep -v '^Warning'
+	mv $@.new $@
+
+# Constraints of the Liberty views
+# The views are timed in function mode, without the set_driving_cell lines, which the timing model would
+# otherwise count into every arc.
+$(HANDOFF_SCRATCH)/abstract.sdc: $(HANDOFF_DIR)/scan_integrator.func.sdc
 	mkdir -p $(@D)
-	grep -v set_driving_cell constraints/scan_integrator.sdc > $(@D)/scan_integrator.sdc
-	cp constraints/func.sdc $@
+	grep -v set_driving_cell $< > $@
 
 # Write one corner's abstract
-# The step reads 6_final.sdc from its results folder, so each corner gets a folder that links the routed database
-# and its parasitics and holds that file. The SDC propagates the clocks and takes its port budgets from the
-# registers' mean arrival only once it is told that the tree is built.
-$(HANDOFF_SCRATCH)/%/scan_integrator.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef \
-    $(HANDOFF_SCRATCH)/constraints/func.sdc
+# The flow's abstract step writes each Liberty view in a session of its own with one corner loaded, because with
+# several corners loaded every view gets the slow corner's clock-to-output. The step reads 6_final.sdc and
+# 6_final.spef from its results folder, so each corner gets a folder that links the routed database, the
+# corner's parasitics and the constraints.
+$(HANDOFF_SCRATCH)/%/scan_integrator.lib: $(HANDOFF_RESULTS)/6_final.odb \
+    $(HANDOFF_SCRATCH)/extract_%/scan_integrator.spef $(HANDOFF_SCRATCH)/abstract.sdc
 	rm -rf $(HANDOFF_SCRATCH)/$*
 	mkdir -p $(call view_results,$*)
-	ln -s $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef $(call view_results,$*)
-	printf 'set ::clock_tree_built 1\nsource %s\n' $(HANDOFF_SCRATCH)/constraints/func.sdc \
-	  > $(call view_results,$*)/6_final.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(HANDOFF_SCRATCH)/$* NUM_CORES=4 CORNERS=$* do-generate_abstract
+	ln -s $(HANDOFF_RESULTS)/6_final.odb $(call view_results,$*)
+	ln -s $(HANDOFF_SCRATCH)/extract_$*/scan_integrator.spef $(call view_results,$*)/6_final.spef
+	ln -s $(HANDOFF_SCRATCH)/abstract.sdc $(call view_results,$*)/6_final.sdc
+	$(HANDOFF_FLOW) WORK_HOME=$(HANDOFF_SCRATCH)/$* CORNERS=$* do-generate_abstract
 	grep -q "^ *cell *( *\"*scan_integrator\"* *)" $(call view_results,$*)/scan_integrator_$*.lib
 	cp $(call view_results,$*)/scan_integrator_$*.lib $@
 	cp $(call view_results,$*)/scan_integrator.lef $(HANDOFF_SCRATCH)/$*/scan_integrator.lef
 
-$(HANDOFF_DIR)/scan_integrator_$(corner_slow).lib: $(HANDOFF_SCRATCH)/slow/scan_integrator.lib
-	mkdir -p $(@D)
-	cp $< $@
+# Name each corner's parasitics and Liberty view after its corner
+define corner_views
+$(HANDOFF_DIR)/scan_integrator_$(corner_$(1)).spef: $(HANDOFF_SCRATCH)/extract_$(1)/scan_integrator.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/scan_integrator_$(corner_typ).lib: $(HANDOFF_SCRATCH)/typ/scan_integrator.lib
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/scan_integrator_$(corner_fast).lib: $(HANDOFF_SCRATCH)/fast/scan_integrator.lib
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/scan_integrator_$(corner_$(1)).lib: $(HANDOFF_SCRATCH)/$(1)/scan_integrator.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # Take the abstract LEF from the slow corner's session
 $(HANDOFF_DIR)/scan_integrator.lef: $(HANDOFF_SCRATCH)/slow/scan_integrator.lib
@@ -244,23 +309,39 @@ $(HANDOFF_DIR)/scan_integrator.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# The flow extracts one SPEF, so every corner shares it
-$(HANDOFF_DIR)/scan_integrator.spef: $(HANDOFF_RESULTS)/6_final.spef
+$(HANDOFF_DIR)/scan_integrator.pin_order.txt: $(HANDOFF_DEF) scripts/pin_order.py
 	mkdir -p $(@D)
-	cp $< $@
-
-# Inline the common constraints, since func.sdc finds them beside itself
-$(HANDOFF_DIR)/scan_integrator.sdc: constraints/func.sdc constraints/scan_integrator.sdc
-	mkdir -p $(@D)
-	awk '/^source .*scan_integrator\.sdc/ { while ((getline line < "constraints/scan_integrator.sdc") > 0) print line; next } \
-	  { print }' constraints/func.sdc > $@
-
-$(HANDOFF_DIR)/scan_integrator.pin_order.txt: $(ROUTED_DEF) scripts/pin_order.py
-	mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(ROUTED_DEF) $@
+	$(PYTHON) scripts/pin_order.py $(HANDOFF_DEF) $@
 
 check-handoff:
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(ROUTED_DEF)
+	$(PYTHON) scripts/check_handoff.py --constraints $(HANDOFF_SDC_DIR) $(HANDOFF_DIR) $(HANDOFF_DEF)
+
+# Edited views must fail the check
+# Each case links the views into a folder of its own, puts in a copy of one view that a sed script of tests/cases
+# edits, and runs the sections of the check that read it. Arguments: case, view, check options, expected message.
+define handoff_bad_case
+	@echo "Checking that tests/cases/handoff_$(1).sed is rejected"
+	@rm -rf $(HANDOFF_BAD)/$(1)
+	@mkdir -p $(HANDOFF_BAD)/$(1)
+	@ln -s $(HANDOFF_DIR)/* $(HANDOFF_BAD)/$(1)
+	@rm $(HANDOFF_BAD)/$(1)/scan_integrator$(2)
+	@sed -f tests/cases/handoff_$(1).sed $(HANDOFF_DIR)/scan_integrator$(2) > $(HANDOFF_BAD)/$(1)/scan_integrator$(2)
+	@if cmp -s $(HANDOFF_DIR)/scan_integrator$(2) $(HANDOFF_BAD)/$(1)/scan_integrator$(2); then \
+	  echo "handoff_$(1).sed changed nothing"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/check_handoff.py $(3) --constraints $(HANDOFF_SDC_DIR) $(HANDOFF_BAD)/$(1) $(HANDOFF_DEF) \
+	    > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+	  echo "handoff_$(1).sed passed the hand-off check"; exit 1; \
+	fi
+	@grep "$(4)" $(HANDOFF_BAD)/$(1).log
+	@echo "handoff_$(1).sed: rejected"
+endef
+
+check-handoff-bad:
+	$(call handoff_bad_case,sdc_port_name,.func.sdc,--only sdc --modes func,name objects that do not exist)
+	$(call handoff_bad_case,sdc_reference_pin,.func.sdc,--only sdc --modes func,slack over inputs paths is)
+	$(call handoff_bad_case,lef_antenna,.lef,--only lef,LEF pin res_valid has no ANTENNADIFFAREA)
+	$(call handoff_bad_case,lef_supply,.lef,--only lef,LEF supply pin VDD is on Metal5)
 
 handoff-clean:
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH) $(HANDOFF_BAD)

@@ -1,0 +1,4 @@
+# Drop the antenna data of the res_valid pin
+/^  PIN res_valid$/,/^  END res_valid$/{
+/ANTENNA/d
+}
