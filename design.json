@@ -41,7 +41,8 @@
       "+test=cases +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_cfg +seed=7",
-      "+test=reset_sweep +seed=8"
+      "+test=reset_sweep +seed=8",
+      "+test=snapshot +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -190,3 +190,30 @@ Second review
      - Missing history is decided once per cell and age, and then masks that
        age for every hypothesis of the cell.
      - Bench run history (a row missing at one age masks that age only).
+   * - S5
+     - The status copy was stated only as at most 16 clk_cfg cycles old.
+       With the next value of the snapshot acknowledge inverted
+       (rtl/core_control.sv:211), or with ``FLAGS.BEAT_ORDER`` copied at
+       every clk_cfg edge instead of at the copy edge
+       (rtl/config_registers.sv:324, arrival stuck at 1), reads were younger
+       or refreshed at another rate, and every bench run passed.
+     - Low
+     - The interface gives the refresh, the age of a read (6 to 20 clk_core
+       cycles) and the handshake rule exactly (Scan integrator interface,
+       Status, flag and counter copy).
+     - Bench run snapshot, and the exact check of every copied-register read
+       in every run. Sign-off check mutants.
+   * - S6
+     - The output stage of the core's ``CLEAR_COUNTERS`` synchronizer
+       without its reset (rtl/bit_synchronizer.sv:13, in
+       ``u_core_control.g_clear[5]``) survives the mutant check.
+     - None
+     - No change. The stage reloads from its reset first stage at the first
+       clk_core edge of any reset of the stated length, and the registers
+       that read it (the applied clears and the counters) are held in the
+       same reset until then. Only a reset shorter than one clk_core cycle,
+       or one with the clock stopped, could show it, and the interface rules
+       out both (Scan integrator interface, Resets).
+     - Bench runs reset_core and reset_sweep (minimum-length resets,
+       counters read after each). Sign-off check mutants, as a survivor
+       within the bar.

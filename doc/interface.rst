@@ -430,16 +430,111 @@ takes effect at the next enable. When ``ENABLE`` falls, the core stops
 accepting cells and beats within 4 clk_core cycles. Cells already accepted
 still give their results at the fixed latency.
 
+Status, flag and counter copy
+-----------------------------
+
 The sticky flags and counters live in the core. The register block keeps a
-copy of them and of ``STATUS``, refreshed by a request and acknowledge
-handshake every few clk_cfg cycles, so a read shows the core's state of at
-most 16 clk_cfg cycles earlier. ``cfg_irq`` follows that copy, one clk_cfg
-cycle behind it. A write of 1 to a ``FLAGS`` bit clears that bit of the copy
-at once, and a write of ``CLEAR_COUNTERS`` clears the copied counters at
-once. Copies taken in the core before the clear reached it are then ignored
-for those bits, so a cleared flag or counter never reappears from an old
-copy. A count event in the cycle in which the clear reaches the core is
-counted after the clear.
+copy of them and of ``STATUS``, and a read of ``STATUS``, ``FLAGS`` or a
+counter returns that copy. The copy is refreshed as a whole once every
+16 clk_core cycles (8 clk_cfg cycles). All flags, counters and ``STATUS``
+bits of one refresh come from the state of the core after one and the same
+clk_core edge, so registers that you read between two refreshes agree with
+each other exactly. ``cfg_irq`` follows the copied flags, one clk_cfg cycle
+behind them.
+
+Number the clk_core edges, so that each clk_cfg edge is also a clk_core
+edge. A refresh at clk_cfg edge u shows the state after edge u - 6. A read
+whose address is taken at clk_cfg edge r returns the last refresh at or
+before r, so it shows the state after edge s = r - 6 - 2k, for one k from 0
+to 7. The state is therefore 6 to 20 clk_core cycles (3 to 10 clk_cfg
+cycles) older than the read address. k depends on the phase of the
+refreshes, which you can't see at the ports. The phase stays fixed until
+either domain is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register or bit
+     - Contents of the state after edge s
+   * - ``CELL_COUNT``
+     - Cells accepted at edge s - 1 or earlier
+   * - ``OVERRUN_COUNT``, ``FLAGS.OVERRUN``
+     - Cells dropped for spacing at edge s - 1 or earlier
+   * - ``BEAT_DROP_COUNT``, ``FLAGS.BEAT_ORDER``
+     - Beats dropped at edge s - 1 or earlier
+   * - ``MISSING_COUNT``, ``FLAGS.MISSING_HISTORY``
+     - Cells with missing history that were accepted at edge s - 3 or
+       earlier
+   * - ``STATUS.SYNCED``
+     - Beats written at edge s or earlier
+   * - ``STATUS.ACTIVE``
+     - 1 if the core accepts a cell at edge s + 1 that keeps the spacing
+
+A cell accepted at edge n, for example, is counted in every read of
+``CELL_COUNT`` whose address is taken at edge n + 21 or later, and in none
+whose address is taken before edge n + 7. ``SCHEDULE_CONFLICT`` and
+``SHIFT_RANGE`` are set by the enable check, within the time given in
+Enable and configuration copy. The testbench holds every read of these
+registers to this timing, with one refresh phase for all of them, except
+for reads close to a reset or to a clear that has not yet reached the core.
+
+A write of 1 to a ``FLAGS`` bit clears that bit of the copy at once, and a
+write of ``CLEAR_COUNTERS`` clears the copied counters at once. Copies taken
+in the core before the clear reached it are then ignored for those bits, so
+a cleared flag or counter never reappears from an old copy. A count event in
+the cycle in which the clear reaches the core is counted after the clear.
+Once the clear has reached the core (see Requests that meet), the cleared
+bits follow the timing above again.
+
+Copy handshake
+~~~~~~~~~~~~~~
+
+The copy crosses between the domains as one 93-bit word, the snapshot, under
+a request from the register block and an acknowledge from the core. Each of
+the two passes a two-stage synchronizer in the receiving domain. The table
+gives one round in steady operation, in clk_core edges from the clk_cfg edge
+c at which the request rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - c
+     - The register block raises the request.
+   * - c + 3
+     - The core loads the snapshot with its state after edge c + 2 and
+       raises the acknowledge.
+   * - c + 8
+     - The register block copies the snapshot (the refresh) and drops the
+       request.
+   * - c + 11
+     - The core drops the acknowledge.
+   * - c + 16
+     - The register block raises the request for the next round.
+
+The snapshot changes only at the clk_core edge at which the acknowledge
+rises. The register block copies it at the third clk_cfg edge after that
+rise and at no other edge. The snapshot must therefore hold from the edge at
+which the acknowledge rises through the copy edge, which comes 5 clk_core
+cycles later (5 or 6 in the first round after a core reset). The acknowledge
+stays high until the core has seen the request fall, and the request rises
+again only after the register block has seen the acknowledge fall, so no new
+snapshot is loaded before the copy is taken. A core reset clears the
+acknowledge at once and leaves the snapshot as it is. A copy that the
+register block still takes after that holds the last snapshot from before
+the reset.
+
+During a core reset the core answers no request, so reads show the state
+from before the reset. The first refresh after it comes 8 or 9 clk_core
+cycles after the edge at which the core leaves reset, and shows the cleared
+core. That refresh can be one clk_core cycle older than in steady operation
+(r - s from 7 to 21). Later refreshes keep the steady timing, at a phase
+that may differ from the one before the reset. During a register reset the
+copy reads zero. The first refresh after it comes at the fifth clk_cfg edge
+after the register block leaves reset, with the steady timing from then on.
 
 Requests that meet
 ------------------
