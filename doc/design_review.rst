@@ -202,7 +202,9 @@ Second review
        cycles) and the handshake rule exactly (Scan integrator interface,
        Status, flag and counter copy).
      - Bench run snapshot, and the exact check of every copied-register read
-       in every run. Sign-off check mutants.
+       in every run. Sign-off check mutants. The own check
+       check-snapshot-handshake asserts the handshake rule in every RTL run
+       of the bench except the window run.
    * - S6
      - The output stage of the core's ``CLEAR_COUNTERS`` synchronizer
        without its reset (rtl/bit_synchronizer.sv:13, in

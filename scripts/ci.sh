@@ -46,6 +46,7 @@ step check-floorplan make check-floorplan
 step check-floorplan-cases make check-floorplan-cases
 step check-scan-chains make check-scan-chains check-scan-chains-cases
 step check-x-reset make check-x-reset check-x-reset-bad
+step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
