@@ -117,7 +117,8 @@ ci:
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# --release applies the release bars, under which nothing may be open
+# --release applies the release bars, under which nothing may be open. It compares the figures with
+# runs/signoff.csv, so the record must come from an earlier run without it.
 SIGNOFF_RELEASE ?=
 .PHONY: signoff
 signoff: flow-final flow-image-routed

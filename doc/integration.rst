@@ -1,7 +1,8 @@
 Scan integrator integration notes
 =================================
 
-The scan integrator is a hard block of 2,114.40 by 1,069.74 um. It abuts the
+The scan integrator is a hard block of 2,174.88 by 1,099.98 um (core
+2,154.72 by 1,077.30 um). It abuts the
 Doppler processor and the scan-history controller on its west side and the
 CFAR and plot extractor on its east side, and the configuration fabric
 reaches it from the north over AXI4-Lite. The behaviour at its ports and
@@ -106,6 +107,62 @@ other. Any offset between the edges at the two clock pins comes out of the
 
 In scan shift both clocks come from the tester at 25 MHz.
 
+The Liberty views carry the clock latency of each tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which you can
+balance your tree against. The table gives their rising-edge values in ns,
+from the smallest to the largest input transition of the tables, as the
+views of release 1.0 carry them (the figures come from ``make check-handoff``,
+which prints them). The earliest clk_core sinks are the SRAM clock pins,
+which the block clocks about 0.35 ns ahead of its registers, so the minimum
+clk_core latency lies below the maximum by that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Revision
+     - Corner
+     - clk_core min
+     - clk_core max
+     - clk_cfg min
+     - clk_cfg max
+   * - base
+     - slow
+     - 0.895 to 1.170
+     - 1.472 to 1.746
+     - 1.383 to 1.772
+     - 1.438 to 1.827
+   * - base
+     - typical
+     - 0.588 to 0.787
+     - 0.952 to 1.150
+     - 0.858 to 1.159
+     - 0.887 to 1.188
+   * - base
+     - fast
+     - 0.409 to 0.553
+     - 0.644 to 0.787
+     - 0.555 to 0.782
+     - 0.578 to 0.805
+   * - ECO
+     - slow
+     - 0.893 to 1.114
+     - 1.469 to 1.689
+     - 1.383 to 1.705
+     - 1.437 to 1.759
+   * - ECO
+     - typical
+     - 0.587 to 0.747
+     - 0.949 to 1.109
+     - 0.858 to 1.108
+     - 0.887 to 1.137
+   * - ECO
+     - fast
+     - 0.408 to 0.524
+     - 0.642 to 0.759
+     - 0.555 to 0.744
+     - 0.578 to 0.767
+
 Resets
 ------
 
@@ -165,8 +222,9 @@ Program the block only while it is disabled. Shift and decay writes while
        past scans in use (3 normally).
    * - 6
      - Poll ``STATUS.ACTIVE``. The check and the configuration copy take up
-       to 64 clk_core cycles and the status copy lags by up to 16 clk_cfg
-       cycles, so ``ACTIVE`` reads 1 within 48 clk_cfg cycles.
+       to 64 clk_core cycles and the status copy lags by at most 10 clk_cfg
+       cycles (Scan integrator interface, Status, flag and counter copy), so
+       ``ACTIVE`` reads 1 within 48 clk_cfg cycles.
    * - 7
      - If ``ACTIVE`` stays 0, read ``FLAGS``. ``SCHEDULE_CONFLICT`` or
        ``SHIFT_RANGE`` means that the set was refused. Go back to step 1,
@@ -189,6 +247,29 @@ reset pins reach every register directly, without the synchronizers. The
 chains are stitched in the layout, so their order and lengths come with the
 hand-off netlist. Every port in shift has a 10 ns budget of the 40 ns period.
 
+Chains 0 to 5 are clocked by clk_core. Their first register samples
+``scan_in`` and their last register drives ``scan_out`` only while
+``scan_en`` is high, so the block's constraints give those paths two
+clk_core cycles in function mode, which lets their 7.3 ns budget fit the
+7.27 ns clock. The Liberty views can't carry such an exception, and their
+arcs on ``scan_in[5:0]`` and ``scan_out[5:0]`` are one-cycle arcs. Add the
+exceptions in your constraints, with your instance name in place of
+``u_scan_integrator``:
+
+.. code-block:: tcl
+
+   set chain_ends [get_pins {u_scan_integrator/scan_in[0] u_scan_integrator/scan_in[1]
+     u_scan_integrator/scan_in[2] u_scan_integrator/scan_in[3] u_scan_integrator/scan_in[4]
+     u_scan_integrator/scan_in[5] u_scan_integrator/scan_out[0] u_scan_integrator/scan_out[1]
+     u_scan_integrator/scan_out[2] u_scan_integrator/scan_out[3] u_scan_integrator/scan_out[4]
+     u_scan_integrator/scan_out[5]}]
+   # Chain ends of clk_core are sampled only while scan_en is high
+   set_multicycle_path -setup 2 -through $chain_ends
+   set_multicycle_path -hold 1 -through $chain_ends
+
+Apply them in function mode only. In scan shift every chain end is a
+one-cycle path of the 40 ns clock.
+
 Power
 -----
 
@@ -197,44 +278,76 @@ across the whole block. Connect your grid to them from TopMetal2. The block
 draws nothing on TopMetal2, so that layer is yours over the block, and the
 kit's TopMetal2 spacing rules, TM2.bR among them, apply to your straps there.
 
-The static IR drop of the block is held within 2% on VDD and on VSS,
-measured from its TopMetal1 pins with ideal supplies on them. Drops add
-through a hierarchy, so the 2% is split between the levels. The drop of
-your grid down to the block's pins must stay within what the chip's limit
-leaves after the block's measured drop.
+The specification allows 2% of static IR drop per rail. The block's own drop,
+measured from its TopMetal1 pins with ideal supplies on them, is 0.06%
+(0.7 mV) at 44.7 mW in the workload of its testbench, in the sign-off of
+release 1.0 (see the release notes). Drops add through a hierarchy, so the
+drop of your grid down to the block's pins must stay within 1.94% of the
+supply, less any margin that you keep.
 
 Hand-off
 --------
 
 Two revisions are delivered. The base revision is built for the targets of
 the requirements, and the ECO revision also for the tighter hold and
-transition figures of the reliability review. Both have the same outline, pins, macros
-and clock tree, so you can exchange them without changing the chip floorplan.
+transition figures of the reliability review. Both have the same outline,
+pins, macros and clock tree, so you can exchange them without changing the
+chip floorplan.
+
+``make handoff`` writes the base revision's views to ``build/handoff/base/``
+from the routed database, and ``make handoff HANDOFF_REVISION=eco`` writes
+the ECO revision's to ``build/handoff/eco/``. ``make check-handoff`` (with
+the same variable) checks them. ``make signoff`` builds and checks both.
+Each folder holds the same files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - View
-     - Contents, for each revision
-   * - Routed database
-     - The final OpenROAD database of the block
-   * - GDS
+   * - File
+     - Contents
+   * - ``scan_integrator.gds``
      - The layout with the standard cells and SRAMs merged in
-   * - LEF
-     - Abstract with the outline, the pins and the blockages
-   * - Liberty
-     - Abstract timing at the slow, typical and fast corners, each written
-       with only its own corner loaded
-   * - Netlist and SPEF
-     - Verilog netlist with the stitched chains, and its parasitics
-   * - Constraints
-     - SDC for mode func in one file; the repository's ``constraints/``
-       (and ``eco/`` for the ECO revision) hold both modes
-   * - Pin order
+   * - ``scan_integrator.lef``
+     - Abstract with the outline, the pins with their antenna data, the
+       obstructions, and the VDD and VSS straps on TopMetal1
+   * - ``scan_integrator.v``
+     - Netlist with the stitched scan chains
+   * - ``scan_integrator_slow_1p08V_125C.spef``,
+       ``scan_integrator_typ_1p20V_25C.spef``,
+       ``scan_integrator_fast_1p32V_m40C.spef``
+     - Parasitics of each corner
+   * - ``scan_integrator_slow_1p08V_125C.lib``,
+       ``scan_integrator_typ_1p20V_25C.lib``,
+       ``scan_integrator_fast_1p32V_m40C.lib``
+     - Timing model of each corner, written in a session with only that
+       corner and its SPEF loaded, from the revision's function-mode
+       constraints without the drivers of the inputs
+   * - ``scan_integrator.func.sdc``, ``scan_integrator.shift.sdc``
+     - The block's constraints for each mode, standing alone
+   * - ``scan_integrator.pin_order.txt``
      - Every pin with its edge, layer and position
 
-``make handoff`` writes these views under ``build/handoff/`` from the routed
-database, and ``make signoff`` also writes the ECO revision's under
-``build/handoff/eco/``. The repository's README gives the sign-off status and
-the measured figures of each revision.
+The SPEF files come from one extraction of the routed wires with the kit's
+pattern rules, which are nominal, and the kit's layer resistances. The typical
+file is that extraction. The slow file has its capacitance scaled by 1.12 for
+maximum RC and the fast file by 0.88 for minimum RC, which are the factors
+the sign-off applies to the same rules. The kit's rule files derived from
+magic's tables (``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``) give this
+block 2.3 to 2.9 times the pattern rules' capacitance, and were not used.
+The netlist leaves out the 34 antenna diodes, which the SPEF files still
+name, so a timer warns about them when it reads the SPEF.
+
+The constraint files are made from the repository's ``constraints/`` (and
+``eco/`` for the ECO revision) for the routed database. The port budgets
+count from one register clock pin, the one nearest the registers' mean clock
+arrival, which each file names. Read with only the hand-off netlist, the
+kit's Liberty and the SPEF of a corner, each file gives the same worst slack
+as the repository's constraints, to within 2 ps, which ``make check-handoff``
+checks at the slow and fast corners. In shift mode one endpoint has no hold
+check on purpose. It is the first stage of the synchronizer that samples the
+raw ``rst_cfg_n`` through the ``test_mode`` bypass, and the raw reset has no
+clock.
+
+The repository's README gives the sign-off status and the measured figures
+of each revision, and the release notes the figures of release 1.0.

@@ -821,10 +821,10 @@ negative at the slow corner. The read
 data changes no sooner than 1.8 ns after the SRAM clock at the fast corner,
 so the read-data registers see no hold risk from it.
 
-Counting the SRAM clock pins as sinks, the skew is the offset with its
-tolerance (at most 0.45 ns) plus the time by which the latest flop follows
-the mean. To keep the skew within 0.6 ns, no flop may arrive more than
-0.15 ns after the mean.
+The 0.6 ns skew target applies to the registers of each clock, so the
+planned offset of the SRAM clock pins is measured and reported beside the
+skew, not within it. The own check ``check-clock-tree`` gives both, with the
+spread among the SRAM clock pins.
 
 Clock tree
 ----------
