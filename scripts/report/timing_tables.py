@@ -151,8 +151,10 @@ def main():
 
     root = git("rev-parse", "--show-toplevel").strip()
     commit = git("rev-parse", "--short", "HEAD").strip()
-    output = os.path.relpath(os.path.abspath(arguments.output), root)
-    changes = [line for line in git("status", "--porcelain").splitlines() if line[3:] != output]
+    # Leave out the tables of both revisions, which the same sign-off run writes
+    table_prefix = os.path.join(os.path.relpath(os.path.dirname(os.path.abspath(arguments.output)), root), "figures-")
+    changes = [line for line in git("status", "--porcelain").splitlines()
+               if not (line[3:].startswith(table_prefix) and line.endswith(".rst"))]
     state = "clean tree" if not changes else f"{len(changes)} uncommitted changes in the tree"
 
     logs = {}
