@@ -11,4 +11,5 @@ in IHP SG13G2.
    spec
    interface
    integration
+   release_notes
    design_review

@@ -14,14 +14,26 @@ The picture shows the routed base revision (made by `make doc-image` from the
 routed DEF): banks 0 and 1 of each age on the west, banks 2 and 3 on the east,
 age 3 on the south edge, and the datapath in the spine and the two channels.
 
+## Release 1.0
+
+Release 1.0 is commit `0fb54e2`. Its figures come from one whole sign-off of
+both revisions with the release bars (`make signoff SIGNOFF_RELEASE=--release`)
+from a clean checkout with an empty build folder, run 09 in
+[runs/index.rst](runs/index.rst), which gave `SIGNOFF PASS` for
+`scan_integrator-base` and `scan_integrator-eco`. What the release holds, how
+to build it and what is open are in
+[doc/release_notes.rst](doc/release_notes.rst).
+
 ## Targets and results
 
-Figures are from the whole sign-off of the base revision in runs 06 and 07
-(commits `78a4f9a`, `a2ea197` and `35b355d`, identical figures, see
-[runs/05-whole-signoff.rst](runs/05-whole-signoff.rst)) at the
-slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
-the row says otherwise. "Sign-off" names a check of the `signoff` command,
-"own" one of the project's scripts in `scripts/signoff/`.
+Figures are from the sign-off of release 1.0 (run 09, commit `0fb54e2`) at
+the slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates,
+unless the row says otherwise. "Sign-off" names a check of the `signoff`
+command, "own" one of the project's scripts in `scripts/signoff/`, and
+"figures" the per-interface tables in
+[runs/figures-base.rst](runs/figures-base.rst), which time the sign-off run's
+layout and parasitics with the revision's constraints and match the sign-off's
+worst slack to within 2 ps.
 
 | Item | Target | Measured | By |
 |---|---|---|---|
@@ -31,72 +43,87 @@ the row says otherwise. "Sign-off" names a check of the `signoff` command,
 | Max transition, core nets | 1.2 ns | no violation | sign-off electrical |
 | Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.299 ns worst tree pin, 0.194 ns at the SRAM clock pins | own check-clock-tree |
 | Hold buffers, share of cell area | 6% | 1.80% | own check-hold-share |
-| West input delay | 2.9 ns | as constrained, budgets from the mean clock arrival | sign-off sdc, slack |
-| East output delay | 3.3 ns | as constrained | sign-off sdc, slack |
-| AXI4-Lite input and output delay | 7.3 ns on clk_cfg | as constrained | sign-off sdc, slack |
-| Clock skew | 0.6 ns | 0.540 ns over registers and SRAM clock pins, both clocks; 0.098 ns port skew | own check-clock-tree, sign-off clocks |
-| Insertion delay | 3.0 ns | 1.454 ns (func), 1.572 ns (shift) | own check-clock-tree, sign-off clocks |
-| SRAM clock offset | 0.35 ns early | 0.354 ns early (fast corner 0.155 ns) | own check-clock-tree |
+| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.829 ns slow, hold +0.067 ns fast | figures |
+| West output delay (`hist_ready`) | 3.3 ns | setup +2.960 ns slow, hold +0.204 ns fast | figures |
+| East output delay (`res_*`) | 3.3 ns | setup +1.709 ns slow, hold +0.179 ns fast | figures |
+| AXI4-Lite input delay (clk_cfg) | 7.3 ns | setup +5.443 ns slow, hold +0.098 ns fast | figures |
+| AXI4-Lite output delay (clk_cfg) | 7.3 ns | setup +5.941 ns slow, hold +0.201 ns fast | figures |
+| Clock skew, registers | 0.6 ns | clk_core 0.214 ns, clk_cfg 0.052 ns (slow, func and shift); 0.075 and 0.023 ns fast | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early, by plan | 0.354 ns early at slow (0.155 ns fast), 0.123 ns spread among the 24 SRAM clock pins | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.454 ns (func), 1.576 ns (shift) | own check-clock-tree |
 | Static IR drop per rail | 2% | 0.06% (0.7 mV) at 44.7 mW | sign-off ir |
 | Utilization at RTL freeze | 52% | 52.3% of 2,154.72 x 1,077.30 um | sign-off placement |
+| Outline at RTL freeze | 2,392,400 um2 at most | 2,392,325 um2 (2,174.88 x 1,099.98 um) | sign-off goals |
 | Placed cells | about 31,000 | 31,901 | sign-off placement |
 | Throughput | 27 M cells/s | 34.38 M cells/s | testbench workload run |
 | Latency | 15 cycles at most, equal for every cell | 13 cycles for every cell | testbench, every run |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Scan | 8 chains, no clock mixed | 8 chains of 493 to 551 flops, each flushed | own check-scan-shift |
+| Control outputs after reset | known | known in every cycle, RTL and routed netlist | own check-x-reset, check-x-reset-netlist |
 
-The ECO revision (run 07, commit `a2ea197`) against its own targets:
+The ECO revision (run 09, commit `0fb54e2`) against its own targets:
 
 | Item | ECO target | Measured | By |
 |---|---|---|---|
 | Hold uncertainty | 60 ps | worst hold slack +0.055 ns over both modes and all corners | sign-off slack |
-| Max transition, core nets | 0.9 ns | no violation; 0.821 ns worst in the ECO script's own report | sign-off electrical |
+| Max transition, core nets | 0.9 ns | no violation | sign-off electrical |
 | Hold buffers, share of cell area | 8% | 1.84% | own check-hold-share |
 | Setup at the slow corner | WNS of zero or better | +0.917 ns | sign-off slack |
+| West input delay | 2.9 ns | setup +1.005 ns slow, hold +0.085 ns fast | figures ([runs/figures-eco.rst](runs/figures-eco.rst)) |
+| West and east output delay | 3.3 ns | `hist_ready` +2.961 / +0.184 ns, `res_*` +1.755 / +0.159 ns (setup slow / hold fast) | figures |
+| AXI4-Lite input and output delay | 7.3 ns | inputs +5.443 / +0.078 ns, outputs +5.941 / +0.181 ns | figures |
 | Instances moved | 2% at most | 1 of 31,913 | ECO script, sign-off frozen |
 | Frozen RTL, tree, macros, outline, pins | unchanged | unchanged, no new flop | sign-off frozen, equiv |
 
 ## What is closed and what is open
 
-Both revisions are signed off. `make signoff` at commits `a2ea197` and
-`35b355d` (the latter after a rebuild from the synthesis on), with the ECO
-and its views made again from the base at `ccdf2f4`, gave
+Both revisions are signed off: run 09 at commit `0fb54e2` gave
 `SIGNOFF PASS scan_integrator-base` and `SIGNOFF PASS scan_integrator-eco`
-with every check of the `signoff` command, every own check passed, and the
-hand-off views of both revisions were built and checked. The RTL is frozen
+with the release bars, every own check of both revisions passed, and the
+hand-off views of both revisions were built and checked: stand-alone
+constraints for each mode, timed in a fresh session against the repository's
+to within 2 ps, and parasitics for each corner. Run 08 at commit `9144f43`
+with `--record` gave the same figures. `make ci` in a fresh clone of
+`0fb54e2` with an empty HOME ended with 10 passed, 0 failed, in 7 minutes.
+The RTL is frozen
 at commit `78a4f9a`; later RTL changes need a reason from a report, a review
 or a failing test.
 
-The ECO revision (run 07, [runs/06-eco.rst](runs/06-eco.rst)) is a script on
-the routed base database. With 60 ps of hold uncertainty and a 0.9 ns
-transition limit it added 46 cells, resized 19 and moved 1 of 31,913: worst
-hold slack +0.055 ns, setup +0.917 ns, no transition over 0.9 ns, hold
-buffers 1.84% of cell area (limit 8%). The sign-off of the ECO freezes logic,
-clock tree, pins, pin order and outline against the base.
+The ECO revision ([runs/06-eco.rst](runs/06-eco.rst)) is a script on the
+routed base database. With 60 ps of hold uncertainty and a 0.9 ns transition
+limit it adds 46 cells, resizes 19 and moves 1 of 31,913. The sign-off of the
+ECO freezes logic, clock tree, pins, pin order and outline against the base.
 
 Open:
 
-- The kit's DRC extra rules and density rules were not run; sign-off leaves
-  the extra rules out for a design of over 10,000 cells, as at a release.
-- Three mutants survive (the bar is met): the snapshot acknowledge and
-  arrival stuck-at mutants only refresh the register copy sooner, and a
-  synchronizer output without reset settles within any reset of the stated
-  length. None changes what the interface specification defines at the
-  ports, so no test of the specification can see them.
-- The Liberty views leave out the two-cycle exceptions to `scan_out[0]` to
-  `scan_out[5]` (the timing model drops exceptions with `-to`), so those arcs
-  are pessimistic. The ECO views are timed with the base constraints; the
-  ECO's own constraints are `eco/func.sdc` and `eco/shift.sdc`.
+- The kit's DRC extra rules and density rules were not run. The sign-off
+  leaves the extra rules out of a release of over 10,000 cells, and density
+  is not checked.
+- One mutant survives within the bar: the output stage of the core's
+  `CLEAR_COUNTERS` synchronizer without its reset. It reloads from its reset
+  first stage inside any reset of the stated length, so no port can see it
+  (review row S6 in [doc/design_review.rst](doc/design_review.rst)).
+- The handshake assertion (`make check-snapshot-handshake`) runs every RTL
+  run of the bench but the window run, which ends in `BENCH FAIL` on the
+  simulator at seed 1: its random traffic reaches a case that the interface
+  leaves open. The sign-off's bench passes that run.
+- The four-state reset check runs one sequence, both resets together from X
+  in function mode, with the cells in zero delay.
+- The Liberty views can't carry the two-cycle exceptions of the clk_core scan
+  chain ends. The integration notes give the top-level constraint that
+  restores them.
+- The hand-off SPEF of the slow and fast corners is the nominal extraction
+  with its capacitance scaled by 1.12 and 0.88, as the sign-off does, since
+  the kit's min and max rule files give 2.3 to 2.9 times the capacitance of
+  its pattern rules.
 - The project's own stages (synthesis, the start of the layout flow and the
   ECO) are redone when the contents of their inputs change, by content
   stamps under `build/stamps/`. Inside the layout flow the stages of the flow
   scripts still compare the dates of their hook scripts, so touching a file
   in `flow/` without changing it redoes the layout stages (about 2 minutes).
-- The flow extracts one SPEF, so the hand-off has one parasitics file; the
-  sign-off command extracts each corner afresh.
 
 ## Working with the repository
 
@@ -108,17 +135,18 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan, scan-chain and reset checks. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, the floorplan, scan-chain and reset checks, and the snapshot handshake assertion. It ends with a line `N passed, N failed`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
-| `make signoff` | The whole flow to GDS, the sign-off command on it, the project's own checks, the ECO and its sign-off, and the hand-off views of both revisions |
+| `make signoff` | The whole flow to GDS, the sign-off command on it, the project's own checks, the ECO and its sign-off, the per-interface figures and the hand-off views of both revisions. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
 | `make eco`, `make eco-signoff` | The ECO script on the routed base, and its sign-off |
-| `make handoff`, `make check-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order under `build/handoff/` |
-| `make own-checks` | Clock skew, insertion and slew, hold-buffer share, utilization, no TopMetal2, scan flush and four-state reset check, each on the final layout |
+| `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and pin order under `build/handoff/base/`; with `HANDOFF_REVISION=eco` the ECO revision's under `build/handoff/eco/` |
+| `make timing-figures` | Slack of each interface, and the worst paths, from a sign-off run (`REVISION=base` or `eco`), into `runs/figures-REVISION.rst` |
+| `make own-checks` | Clock skew, insertion and slew, hold-buffer share, utilization, no TopMetal2, scan flush, the four-state reset check on the RTL and the routed netlist, and the snapshot handshake assertion |
 
 The build folder is `build/`. The routed databases are under
 `build/orfs/results/ihp-sg13g2/scan_integrator/` (`base/` and `eco/`), and
-the hand-off views under `build/handoff/` (the ECO's in `build/handoff/eco/`).
+the hand-off views under `build/handoff/base/` and `build/handoff/eco/`.
 
 | Folder | Contents |
 |---|---|
