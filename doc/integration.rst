@@ -349,5 +349,15 @@ check on purpose. It is the first stage of the synchronizer that samples the
 raw ``rst_cfg_n`` through the ``test_mode`` bypass, and the raw reset has no
 clock.
 
+The sign-off and the Liberty views use the standard-cell Liberty that comes
+with the layout flow's platform (revision 0.1.3). The kit's own copy
+(revision 0.1.4) is slower, and ``make check-handoff`` reads that copy. In
+the hand-off check of release 1.0 (run 09), with the kit's copy and the
+hand-off SPEF, the worst slack of the base revision was +0.637 ns setup at
+the slow corner and +0.043 ns hold at the fast corner in function mode, and
++0.035 ns hold at the fast corner in scan shift. The ECO revision gave
++0.637, +0.055 and +0.029 ns. If your top level is timed with the kit's
+copy, expect the block's own paths to show slack of that order.
+
 The repository's README gives the sign-off status and the measured figures
 of each revision, and the release notes the figures of release 1.0.

@@ -134,3 +134,7 @@ Open
 * The slow and fast SPEF files are the nominal extraction with its
   capacitance scaled by 1.12 and 0.88, since the kit has no usable minimum or
   maximum pattern rules.
+* The sign-off and the Liberty views use the platform's copy of the
+  standard-cell Liberty (revision 0.1.3). Timed with the kit's copy (0.1.4),
+  as the hand-off check reads it, the block keeps positive slack with less
+  margin (Scan integrator integration notes, Hand-off).

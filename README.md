@@ -119,6 +119,11 @@ Open:
   with its capacitance scaled by 1.12 and 0.88, as the sign-off does, since
   the kit's min and max rule files give 2.3 to 2.9 times the capacitance of
   its pattern rules.
+- The sign-off and the Liberty views use the platform's copy of the
+  standard-cell Liberty (revision 0.1.3). With the kit's copy (0.1.4), as the
+  hand-off check reads it, the block keeps positive slack but less of it:
+  +0.637 ns setup at slow and +0.029 ns hold at fast (ECO, shift) in run 09.
+  The integration notes give the figures.
 - The project's own stages (synthesis, the start of the layout flow and the
   ECO) are redone when the contents of their inputs change, by content
   stamps under `build/stamps/`. Inside the layout flow the stages of the flow
