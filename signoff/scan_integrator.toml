@@ -1,5 +1,5 @@
 # Scan integrator sign-off configuration
-include = ["signoff/scan_integrator.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/scan_integrator.limits.toml", "signoff/$variant.toml", "signoff/decks_$decks.toml"]
 name = "scan_integrator-$variant"
 design = "design.json"
 patience = 3
@@ -9,10 +9,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [vars]
 variant = "base"
-
-# The extra rules run on one core for over half an hour here; a release of over 10,000 cells leaves them out too
-[decks]
-extra_rules = false
+# main: the rules that every run takes; extra: the kit's extra DRC rules as well (-D decks=extra)
+decks = "main"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
