@@ -203,16 +203,24 @@ module history_writer (
     end
   end
 
-  // Hold the writer off rows that accepted cells may still read
-  function automatic logic reaches_window(input logic [18:0] position);
+  // Hold the writer off rows that accepted cells may still read. Every value that the function reads is an
+  // argument, so that a continuous assignment that calls it is evaluated again whenever one of them changes.
+  function automatic logic reaches_window(
+    input logic [18:0] position,
+    input logic [18:0] recent_position,
+    input logic        recent_valid,
+    input logic [18:0] previous_position,
+    input logic        previous_valid,
+    input logic [18:0] start_position
+  );
     logic [18:0] distance_recent;
     logic [18:0] distance_previous;
     logic [18:0] distance_first;
-    distance_recent = position - current_first_position;
-    distance_previous = position - previous_first_position;
-    distance_first = position - first_position;
-    if (has_cell) begin
-      reaches_window = distance_recent[18:4] == 15'd1 || (previous_live && distance_previous[18:4] == 15'd1);
+    distance_recent = position - recent_position;
+    distance_previous = position - previous_position;
+    distance_first = position - start_position;
+    if (recent_valid) begin
+      reaches_window = distance_recent[18:4] == 15'd1 || (previous_valid && distance_previous[18:4] == 15'd1);
     end else begin
       reaches_window = distance_first[18:4] == 15'd1;
     end
@@ -221,8 +229,10 @@ module history_writer (
   // Judge both outcomes of the next beat from registers alone, so that the west inputs only select
   assign row_end = expected_doppler == 4'd15 && expected_age >= ages;
   assign position_after = row_end ? expected_position + 19'd1 : expected_position;
-  assign limit_hold = synced && !activating && reaches_window(expected_position);
-  assign limit_after = reaches_window(position_after);
+  assign limit_hold = synced && !activating && reaches_window(expected_position, current_first_position, has_cell,
+                                                                previous_first_position, previous_live, first_position);
+  assign limit_after = reaches_window(position_after, current_first_position, has_cell,
+                                      previous_first_position, previous_live, first_position);
   assign new_start = written && !matches_expected;
 
   // Drop ready for one cycle after a dropped beat or a new start, whose row comes from the inputs
