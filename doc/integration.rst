@@ -240,7 +240,10 @@ Scan
 ----
 
 In function mode tie ``test_mode`` and ``scan_en`` to 0. For scan shift set
-both to 1 and clock both clocks at 25 MHz. The eight chains run from
+both to 1 and clock both clocks at 25 MHz. Change ``test_mode`` only while
+both ``rst_core_n`` and ``rst_cfg_n`` are low: it chooses between each reset
+pin and its synchronizer in plain gates, which can pulse the reset low when
+it changes with both sides high (Scan integrator interface, Resets). The eight chains run from
 ``scan_in[7:0]`` to ``scan_out[7:0]``, and no chain mixes the two clocks. With
 ``scan_en`` high every clock gate is open, and with ``test_mode`` high the
 reset pins reach every register directly, without the synchronizers. The

@@ -115,7 +115,8 @@ a valid/ready pair takes place at an edge where both are high.
    * - ``test_mode``
      - in
      - static
-     - Bypasses the reset synchronizers; 0 in function mode
+     - Bypasses the reset synchronizers; 0 in function mode. Change it only
+       while both resets are low (see Resets)
    * - ``scan_en``
      - in
      - static
@@ -237,11 +238,15 @@ The history writer keeps the tags of the beat that it expects next.
    incomplete. A dropped beat of any other row leaves the expectation as it
    is, because a step back or a jump ahead could overwrite a slot that a cell
    is reading.
-4. When a cell is accepted whose first row lies after W (the window is then
-   cleared, see History window), the writer also takes any beat of age 1 and
-   Doppler bin 0 as the start of a new row, besides the expected beat, until
-   the next beat is written. This lets a history controller that stopped and
-   resumed at the cells' position start again at once.
+4. When a cell is accepted at edge n whose first row lies after W (the
+   window is then cleared, see History window), the writer also takes any
+   beat of age 1 and Doppler bin 0 that is accepted at edge n + 1 or later as
+   the start of a new row, besides the expected beat, until the next beat is
+   written. A beat at edge n + 1 is the first that can start the new row, so
+   a history controller that sees the cell at edge n and resumes at the
+   cell's first row at once loses no row. A beat at edge n or earlier is
+   judged by rules 2 and 3 alone. This lets a history controller that
+   stopped and resumed at the cells' position start again at once.
 
 Every dropped beat sets ``FLAGS.BEAT_ORDER`` and is counted in
 ``BEAT_DROP_COUNT``. One lost beat therefore costs its own row, and the next
@@ -280,7 +285,9 @@ stopped for a long time. For a cell accepted at edge n the comparison uses W
 as it stands after edge n, and the clear takes effect at edge n + 1; an age
 whose last beat is written at that same edge stays incomplete. An age whose
 last beat is written after the clear is complete again, since its earlier
-beats still hold their data.
+beats still hold their data. A beat that starts a new row at edge n + 1
+(History stream, rule 4) takes its slot for the new row in the cleared
+window, as at any later edge.
 
 A cell at range r and dwell n needs, at each age, the rows from
 ``lo = max(0, (r - 24) div 4)`` to ``hi = min(255, (r + 24) div 4)`` of dwell
@@ -422,13 +429,51 @@ Enable and configuration copy
 -----------------------------
 
 When ``CONTROL.ENABLE`` rises, the core copies ``AGES`` and every shift and
-decay, runs the checks, and sets ``ACTIVE`` within 64 clk_core cycles if they
-pass. From then on it takes cells and beats with the copied configuration.
-Shift and decay writes are refused while ``ENABLE`` is 1, so the copy is
-never taken while they change. A write of ``AGES`` while enabled is stored and
-takes effect at the next enable. When ``ENABLE`` falls, the core stops
-accepting cells and beats within 4 clk_core cycles. Cells already accepted
-still give their results at the fixed latency.
+decay, runs the checks, and becomes active if they pass. From then on it
+takes cells and beats with the copied configuration. Shift and decay writes
+are refused while ``ENABLE`` is 1, so the copy is never taken while they
+change. A write of ``AGES`` while enabled is stored and takes effect at the
+next enable. When ``ENABLE`` falls, the core stops accepting cells and
+beats. Cells already accepted still give their results at the fixed
+latency.
+
+A cell has no ready signal, so the edges at which the core starts and stops
+taking cells are fixed. Number the clk_core edges, so that each clk_cfg edge
+is also a clk_core edge. A write of ``CONTROL`` takes effect at the clk_cfg
+edge e after which ``cfg_bvalid`` is high for it. The core is active at edge
+k when a cell at edge k that keeps the spacing is accepted. ``hist_ready``
+is low at every edge at which the core is not active, and high at every edge
+at which it is, except where the History stream and History window rules
+hold it low, and always with ``AGES`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Edges at which the core is active
+   * - ``ENABLE`` written from 0 to 1 at edge e, checks pass
+     - From e + 8P + 6 on: e + 30, e + 38 and e + 46 for H = 12, 16 and 20.
+       A cell before that edge is ignored.
+   * - ``ENABLE`` written from 0 to 1 at edge e, a check fails
+     - None. The check sets its flags within 64 clk_core cycles of edge e.
+   * - ``ENABLE`` written from 1 to 0 at edge e
+     - Up to e + 3. A cell at e + 4 or later is ignored.
+   * - ``rst_cfg_n`` falls, first seen low at clk_core edge a
+     - Up to a + 2. A cell at a + 3 or later is ignored.
+   * - ``rst_core_n`` low at edge a
+     - None from edge a on, while the reset lasts.
+   * - ``rst_core_n`` rises, first seen high at edge b, with ``ENABLE`` at 1
+     - From b + 8P + 7 on, if the checks pass. The core leaves reset at
+       edge b + 2 (see Resets) and copies the configuration from there.
+
+Edges a and b are the first clk_core edges at which the pin is seen low or
+high. Where
+``rst_cfg_n`` falls within the setup time of that edge, the falling enable
+may pass the synchronizer one edge later, and the core then stops one edge
+later. The rows combine: after a rise of ``ENABLE`` at edge e1 and a fall at
+edge e2, the core is active from e1 + 8P + 6 up to e2 + 3, and at no edge
+where e2 + 3 comes first.
 
 Status, flag and counter copy
 -----------------------------
@@ -579,6 +624,13 @@ Requests that meet
        complete. Once the cells have passed the expected row, the history
        is taken up again at the first beat of age 1 and Doppler bin 0 that
        it sends (History stream, rule 4)
+   * - A beat of age 1 and Doppler bin 0 at the edge after a cell whose
+       first row lies after W
+     - Written as the start of a new row, in the cleared window (History
+       stream, rule 4)
+   * - A cell near a write of ``CONTROL.ENABLE``, a fall of ``rst_cfg_n`` or
+       the end of a core reset
+     - Accepted or ignored by the edges in Enable and configuration copy
 
 Resets
 ------
@@ -615,6 +667,14 @@ reset.
        register copy after the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+``test_mode`` chooses, for each domain, between its reset pin and its
+synchronizer's output, and the choice is built of plain gates. With both at
+1, a change of ``test_mode`` can give a short low pulse on the reset of every
+register. Change ``test_mode`` only while both ``rst_core_n`` and
+``rst_cfg_n`` are low, which clears both synchronizers, so that both sides of
+each choice are 0. Within function mode and within scan shift it stays at 0
+and 1.
 
 Every one-bit signal between the domains passes a two-stage synchronizer in
 the receiving domain. Multi-bit values (the configuration, flags and
