@@ -47,6 +47,7 @@ module history_writer (
   logic [18:0] distance_dropped;
   logic        dropped_near;
   logic        open_start;
+  logic        opens_start;
   logic        open_start_next;
 
   logic [18:0] expected_position;
@@ -106,7 +107,7 @@ module history_writer (
   assign take = hist_valid && hist_ready;
   assign input_position = {hist_dwell, hist_row};
   assign matches_expected = synced && input_position == expected_position && hist_age == expected_age && hist_doppler == expected_doppler;
-  assign starts_sync = (!synced || open_start) && hist_age == 2'd1 && hist_doppler == 4'd0;
+  assign starts_sync = (!synced || open_start || opens_start) && hist_age == 2'd1 && hist_doppler == 4'd0;
   assign written = take && (matches_expected || starts_sync);
   assign dropped = take && !written;
 
@@ -144,7 +145,11 @@ module history_writer (
   end
 
   assign synced_next = !activating && (synced || written);
-  assign open_start_next = !activating && ((cell_start && cell_after_window) || (open_start && !written));
+  // A cell whose first row lies after the expected one opens a new start from the edge after its acceptance, that
+  // edge included, so that a history controller that resumes at the cell's first row at once loses no row. The
+  // start stays open until a beat is written.
+  assign opens_start = cell_start && cell_after_window;
+  assign open_start_next = !activating && (opens_start || open_start) && !written;
   assign first_position_next = (written && !synced) ? input_position : first_position;
 
   always_ff @(posedge clock or negedge reset_n) begin
