@@ -23,14 +23,23 @@ RTL_INCLUDES = $(call design_list,inc)
 SYNTH_DIR = $(CURDIR)/build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/scan_integrator.synth.v
 SYNTH_TRIALS = 12 20
-SYNTH_INPUTS = design.json $(RTL_FILES) constraints/scan_integrator.sdc tools/synth.tcl
+SYNTH_INPUTS = design.json $(RTL_FILES) constraints/scan_integrator.sdc tools/synth.tcl tools/synth_warnings.py \
+  tools/README.rst
+# The RTL's own hypothesis count, which the netlist for layout takes
+RTL_HYPOTHESES = 16
 
+# Synthesize into $(1) with the parameters $(2), for $(3) hypotheses; fail on a warning that tools/README.rst does
+# not list for that run
 define run_synthesis
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	SYNTH_OUT=$(1) SYNTH_TOP=$(RTL_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 	  SYNTH_PARAMETERS="$(2)" bash -o pipefail -c \
 	  '$(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log'
+	grep -q "^synth: parameter HYPOTHESES=$(3)$$" $(1)/synth.log || [ "$(3)" = "$(RTL_HYPOTHESES)" ] || \
+	  { echo "synthesis: $(1) was not built for $(3) hypotheses"; exit 1; }
+	$(PYTHON) tools/synth_warnings.py $(1)/synth.log tools/README.rst $(3) || \
+	  { rm -f $(1)/scan_integrator.synth.v; exit 1; }
 endef
 
 .PHONY: synth synth-trials
@@ -44,15 +53,29 @@ $(STAMP_DIR)/synth.sha: content-stamps
 content-stamps:
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
-	$(call run_synthesis,$(SYNTH_DIR),)
+	$(call run_synthesis,$(SYNTH_DIR),,$(RTL_HYPOTHESES))
 	cp constraints/scan_integrator.sdc $(SYNTH_DIR)/scan_integrator.sdc
 
 $(SYNTH_DIR)/h%/scan_integrator.synth.v: $(STAMP_DIR)/synth.sha
-	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*)
+	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*,$*)
 
 synth-trials: $(SYNTH_NETLIST) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)/scan_integrator.synth.v)
 	@for folder in $(SYNTH_DIR) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)); do \
 	  echo "== $$folder"; cat $$folder/counts.txt; done
+
+# The warning check must reject the release 1.0 log, which holds SV-222, and a log with an unlisted MAP-008
+.PHONY: check-synth-warnings-bad
+check-synth-warnings-bad:
+	@for case in synth_release_1_0 synth_unlisted_warning; do \
+	  if $(PYTHON) tools/synth_warnings.py tools/cases/$$case.log tools/README.rst $(RTL_HYPOTHESES) \
+	      > build/$$case.check.log 2>&1; then \
+	    cat build/$$case.check.log; echo "check-synth-warnings-bad: FAIL, $$case.log passed"; exit 1; \
+	  fi; \
+	  grep "FAIL" build/$$case.check.log; \
+	done
+	@grep -q "SV-222 .* lists it as removed" build/synth_release_1_0.check.log
+	@grep -q "MAP-008 is not listed" build/synth_unlisted_warning.check.log
+	@echo "check-synth-warnings-bad: PASS, both logs were rejected"
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder
