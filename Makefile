@@ -162,7 +162,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-signoff: eco
 	signoff run signoff/scan_integrator.toml -D variant=eco -j 12 --out build/signoff/scan_integrator-eco \
 	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
-	$(MAKE) --no-print-directory check-hold-share check-clock-tree check-scan-shift check-x-reset-netlist \
+	$(MAKE) --no-print-directory check-hold-share check-clock-tree check-scan-shift check-x-reset-netlist check-reset-choices \
 	  OWN_RESULTS=$(ECO_RESULTS) OWN_DIR=$(CURDIR)/build/owncheck/eco HOLD_SHARE_LIMIT_PCT=8 \
 	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory timing-figures REVISION=eco

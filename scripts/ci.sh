@@ -45,6 +45,8 @@ step signoff-early signoff_step build/ci/signoff-early.out run signoff/scan_inte
 step check-floorplan make check-floorplan
 step check-floorplan-cases make check-floorplan-cases
 step check-scan-chains make check-scan-chains check-scan-chains-cases
+step synth-warnings make check-synth-warnings-bad
+step reset-choices make check-reset-choices check-reset-choices-bad RESET_CHOICES_NETLISTS=build/synth/scan_integrator.synth.v
 step check-x-reset make check-x-reset check-x-reset-bad
 step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
 

@@ -22,7 +22,7 @@ HOLD_BUFFER_PATTERNS ?= hold*
 UTILIZATION_TARGET_PCT = 52
 
 OWN_CHECKS = check-x-reset check-x-reset-netlist check-snapshot-handshake check-clock-tree check-hold-share \
-  check-utilization check-topmetal2 check-scan-shift
+  check-utilization check-topmetal2 check-scan-shift check-reset-choices
 OWN_TARGETS = own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .PHONY: $(OWN_TARGETS)
 
@@ -40,6 +40,27 @@ own-checks own-checks-bad:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
 	echo "$@: PASS"
+
+# Choices in front of resets, sets and synchronizers' first registers
+# Only the two test_mode bypasses of the reset synchronizers may stand there, in the synthesized netlist and in the
+# routed one.
+RESET_CHOICES_NETLISTS = $(SYNTH_NETLIST) $(FINAL_NETLIST)
+
+check-reset-choices:
+	@for netlist in $(RESET_CHOICES_NETLISTS); do \
+	  python3 scripts/signoff/reset_choices.py $$netlist || exit 1; \
+	done
+
+# A netlist whose has_cell reset passes a new gate must fail
+check-reset-choices-bad:
+	@mkdir -p $(OWN_DIR)/reset_choices_bad
+	sed -f tests/cases/reset_choices_extra_gate.sed $(SYNTH_NETLIST) > $(OWN_DIR)/reset_choices_bad/netlist.v
+	@if python3 scripts/signoff/reset_choices.py $(OWN_DIR)/reset_choices_bad/netlist.v \
+	    > $(OWN_DIR)/reset_choices_bad/check.log 2>&1; then \
+	  echo "check-reset-choices-bad: FAIL, the extra gate passed"; exit 1; \
+	fi
+	@grep "NOT ALLOWED\|FAIL" $(OWN_DIR)/reset_choices_bad/check.log
+	@echo "check-reset-choices-bad: PASS, the extra gate before a reset was rejected"
 
 # Clock trees at each mode and corner
 # The router's SPEF is read where the flow wrote one, and the routed wires are extracted again where it did not.
