@@ -245,8 +245,10 @@ The history writer keeps the tags of the beat that it expects next.
    written. A beat at edge n + 1 is the first that can start the new row, so
    a history controller that sees the cell at edge n and resumes at the
    cell's first row at once loses no row. A beat at edge n or earlier is
-   judged by rules 2 and 3 alone. This lets a history controller that
-   stopped and resumed at the cells' position start again at once.
+   judged by rules 2 and 3 alone. The expected beat is written by rule 2
+   while a start is open, and ``hist_ready`` then follows it as any beat
+   written by rule 2. This lets a history controller that stopped and
+   resumed at the cells' position start again at once.
 
 Every dropped beat sets ``FLAGS.BEAT_ORDER`` and is counted in
 ``BEAT_DROP_COUNT``. One lost beat therefore costs its own row, and the next
@@ -468,7 +470,11 @@ hold it low, and always with ``AGES`` at 0.
        edge b + 2 (see Resets) and copies the configuration from there.
 
 Edges a and b are the first clk_core edges at which the pin is seen low or
-high. Where
+high. The window is cleared and ``STATUS.SYNCED`` falls at the edge before
+the first active edge (e + 8P + 5 or b + 8P + 6). Where ``ENABLE`` is written
+to 1 at e while the core is in reset or leaving it, the later of e + 8P + 6
+and b + 8P + 7 holds. With ``test_mode`` at 1 the synchronizers are bypassed,
+and a domain leaves reset at edge b itself. Where
 ``rst_cfg_n`` falls within the setup time of that edge, the falling enable
 may pass the synchronizer one edge later, and the core then stops one edge
 later. The rows combine: after a rise of ``ENABLE`` at edge e1 and a fall at
@@ -593,8 +599,9 @@ Requests that meet
    * - AXI write and read of one register in the same edge
      - The read returns the value from before the write
    * - AW and W on different edges
-     - The write takes place when both have been received; either may come
-       first. One write and one read are handled at a time.
+     - Either may come first. The write takes place at the clk_cfg edge after
+       the later of the two, the edge after which ``cfg_bvalid`` is high for
+       it. One write and one read are handled at a time.
    * - Software clears a flag in the cycle that the core sets it
      - The clear reaches the core a few cycles after the write. An event up
        to the write's edge is cleared, an event 48 or more clk_core cycles
