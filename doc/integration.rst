@@ -335,9 +335,28 @@ The SPEF files come from one extraction of the routed wires with the kit's
 pattern rules, which are nominal, and the kit's layer resistances. The typical
 file is that extraction. The slow file has its capacitance scaled by 1.12 for
 maximum RC and the fast file by 0.88 for minimum RC, which are the factors
-the sign-off applies to the same rules. The kit's rule files derived from
-magic's tables (``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``) give this
-block 2.3 to 2.9 times the pattern rules' capacitance, and were not used.
+the sign-off applies to the same rules.
+
+The kit's rule files derived from magic's tables (``ihp-sg13g2.min``, ``nom``
+and ``max.magic.rules``) are rule files for the same extractor, in the same
+format and read the same way as the pattern rules: each row gives, per
+nanometre of parallel run, the coupling to one neighbour and the ground
+capacitance of one side. On the routed base of release 1.0 they give 710, 799
+and 890 pF against the pattern rules' 309 pF (2.3 to 2.9 times), and the
+whole excess is coupling. Their coupling column is 2.02 times the sidewall
+term of magic's own technology file, 0.44 fF/um to each neighbour at the
+0.22 um gap of adjacent Metal3 tracks, where the pattern rules give 0.11 and a
+two-dimensional field solution of the stack in the SG13G2 Process
+Specification (Rev. 1.2, sections 1.1 and 2.16) gives 0.12 fF/um. Two routed
+Metal2 and Metal3 nets of 365 and 415 um, worked from their neighbours in
+the DEF, come to 42 to 45 and 51 to 53 fF; the pattern rules give 49 and
+57 fF and the nominal magic file 118 and 135 fF. The pattern rules therefore
+do not understate the wire capacitance, and the sign-off's parasitics stand.
+As a bound, with every capacitance of the slow SPEF 22% higher (solid Metal2
+and Metal4 planes round the worse net) the slow-corner setup slack in
+function mode falls from +0.637 to +0.272 ns with the kit's Liberty. Hold,
+the fast corner and scan shift were not run at scaled capacitance. The
+working is in ``runs/10-extraction-capacitance.rst``.
 The netlist leaves out the 34 antenna diodes, which the SPEF files still
 name, so a timer warns about them when it reads the SPEF.
 
