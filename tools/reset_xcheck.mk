@@ -109,18 +109,14 @@ HANDSHAKE_PERIOD := $(shell python3 -c "import json; print(json.load(open('desig
 HANDSHAKE_ALL_RUNS := $(shell python3 -c \
   "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
 
-# Leave out the window run. On Poppy's random stream, at the seed of 1 that sign-off also uses, its traffic reaches
-# a case that the interface leaves open, and the bench fails the run for that before the handshake is in question.
-HANDSHAKE_LEFT_OUT = +test=window,+seed=9
-HANDSHAKE_RUNS = $(filter-out $(HANDSHAKE_LEFT_OUT),$(HANDSHAKE_ALL_RUNS))
-comma = ,
+# Every run of the bench, the window run included
+HANDSHAKE_RUNS = $(HANDSHAKE_ALL_RUNS)
 
 # Run the bench with the checkers on the sources $(1), logs in $(2), fail as $(3)
 # A run passes with exit 0, the bench's PASS line, no checker error, and rounds and copies counted on both sides.
 define handshake_runs
 	cd $(2) && failed=""; total_rounds=0; total_copies=0; \
 	if [ -z "$(strip $(HANDSHAKE_RUNS))" ]; then echo "$(3): FAIL, no bench runs read from design.json"; exit 1; fi; \
-	echo "snapshot_handshake: left out $(subst $(comma), ,$(HANDSHAKE_LEFT_OUT))"; \
 	for run in $(HANDSHAKE_RUNS); do \
 	  plusargs=$$(echo $$run | tr , ' '); \
 	  log=$$(echo $$run | tr -d + | tr ,= __).log; \
@@ -181,5 +177,78 @@ check-snapshot-handshake-bad:
 	$(call handshake_bad,snapshot_core_load_while_requested,snapshot changed at a clk_core edge at which the acknowledge did not rise)
 	$(call handshake_bad,snapshot_register_copy_unsynchronized,snapshot copied at a clk_cfg edge other than the third)
 	$(call handshake_bad,snapshot_request_never_raised,config_registers saw no copy)
+
+
+# The window run across seeds, on Poppy and in Verilator
+# Each simulator runs the window run of design.json at simulator seeds 1 to 10 with its bench seed, and at bench
+# seeds 1 to 10 with simulator seed 1. Verilator runs the bench binary that the sign-off command builds for its
+# bench check, run here with --only design,bench into a folder of its own. Every run must print BENCH PASS and no
+# BENCH FAIL.
+WINDOW_SEEDS = 1 2 3 4 5 6 7 8 9 10
+WINDOW_DIR = $(CURDIR)/build/owncheck/window_seeds
+WINDOW_BAD_DIR = $(CURDIR)/build/owncheck/window_seeds_bad
+WINDOW_RUN := $(shell python3 -c "import json; print(next(run for run in json.load(open('design.json'))['bench']['plusargs'] if run.startswith('+test=window ')))")
+WINDOW_BENCH_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(WINDOW_RUN)))
+WINDOW_BINARY = $(WINDOW_DIR)/verilator/bench/obj/bench
+WINDOW_PAIRS = $(sort $(foreach s,$(WINDOW_SEEDS),$(s):$(WINDOW_BENCH_SEED) 1:$(s)))
+
+# Run the window run on Poppy for every pair of seeds, on the sources $(1), logs in $(2), eight at a time
+define window_poppy_runs
+	@[ -n "$(WINDOW_BENCH_SEED)" ] || { echo "check-window-seeds: FAIL, no window run in design.json"; exit 1; }
+	@mkdir -p $(2) && cd $(2) && for pair in $(WINDOW_PAIRS); do \
+	  ( $(POPPY) sim -DFUNCTIONAL --timescale $(HANDSHAKE_TIMESCALE) $(1) \
+	      $(addprefix $(CURDIR)/,$(HANDSHAKE_BENCH)) $(XCHECK_MODELS) --top $(HANDSHAKE_TOP) --seed $${pair%:*} \
+	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
+	      > sim$${pair%:*}_bench$${pair#*:}.log 2>&1 ) & \
+	  while [ $$(jobs -r | wc -l) -ge 8 ]; do sleep 1; done; \
+	done; wait
+endef
+
+# Judge the logs in the folders $(1), which must hold $(2) runs, as check $(3)
+define window_judge
+	@failed=""; runs=0; \
+	for log in $(addsuffix /*.log,$(1)); do \
+	  runs=$$((runs + 1)); \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	    failed="$$failed $$log"; grep -m 3 "ERROR" $$log; \
+	  fi; \
+	done; \
+	if [ $$runs -ne $(2) ]; then echo "$(3): FAIL, $$runs logs, not $(2)"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "$(3): FAIL in$$failed"; exit 1; fi; \
+	echo "$(3): PASS, window run at simulator seeds 1 to 10 (bench seed $(WINDOW_BENCH_SEED)) and bench seeds 1" \
+	  "to 10 (simulator seed 1), $$runs runs"
+endef
+
+.PHONY: check-window-seeds check-window-seeds-bad
+check-window-seeds: SHELL = /bin/bash
+check-window-seeds:
+	rm -rf $(WINDOW_DIR)
+	mkdir -p $(WINDOW_DIR)/verilator-runs
+	signoff run signoff/scan_integrator.toml --only design,bench -j 8 --out $(WINDOW_DIR)/verilator \
+	  > $(WINDOW_DIR)/verilator.log 2>&1 || { tail -5 $(WINDOW_DIR)/verilator.log; exit 1; }
+	@[ -x $(WINDOW_BINARY) ] || { echo "check-window-seeds: FAIL, no bench binary at $(WINDOW_BINARY)"; exit 1; }
+	$(call window_poppy_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(WINDOW_DIR)/poppy)
+	@for pair in $(WINDOW_PAIRS); do \
+	  $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
+	    > $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log 2>&1 & \
+	  while [ $$(jobs -r | wc -l) -ge 8 ]; do sleep 1; done; \
+	done; wait
+	$(call window_judge,$(WINDOW_DIR)/poppy $(WINDOW_DIR)/verilator-runs,$(words $(WINDOW_PAIRS) $(WINDOW_PAIRS)),check-window-seeds)
+
+# The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy
+check-window-seeds-bad: SHELL = /bin/bash
+check-window-seeds-bad:
+	rm -rf $(WINDOW_BAD_DIR)
+	mkdir -p $(WINDOW_BAD_DIR)
+	cp -r rtl $(WINDOW_BAD_DIR)/rtl
+	patch -p1 -d $(WINDOW_BAD_DIR) < tests/cases/window_start_after_clear_edge.patch
+	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/,$(XCHECK_RTL)),$(WINDOW_BAD_DIR)/poppy)
+	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/poppy,$(words $(WINDOW_PAIRS)),check-window-seeds-bad) ) \
+	    > $(WINDOW_BAD_DIR)/check.log 2>&1; then \
+	  cat $(WINDOW_BAD_DIR)/check.log; echo "check-window-seeds-bad: FAIL, the late start passed"; exit 1; \
+	fi
+	@grep -m 3 "ERROR" $(WINDOW_BAD_DIR)/check.log
+	@echo "check-window-seeds-bad: PASS, the late start failed in $$(grep -o 'poppy/[^ ]*\.log' \
+	  $(WINDOW_BAD_DIR)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs"
 
 .DEFAULT_GOAL := $(xcheck_default_goal)
