@@ -204,7 +204,7 @@ Second review
      - Bench run snapshot, and the exact check of every copied-register read
        in every run. Sign-off check mutants. The own check
        check-snapshot-handshake asserts the handshake rule in every RTL run
-       of the bench except the window run.
+       of the bench.
    * - S6
      - The output stage of the core's ``CLEAR_COUNTERS`` synchronizer
        without its reset (rtl/bit_synchronizer.sv:13, in
@@ -219,3 +219,68 @@ Second review
      - Bench runs reset_core and reset_sweep (minimum-length resets,
        counters read after each). Sign-off check mutants, as a survivor
        within the bar.
+   * - S7
+     - A cell accepted at edge n whose first row lies after W cleared the
+       window, but the writer took a new row start only from edge n + 2. A
+       history controller that sees the cell and resumes at once at the
+       cell's first row p sends the age-1, Doppler-bin-0 beat of row p at
+       edge n + 1: it was dropped, the rest of row p with it, and every cell
+       with first row p went without history (at the start of a dwell, the
+       448 cells of ranges 0 to 27). The interface did not say which outcome
+       holds, and the bench's window run failed on the four-state simulator at
+       four bench seeds of ten with "traffic leaves the outcome open".
+     - Medium
+     - The new start opens at edge n + 1 and closes at the next written beat
+       (rtl/history_writer.sv, ``opens_start``; Scan integrator interface,
+       History stream rule 4 and History window). A functional change, with
+       a new sign-off of both revisions (runs/08-release-1.1.rst).
+     - Bench run window at seeds 1 to 10 on both simulators
+       (``make check-window-seeds``): the first beat of the cells' row at
+       edges n - 1 to n + 2 of a clearing cell, and the expected beat at
+       n + 1. The history writer of release 1.0 fails the window run at
+       every seed (``make check-window-seeds-bad``).
+   * - S8
+     - The interface gave the core's start after an enable as "within 64
+       clk_core cycles" and its stop as "within 4", and a cell has no ready
+       signal, so a cell in those windows could be accepted or ignored and
+       the bench's model could not say which.
+     - Low
+     - No RTL change. The interface gives the exact edges, which the RTL
+       already kept: active from e + 8P + 6 after an enable write at clk_cfg
+       edge e, up to e + 3 after a disable, up to a + 2 after ``rst_cfg_n``
+       is first seen low at a, and from b + 8P + 7 after ``rst_core_n`` is
+       first seen high at b (Scan integrator interface, Enable and
+       configuration copy).
+     - Bench runs registers, reset_core and reset_cfg: cells on both sides
+       of every start and stop edge, and ``STATUS.ACTIVE`` held to the exact
+       edges in every run. An extra stage on the enable synchronizer fails
+       every run.
+   * - S9
+     - The ``test_mode`` bypass of each reset synchronizer is a choice in
+       front of the asynchronous resets, built of plain gates since the kit
+       has no AO222 cell. A change of ``test_mode`` with both the reset pin
+       and the synchronizer output high can pulse the reset low, and the
+       bench's reset_cfg run raised and lowered ``test_mode`` in just that
+       state.
+     - Low
+     - No RTL change. ``test_mode`` is held by case analysis in each mode,
+       and the interface allows a change only while both resets are low
+       (Scan integrator interface, Resets). The bench now changes it only
+       then and fails otherwise. ``check-reset-choices`` holds the netlists
+       to these two choices (tools/README.rst, Synthesis warnings).
+     - Bench run reset_cfg (``test_mode`` set and cleared while both resets
+       are low), and the bench's check of every change of ``test_mode``.
+       Own check ``check-reset-choices`` on the synthesized and routed
+       netlists.
+   * - S10
+     - ``reaches_window`` in rtl/history_writer.sv read five module
+       variables inside the function, and its callers are continuous
+       assignments, which an event-driven simulator does not evaluate again
+       when only those variables change. The RTL simulation and the netlist
+       could then differ.
+     - Low
+     - The values are arguments. The netlist is byte for byte the release
+       1.0 netlist, and the equivalence checker proves the new RTL equal to
+       it.
+     - Synthesis fails on the warning if it comes back (tools/README.rst,
+       Synthesis warnings).

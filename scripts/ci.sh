@@ -49,6 +49,7 @@ step synth-warnings make check-synth-warnings-bad
 step reset-choices make check-reset-choices check-reset-choices-bad RESET_CHOICES_NETLISTS=build/synth/scan_integrator.synth.v
 step check-x-reset make check-x-reset check-x-reset-bad
 step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
+step window-seeds make check-window-seeds check-window-seeds-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

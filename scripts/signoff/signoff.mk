@@ -21,8 +21,8 @@ HOLD_SHARE_LIMIT_PCT ?= 6
 HOLD_BUFFER_PATTERNS ?= hold*
 UTILIZATION_TARGET_PCT = 52
 
-OWN_CHECKS = check-x-reset check-x-reset-netlist check-snapshot-handshake check-clock-tree check-hold-share \
-  check-utilization check-topmetal2 check-scan-shift check-reset-choices
+OWN_CHECKS = check-x-reset check-x-reset-netlist check-snapshot-handshake check-window-seeds check-clock-tree \
+  check-hold-share check-utilization check-topmetal2 check-scan-shift check-reset-choices
 OWN_TARGETS = own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .PHONY: $(OWN_TARGETS)
 
