@@ -243,12 +243,13 @@ In function mode tie ``test_mode`` and ``scan_en`` to 0. For scan shift set
 both to 1 and clock both clocks at 25 MHz. Change ``test_mode`` only while
 both ``rst_core_n`` and ``rst_cfg_n`` are low: it chooses between each reset
 pin and its synchronizer in plain gates, which can pulse the reset low when
-it changes with both sides high (Scan integrator interface, Resets). The eight chains run from
-``scan_in[7:0]`` to ``scan_out[7:0]``, and no chain mixes the two clocks. With
-``scan_en`` high every clock gate is open, and with ``test_mode`` high the
-reset pins reach every register directly, without the synchronizers. The
-chains are stitched in the layout, so their order and lengths come with the
-hand-off netlist. Every port in shift has a 10 ns budget of the 40 ns period.
+it changes with both sides high (Scan integrator interface, Resets). The
+eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, and no chain
+mixes the two clocks. With ``scan_en`` high every clock gate is open, and
+with ``test_mode`` high the reset pins reach every register directly,
+without the synchronizers. The chains are stitched in the layout, so their
+order and lengths come with the hand-off netlist. Every port in shift has a
+10 ns budget of the 40 ns period.
 
 Chains 0 to 5 are clocked by clk_core. Their first register samples
 ``scan_in`` and their last register drives ``scan_out`` only while
