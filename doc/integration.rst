@@ -111,8 +111,8 @@ The Liberty views carry the clock latency of each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which you can
 balance your tree against. The table gives their rising-edge values in ns,
 from the smallest to the largest input transition of the tables, as the
-views of release 1.0 carry them (the figures come from ``make check-handoff``,
-which prints them). The earliest clk_core sinks are the SRAM clock pins,
+views of release 1.1 carry them (the figures come from ``make check-handoff``,
+which prints them, in run 12). The earliest clk_core sinks are the SRAM clock pins,
 which the block clocks about 0.35 ns ahead of its registers, so the minimum
 clk_core latency lies below the maximum by that much.
 
@@ -128,40 +128,40 @@ clk_core latency lies below the maximum by that much.
      - clk_cfg max
    * - base
      - slow
-     - 0.895 to 1.170
-     - 1.472 to 1.746
-     - 1.383 to 1.772
-     - 1.438 to 1.827
+     - 0.807 to 1.123
+     - 1.353 to 1.670
+     - 1.260 to 1.647
+     - 1.362 to 1.748
    * - base
      - typical
-     - 0.588 to 0.787
-     - 0.952 to 1.150
-     - 0.858 to 1.159
-     - 0.887 to 1.188
+     - 0.517 to 0.749
+     - 0.853 to 1.086
+     - 0.772 to 1.070
+     - 0.854 to 1.152
    * - base
      - fast
-     - 0.409 to 0.553
-     - 0.644 to 0.787
-     - 0.555 to 0.782
-     - 0.578 to 0.805
+     - 0.344 to 0.515
+     - 0.566 to 0.738
+     - 0.490 to 0.715
+     - 0.560 to 0.785
    * - ECO
      - slow
-     - 0.893 to 1.114
-     - 1.469 to 1.689
-     - 1.383 to 1.705
-     - 1.437 to 1.759
+     - 0.806 to 1.067
+     - 1.380 to 1.641
+     - 1.260 to 1.580
+     - 1.362 to 1.682
    * - ECO
      - typical
-     - 0.587 to 0.747
-     - 0.949 to 1.109
-     - 0.858 to 1.108
-     - 0.887 to 1.137
+     - 0.516 to 0.709
+     - 0.857 to 1.051
+     - 0.772 to 1.020
+     - 0.854 to 1.101
    * - ECO
      - fast
-     - 0.408 to 0.524
-     - 0.642 to 0.759
-     - 0.555 to 0.744
-     - 0.578 to 0.767
+     - 0.343 to 0.486
+     - 0.566 to 0.709
+     - 0.490 to 0.677
+     - 0.560 to 0.747
 
 Resets
 ------
@@ -283,9 +283,9 @@ draws nothing on TopMetal2, so that layer is yours over the block, and the
 kit's TopMetal2 spacing rules, TM2.bR among them, apply to your straps there.
 
 The specification allows 2% of static IR drop per rail. The block's own drop,
-measured from its TopMetal1 pins with ideal supplies on them, is 0.06%
-(0.7 mV) at 44.7 mW in the workload of its testbench, in the sign-off of
-release 1.0 (see the release notes). Drops add through a hierarchy, so the
+measured from its TopMetal1 pins with ideal supplies on them, is 0.07%
+(0.8 mV) at 44.5 mW in the workload of its testbench, in the sign-off of
+release 1.1 (see the release notes). Drops add through a hierarchy, so the
 drop of your grid down to the block's pins must stay within 1.94% of the
 supply, less any margin that you keep.
 
@@ -375,12 +375,13 @@ clock.
 The sign-off and the Liberty views use the standard-cell Liberty that comes
 with the layout flow's platform (revision 0.1.3). The kit's own copy
 (revision 0.1.4) is slower, and ``make check-handoff`` reads that copy. In
-the hand-off check of release 1.0 (run 09), with the kit's copy and the
-hand-off SPEF, the worst slack of the base revision was +0.637 ns setup at
-the slow corner and +0.043 ns hold at the fast corner in function mode, and
-+0.035 ns hold at the fast corner in scan shift. The ECO revision gave
-+0.637, +0.055 and +0.029 ns. If your top level is timed with the kit's
+the hand-off check of release 1.1 (run 12), with the kit's copy and the
+hand-off SPEF, the worst slack of the base revision was +0.502 ns setup at
+the slow corner and +0.047 ns hold at the fast corner in function mode, and
++0.012 ns hold at the fast corner in scan shift. The ECO revision gave
++0.524, +0.061 and +0.033 ns. Release 1.0 gave +0.637 ns setup and +0.029 ns
+hold at worst. If your top level is timed with the kit's
 copy, expect the block's own paths to show slack of that order.
 
 The repository's README gives the sign-off status and the measured figures
-of each revision, and the release notes the figures of release 1.0.
+of each revision, and the release notes the figures of releases 1.0 and 1.1.
