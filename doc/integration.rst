@@ -221,10 +221,12 @@ Program the block only while it is disabled. Shift and decay writes while
      - Write ``CONTROL`` with ``ENABLE`` at 1 and ``AGES`` at the number of
        past scans in use (3 normally).
    * - 6
-     - Poll ``STATUS.ACTIVE``. The check and the configuration copy take up
-       to 64 clk_core cycles and the status copy lags by at most 10 clk_cfg
-       cycles (Scan integrator interface, Status, flag and counter copy), so
-       ``ACTIVE`` reads 1 within 48 clk_cfg cycles.
+     - Poll ``STATUS.ACTIVE``. The core takes cells from the clk_core edge
+       e + 8P + 6 (38 at H = 16) after the clk_cfg edge e of the write
+       (Scan integrator interface, Enable and configuration copy), and the
+       status copy lags by at most 10 clk_cfg cycles (Status, flag and
+       counter copy), so ``ACTIVE`` reads 1 within 30 clk_cfg cycles. Cells
+       before that edge are ignored.
    * - 7
      - If ``ACTIVE`` stays 0, read ``FLAGS``. ``SCHEDULE_CONFLICT`` or
        ``SHIFT_RANGE`` means that the set was refused. Go back to step 1,

@@ -320,8 +320,10 @@ Enable check
 When the enable rises, the block runs the check given in Scan integrator
 interface, Read schedule and enable check. It visits every group at every
 range modulo 8, one group and range a cycle, which takes 8P cycles (32 at
-H = 16), well within the 64 cycles allowed before ``STATUS.ACTIVE``. Range modulo 8 covers every
-case, because the bank at age 2 depends on x mod 8 and at ages 1 and 3 on
+H = 16). With the enable synchronizer and the state steps around the check,
+the core takes cells from e + 8P + 6 after the enable write at clk_cfg edge
+e (Scan integrator interface, Enable and configuration copy). Range modulo 8
+covers every case, because the bank at age 2 depends on x mod 8 and at ages 1 and 3 on
 x mod 4. Software numbers the hypotheses so that each group of four passes.
 
 Set for H = 16
