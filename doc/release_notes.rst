@@ -1,5 +1,176 @@
-Scan integrator release 1.0
-===========================
+Scan integrator release notes
+=============================
+
+Release 1.1
+-----------
+
+Release 1.1 of the scan integrator is commit ``6391d10`` of the repository.
+Like release 1.0 it holds two revisions of the block, each signed off at its
+own targets, and the hand-off views of both: the base revision, built for
+the targets of the requirements, and the ECO revision, a script on the
+routed base database that meets the ECO column (60 ps of hold uncertainty, a
+0.9 ns transition limit) with the same outline, pins, macros and clock tree.
+Release 1.0 stays commit ``0fb54e2`` and builds from it.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. A cell accepted at edge n whose first row lies after the
+  expected row clears the window; the history writer now takes the age-1,
+  Doppler-bin-0 beat at edge n + 1 as the start of a new row. In release 1.0
+  the start opened one edge later, so a history controller that resumed at
+  the cell's row at once lost that row, and every cell with that first row
+  went without history (Scan integrator design review, S7). This is the only
+  functional change. The netlist and the layout of both revisions changed
+  with it, and both were signed off again.
+* Interface. The interface now gives the outcome of every request that meets
+  (Scan integrator interface, History stream rule 4, History window, Enable
+  and configuration copy, Requests that meet): the beat above, and the exact
+  clk_core edges at which the core starts and stops taking cells after an
+  enable write, a disable write, a register reset and the end of a core
+  reset. ``test_mode`` may change only while both resets are low.
+* Testbench. The model follows these edges exactly, and both of its
+  "traffic leaves the outcome open" errors are gone. New directed phases
+  drive the first beat of the cells' row at edges n - 1 to n + 2 of a
+  clearing cell, and cells on both sides of every start and stop edge. The
+  window run passes at simulator seeds 1 to 10 and bench seeds 1 to 10 on
+  both simulators (``make check-window-seeds``), and the snapshot handshake
+  assertion runs in all twelve bench runs.
+* Synthesis. Synthesis fails on a warning that ``tools/README.rst`` does not
+  list with its disposition. The function ``reaches_window`` takes every
+  value it reads as an argument (SV-222); that RTL gave a netlist byte for
+  byte equal to release 1.0's, and the equivalence checker proved it equal
+  to that netlist. The ``test_mode`` reset bypasses are the only choices in
+  front of resets and synchronizers (``make check-reset-choices``).
+* DRC. The kit's extra DRC rules (862 rules with the main deck, against 590
+  without) ran on both revisions of release 1.0 and of release 1.1 (runs 11
+  and 13): 0 markers on each, about 2 hours a revision, most of it in one
+  latch-up part on one core. The sign-off's release run still leaves them
+  out, as it does for any block of over 10,000 cells, so they run as
+  ``signoff run signoff/scan_integrator.toml -D variant=base -D decks=extra
+  --only drc`` (and ``variant=eco``), each with its own ``--out``. Nothing in
+  the flow needed a change for them.
+* Integration notes. They explain why the kit's magic-derived extraction
+  rules give 2.3 to 2.9 times the capacitance of the pattern rules (run 10),
+  and give the latency, IR drop and kit-Liberty slack of release 1.1.
+
+Contents
+~~~~~~~~
+
+The folders are those of release 1.0 (below), with ``scripts/extraction/``
+for the extraction check of run 10. The repository holds no netlist,
+database, GDS or parasitics. You build them, and the hand-off views, from a
+clean checkout:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RELEASE=--release
+
+The release run (run 14) took 43 minutes of wall time on 15 cores. The
+views land in ``build/handoff/base/`` and ``build/handoff/eco/``.
+
+Release run
+~~~~~~~~~~~
+
+The release figures come from run 14 (``runs/index.rst``), a ``make
+signoff`` with ``SIGNOFF_RELEASE=--release`` at commit ``6391d10`` from a
+clean checkout with an empty build folder. The release bars compare the
+figures with the record of run 12 in ``runs/signoff.csv``, made at commit
+``3f26ae4`` with ``SIGNOFF_FLAGS=--record``; the commits between them change
+only documents. These notes, the README's figures and the records of runs 11
+to 14 were committed after the run, and change only documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base
+     - ECO
+     - Release 1.0 (base, ECO)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - Worst setup slack, slow, func (ns)
+     - +0.836
+     - +0.842
+     - +0.829, +0.917
+   * - Worst hold slack, both modes and all corners (ns)
+     - +0.036
+     - +0.057
+     - +0.058, +0.055
+   * - Placed cells
+     - 31,191
+     - 31,240
+     - 31,901, 31,947
+   * - Cell area (um2), utilization
+     - 516,647, 52.0%
+     - 517,059
+     - 522,770 (52.3%), 523,175
+   * - Register clock skew, clk_core and clk_cfg (ns)
+     - 0.221, 0.089
+     - 0.224, 0.089
+     - 0.214 and 0.052, 0.213 and 0.052
+   * - Static IR drop
+     - 0.07%
+     - 0.07%
+     - 0.06%, 0.06%
+   * - Hold buffers, share of cell area
+     - 0.41%
+     - 0.47%
+     - 1.80%, 1.84%
+   * - Mutants caught
+     - 29 of 30, 20 of 20 in control
+     - the same RTL
+     - the same
+   * - DRC markers, main rules and extra rules; LVS
+     - 0 and 0, clean
+     - 0 and 0, clean
+     - 0 and 0 (extra rules in run 11), clean
+
+The die, the outline, the pins, the macros and the floorplan are those of
+release 1.0. The hold buffers fell from 901 to 169. In release 1.0, 678 of
+them sat on the short paths from the clk_cfg shift and decay registers to
+the core's clk_core copy, and 48 do now; clk_core now arrives on average
+0.039 ns before clk_cfg instead of 0.018 ns after it
+(``runs/11-release-1.1.rst``).
+
+Checks not run
+~~~~~~~~~~~~~~
+
+* The kit's density rules were not run (the sign-off notes "density was not
+  checked"); no fill is drawn.
+* The SRAMs are black boxes in DRC and LVS, as the kit delivers them.
+
+Open
+~~~~
+
+* One mutant survives within the bar: the output stage of the core's
+  ``CLEAR_COUNTERS`` synchronizer without its reset, which no port can see
+  within a reset of the stated length (Scan integrator design review, S6).
+* The interface still leaves one order free, as in release 1.0: a flag or
+  counter event from the write's edge to 48 clk_core cycles after the write
+  response of a clear may come before or after the clear (Scan integrator
+  interface, Requests that meet). The bench accepts either there.
+* The bench leaves one case unchecked that no run reaches: where a register
+  reset hides the write response of a disable, it accepts either of two
+  last active edges.
+* The four-state reset check runs one sequence, both resets together from X
+  in function mode, with the cells in zero delay.
+* The Liberty views can't carry the two-cycle exceptions of the clk_core scan
+  chain ends. The integration notes give the top-level constraint that
+  restores them.
+* The slow and fast SPEF files are the nominal extraction with its
+  capacitance scaled by 1.12 and 0.88.
+* The sign-off and the Liberty views use the platform's copy of the
+  standard-cell Liberty (revision 0.1.3). Timed with the kit's copy (0.1.4),
+  as the hand-off check reads it, the block keeps positive slack with less
+  margin: +0.502 ns setup and +0.012 ns hold at worst (Scan integrator
+  integration notes, Hand-off).
+
+Release 1.0
+-----------
 
 Release 1.0 of the scan integrator is commit ``0fb54e2`` of the
 repository. It holds the two revisions of the block, each signed off at its
@@ -9,8 +180,8 @@ database that also meets the ECO column (60 ps of hold uncertainty, a 0.9 ns
 transition limit), with the same outline, pins, macros and clock tree, so you
 can exchange the two without changing the chip floorplan.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +219,8 @@ netlist, Liberty and SPEF for the slow, typical and fast corners, the
 constraints of each mode, and the pin order, as listed in the integration
 notes (Scan integrator integration notes, Hand-off).
 
-Release run
------------
+Release run of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release figures come from run 09 (``runs/index.rst``), a ``make signoff``
 with ``SIGNOFF_RELEASE=--release`` at commit ``0fb54e2`` from a clean
@@ -108,8 +279,8 @@ The interface slack of each revision at each mode and corner is in
 ``runs/figures-base.rst`` and ``runs/figures-eco.rst``, made by the release
 run.
 
-Checks not run
---------------
+Checks not run in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The kit's extra DRC rules and its density rules were not run. The sign-off
   command leaves the extra rules out of a release of over 10,000 cells, where
@@ -117,8 +288,8 @@ Checks not run
   main rule deck ran clean.
 * The SRAMs are black boxes in DRC and LVS, as the kit delivers them.
 
-Open
-----
+Open in release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * One mutant survives within the bar: the output stage of the core's
   ``CLEAR_COUNTERS`` synchronizer without its reset, which no port can see
