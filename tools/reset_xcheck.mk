@@ -3,8 +3,8 @@
 xcheck_default_goal := $(.DEFAULT_GOAL)
 
 POPPY ?= poppy
-XCHECK_DIR = $(CURDIR)/build/owncheck/x_reset
-XCHECK_BAD_DIR = $(CURDIR)/build/owncheck/x_reset_bad
+XCHECK_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset
+XCHECK_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset_bad
 XCHECK_BENCH = $(CURDIR)/scripts/signoff/x_after_reset_tb.sv
 XCHECK_BAD_PATCH = $(CURDIR)/tests/cases/x_reset_bvalid_unreset.patch
 XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -55,8 +55,8 @@ check-x-reset-bad:
 # netlist in that mode with no bit lost behind the clock tree, so Q needs no delay here, unlike in Icarus.
 XCHECK_NETLIST = $(abspath $(FINAL_NETLIST))
 XCHECK_REVISION = $(notdir $(patsubst %/,%,$(dir $(XCHECK_NETLIST))))
-XCHECK_NETLIST_DIR = $(CURDIR)/build/owncheck/x_reset_netlist_$(XCHECK_REVISION)
-XCHECK_NETLIST_BAD_DIR = $(CURDIR)/build/owncheck/x_reset_netlist_bad
+XCHECK_NETLIST_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset_netlist_$(XCHECK_REVISION)
+XCHECK_NETLIST_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset_netlist_bad
 XCHECK_GATE_OPTIONS = --timescale 1ns/1ps -nospecify
 XCHECK_CELL_LEF = $(XCHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 XCHECK_UNKNOWN_CELL = $(CURDIR)/tests/cases/x_reset_netlist_unknown_cell.v
@@ -97,15 +97,15 @@ check-x-reset-netlist-bad:
 	@grep -m 1 "x_after_reset: FAIL, [0-9]* unknown" $(XCHECK_NETLIST_BAD_DIR)/sim.log
 	@echo "check-x-reset-netlist-bad: PASS, the routed netlist without the cfg_bvalid reset was rejected"
 
-# Snapshot handshake checkers bound into the RTL, on the bench runs of design.json
-HANDSHAKE_DIR = $(CURDIR)/build/owncheck/snapshot_handshake
-HANDSHAKE_BAD_DIR = $(CURDIR)/build/owncheck/snapshot_handshake_bad
+# Snapshot handshake checkers bound into the RTL, on the bench runs and at the clock of the grade's design file
+HANDSHAKE_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/snapshot_handshake
+HANDSHAKE_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/snapshot_handshake_bad
 HANDSHAKE_CHECKER = $(CURDIR)/scripts/signoff/snapshot_handshake_check.sv
 bench_field = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['$(1)'])")
 HANDSHAKE_TOP := $(call bench_field,top)
 HANDSHAKE_TIMESCALE := $(call bench_field,timescale)
 HANDSHAKE_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-HANDSHAKE_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+HANDSHAKE_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 HANDSHAKE_ALL_RUNS := $(shell python3 -c \
   "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
 
@@ -185,8 +185,8 @@ check-snapshot-handshake-bad:
 # bench check, run here with --only design,bench into a folder of its own. Every run must print BENCH PASS and no
 # BENCH FAIL.
 WINDOW_SEEDS = 1 2 3 4 5 6 7 8 9 10
-WINDOW_DIR = $(CURDIR)/build/owncheck/window_seeds
-WINDOW_BAD_DIR = $(CURDIR)/build/owncheck/window_seeds_bad
+WINDOW_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/window_seeds
+WINDOW_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/window_seeds_bad
 WINDOW_RUN := $(shell python3 -c "import json; print(next(run for run in json.load(open('design.json'))['bench']['plusargs'] if run.startswith('+test=window ')))")
 WINDOW_BENCH_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(WINDOW_RUN)))
 WINDOW_BINARY = $(WINDOW_DIR)/verilator/bench/obj/bench
@@ -224,7 +224,7 @@ check-window-seeds: SHELL = /bin/bash
 check-window-seeds:
 	rm -rf $(WINDOW_DIR)
 	mkdir -p $(WINDOW_DIR)/verilator-runs
-	signoff run signoff/scan_integrator.toml --only design,bench -j 8 --out $(WINDOW_DIR)/verilator \
+	signoff run signoff/scan_integrator$(GRADE_SUFFIX).toml --only design,bench -j 8 --out $(WINDOW_DIR)/verilator \
 	  > $(WINDOW_DIR)/verilator.log 2>&1 || { tail -5 $(WINDOW_DIR)/verilator.log; exit 1; }
 	@[ -x $(WINDOW_BINARY) ] || { echo "check-window-seeds: FAIL, no bench binary at $(WINDOW_BINARY)"; exit 1; }
 	$(call window_poppy_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(WINDOW_DIR)/poppy)

@@ -20,7 +20,8 @@ RTL_INCLUDES = $(call design_list,inc)
 
 # Synthesis
 # HYPOTHESES is set only for trial counts; the netlist for layout takes the RTL's own value.
-SYNTH_DIR = $(CURDIR)/build/synth
+# Each speed grade is synthesized against the layout constraints at its own clock into a folder of its own.
+SYNTH_DIR = $(CURDIR)/build/synth$(GRADE_SUFFIX)
 SYNTH_NETLIST = $(SYNTH_DIR)/scan_integrator.synth.v
 SYNTH_TRIALS = 12 20
 SYNTH_INPUTS = design.json $(RTL_FILES) constraints/scan_integrator.sdc tools/synth.tcl tools/synth_warnings.py \
@@ -33,7 +34,7 @@ RTL_HYPOTHESES = 16
 define run_synthesis
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	SYNTH_OUT=$(1) SYNTH_TOP=$(RTL_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_OUT=$(1) SYNTH_GRADE=$(GRADE) SYNTH_TOP=$(RTL_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
 	  SYNTH_PARAMETERS="$(2)" bash -o pipefail -c \
 	  '$(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log'
 	grep -q "^synth: parameter HYPOTHESES=$(3)$$" $(1)/synth.log || [ "$(3)" = "$(RTL_HYPOTHESES)" ] || \
@@ -46,15 +47,14 @@ endef
 synth: $(SYNTH_NETLIST)
 
 # Redo synthesis when the contents of its inputs change, not their dates
-STAMP_DIR = $(CURDIR)/build/stamps
+STAMP_DIR = $(CURDIR)/build/stamps$(GRADE_SUFFIX)
 $(STAMP_DIR)/synth.sha: content-stamps
-	@bash scripts/content_stamp.sh $@ $(SYNTH_INPUTS)
+	@bash scripts/content_stamp.sh $@ $(SYNTH_INPUTS) $(if $(GRADE_SUFFIX),$(FLOW_SDC))
 
 content-stamps:
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR),,$(RTL_HYPOTHESES))
-	cp constraints/scan_integrator.sdc $(SYNTH_DIR)/scan_integrator.sdc
 
 $(SYNTH_DIR)/h%/scan_integrator.synth.v: $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*,$*)
