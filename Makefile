@@ -1,5 +1,23 @@
 # Scan integrator build
 
+# Speed grade
+# GRADE=160 builds the 160 MHz grade from the same RTL, with its own constraints, layout settings and folders, so
+# that the results of the 137.5 MHz block stay beside it.
+GRADE ?= 137
+ifeq ($(GRADE),137)
+  GRADE_SUFFIX =
+  GRADE_CONSTRAINTS = constraints
+  FLOW_SDC ?= $(CURDIR)/constraints/scan_integrator.sdc
+else ifeq ($(GRADE),160)
+  GRADE_SUFFIX = _160
+  GRADE_CONSTRAINTS = constraints/grade_160
+  FLOW_SDC ?= $(CURDIR)/constraints/grade_160/layout.sdc
+else
+  $(error GRADE is '$(GRADE)', not 137 or 160)
+endif
+DESIGN_JSON = design$(GRADE_SUFFIX).json
+FLOW_CONFIG = $(CURDIR)/flow/config$(GRADE_SUFFIX).mk
+
 include tools/tools.mk
 include tools/reset_xcheck.mk
 include scripts/signoff/signoff.mk
@@ -11,23 +29,26 @@ include scripts/report/report.mk
 # The flow's own synthesis is replaced by the netlist below, so its copies of
 # netlist and constraints are made here and never remade by the flow. A
 # change to the flow's settings or scripts starts the stages again.
-FLOW_WORK ?= $(CURDIR)/build/orfs
-NETLIST ?= $(CURDIR)/build/synth/scan_integrator.synth.v
-FLOW_SDC ?= $(CURDIR)/constraints/scan_integrator.sdc
+FLOW_WORK ?= $(CURDIR)/build/orfs$(GRADE_SUFFIX)
+NETLIST ?= $(SYNTH_NETLIST)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=6 \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=6 \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Redo the layout when the contents of the netlist, the constraints or the flow scripts change, not their dates
+# The 137.5 MHz block does not read the settings of the 160 MHz grade.
+FLOW_FILES = $(if $(GRADE_SUFFIX),$(wildcard flow/*),$(filter-out flow/config_160.mk,$(wildcard flow/*)))
+
 $(STAMP_DIR)/flow.sha: $(NETLIST) content-stamps
-	@bash scripts/content_stamp.sh $@ $(NETLIST) $(FLOW_SDC) $(wildcard flow/*)
+	@bash scripts/content_stamp.sh $@ $(NETLIST) constraints/scan_integrator.sdc $(FLOW_SDC) $(FLOW_FILES)
 
 $(FLOW_RESULTS)/1_synth.odb: $(STAMP_DIR)/flow.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(if $(GRADE_SUFFIX),{ echo "set constraint_grade $(GRADE)"; cat constraints/scan_integrator.sdc; },cat $(FLOW_SDC)) \
+	  > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
 $(FLOW_RESULTS)/1_constraints.ok: $(FLOW_RESULTS)/1_synth.odb
@@ -81,10 +102,10 @@ flow-timing: flow-place
 
 # Layout picture and floorplan targets
 PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
-LAYOUT_IMAGE ?= $(CURDIR)/build/scan_integrator_placed.png
+LAYOUT_IMAGE ?= $(CURDIR)/build/scan_integrator$(GRADE_SUFFIX)_placed.png
 
 ROUTED_DEF ?= $(HANDOFF_RESULTS)/6_final.def
-ROUTED_IMAGE ?= $(CURDIR)/build/scan_integrator_routed.png
+ROUTED_IMAGE ?= $(CURDIR)/build/scan_integrator$(GRADE_SUFFIX)_routed.png
 
 .PHONY: flow-image flow-image-routed check-floorplan check-floorplan-cases
 flow-image: flow-place
@@ -113,15 +134,26 @@ check-floorplan-cases:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of both revisions, from the netlist to GDS and the hand-off views
+# Whole sign-off, from the netlist to GDS and the hand-off views: both revisions of the 137.5 MHz block, then the
+# 160 MHz grade. SIGNOFF_GRADES=137 or 160 takes one of them.
+SIGNOFF_GRADES ?= 137 160
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # --release applies the release bars, under which nothing may be open. It compares the figures with
 # runs/signoff.csv, so the record must come from an earlier run without it.
 SIGNOFF_RELEASE ?=
-.PHONY: signoff
-signoff: flow-final flow-image-routed
+.PHONY: signoff signoff-137 signoff-160
+signoff:
+	@failed=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== sign-off of the $$grade MHz grade"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in the grades$$failed"; exit 1; fi; \
+	echo "signoff: the grades $(SIGNOFF_GRADES) passed"
+
+signoff-137: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
 	$(MAKE) --no-print-directory timing-figures REVISION=base
@@ -167,10 +199,44 @@ eco-signoff: eco
 	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory timing-figures REVISION=eco
 
+# 160 MHz grade
+# The grade drops into the place of the 137.5 MHz block, so its pins, pin order and outline are compared with the
+# base DEF built from the same commit, which the base flow makes here first.
+GRADE_START_DEF = $(CURDIR)/build/grade_160/base_6_final.def
+BASE_FINAL_DEF = $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base/6_final.def
+GRADE_OWN_CHECKS = check-x-reset-netlist check-snapshot-handshake check-clock-tree check-hold-share check-utilization \
+  check-topmetal2 check-scan-shift check-reset-choices
+
+.PHONY: grade-start
+grade-start:
+	$(if $(GRADE_SUFFIX),,$(error grade-start is a target of GRADE=160))
+	$(MAKE) --no-print-directory GRADE=137 flow-final
+	mkdir -p $(dir $(GRADE_START_DEF))
+	cp $(BASE_FINAL_DEF) $(GRADE_START_DEF)
+
+signoff-160: flow-final flow-image-routed grade-start
+	signoff run signoff/scan_integrator_160.toml -j 12 --out build/signoff/scan_integrator_160 $(SIGNOFF_FLAGS) \
+	  $(SIGNOFF_RELEASE)
+	$(MAKE) --no-print-directory grade-checks grade-checks-bad
+	$(MAKE) --no-print-directory timing-figures REVISION=160
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
+
+# Own checks of the grade, and each of them on its bad input with the grade's settings
+.PHONY: grade-checks grade-checks-bad
+grade-checks grade-checks-bad:
+	$(if $(GRADE_SUFFIX),,$(error $@ is a target of GRADE=160))
+	@failed=""; \
+	for check in $(if $(filter grade-checks,$@),$(GRADE_OWN_CHECKS),$(addsuffix -bad,$(GRADE_OWN_CHECKS))); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
+	echo "$@: PASS"
+
 # Picture for the README, made from the routed layout and reduced to 640 px and 32 colours
 .PHONY: doc-image
 doc-image: flow-image-routed
-	convert build/scan_integrator_routed.png -resize 640x -colors 32 doc/images/scan_integrator_routed.png
+	convert $(ROUTED_IMAGE) -resize 640x -colors 32 doc/images/$(notdir $(ROUTED_IMAGE))
 
 # Scan chain targets: count, clocks, balance and chain ends
 .PHONY: check-scan-chains check-scan-chains-cases
@@ -196,11 +262,11 @@ HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/$(HANDOFF_REV
 ifneq ($(notdir $(HANDOFF_RESULTS)),$(HANDOFF_REVISION))
   $(error HANDOFF_RESULTS holds revision $(notdir $(HANDOFF_RESULTS)) and HANDOFF_REVISION is $(HANDOFF_REVISION))
 endif
-HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_REVISION)
-HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch/$(HANDOFF_REVISION)
-HANDOFF_BAD ?= $(CURDIR)/build/handoff_bad/$(HANDOFF_REVISION)
+HANDOFF_DIR ?= $(CURDIR)/build/handoff$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
+HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
+HANDOFF_BAD ?= $(CURDIR)/build/handoff_bad$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
-HANDOFF_SDC_DIR = $(if $(filter eco,$(HANDOFF_REVISION)),eco,constraints)
+HANDOFF_SDC_DIR = $(if $(filter eco,$(HANDOFF_REVISION)),eco,$(GRADE_CONSTRAINTS))
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 corner_slow = slow_1p08V_125C

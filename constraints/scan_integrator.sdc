@@ -10,19 +10,37 @@ if {$constraint_mode ni {func shift layout}} {
     error "scan_integrator.sdc: unknown mode $constraint_mode"
 }
 
+# Pick the speed grade
+# The 160 MHz grade sets constraint_grade before it reads this file. It has the same ports, budgets and modes, and
+# takes the hold uncertainty and transition limit of the 137.5 MHz ECO revision from the start.
+if {![info exists constraint_grade]} {
+    set constraint_grade 137
+}
+if {$constraint_grade eq 137} {
+    set function_core_period 7.27
+    set hold_uncertainty 0.04
+    set max_transition 1.2
+} elseif {$constraint_grade eq 160} {
+    set function_core_period 6.25
+    set hold_uncertainty 0.06
+    set max_transition 0.9
+} else {
+    error "scan_integrator.sdc: unknown speed grade $constraint_grade"
+}
+
 # Clocks
 # clk_cfg comes from the source of clk_core divided by two, so its rising edges fall on every other clk_core edge.
 if {$constraint_mode eq "shift"} {
     set core_period 40.0
     set config_period 40.0
 } else {
-    set core_period 7.27
-    set config_period 14.54
+    set core_period $function_core_period
+    set config_period [expr {2 * $function_core_period}]
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $config_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.22 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -36,7 +54,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Transition limits
-set_max_transition 1.2 [current_design]
+set_max_transition $max_transition [current_design]
 set_max_transition -clock_path 0.9 [all_clocks]
 
 # Hold the test controls
@@ -135,13 +153,13 @@ port_budget output $config_reference $config_test_budget $config_test_outputs
 # Resets
 # rst_core_n and rst_cfg_n are asynchronous. Bound each raw reset to one function-mode core period on its way to
 # the synchronizers, and with test_mode high to every register, so that its buffer tree is built and timed.
-set_max_delay -ignore_clock_latency 7.27 -from $resets
+set_max_delay -ignore_clock_latency $function_core_period -from $resets
 # The raw reset has no clock for a removal check. Removal is timed from the synchronizer outputs in function mode.
 set_false_path -hold -from $resets
 
 # Scan chain ends in function mode
 # With scan_en low no register samples scan_in and no receiver samples scan_out, but both paths stay timed. Two
-# clk_core cycles let the 7.3 ns budget of a clk_core chain's ports fit the 7.27 ns clock; the clk_cfg chains need
+# clk_core cycles let the 7.3 ns budget of a clk_core chain's ports fit the function clock of either grade; the clk_cfg chains need
 # no exception. The equivalence of the placed netlist with the RTL, in which scan_in is unread and scan_out tied
 # low, holds scan_en low and so proves that neither path carries function data. Before the chains are stitched,
 # scan_in drives nothing and scan_out is tied low, so there is nothing to relax.
@@ -160,4 +178,4 @@ if {$stitched} {
     set_multicycle_path -hold 1 -to $core_test_outputs
 }
 
-unset constraint_mode
+unset constraint_mode constraint_grade

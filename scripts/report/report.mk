@@ -3,7 +3,8 @@
 report_default_goal := $(.DEFAULT_GOAL)
 
 REVISION ?= base
-SIGNOFF_RUN ?= build/signoff/scan_integrator-$(REVISION)
+# The revisions of the 137.5 MHz block, or the 160 MHz grade as REVISION=160
+SIGNOFF_RUN ?= build/signoff/$(if $(filter 160,$(REVISION)),scan_integrator_160,scan_integrator-$(REVISION))
 FIGURES_DIR = $(CURDIR)/build/figures/$(REVISION)
 FIGURES_TABLES = runs/figures-$(REVISION).rst
 FIGURES_RUNS = func-slow func-fast shift-slow shift-fast
@@ -28,6 +29,27 @@ timing-figures:
 	if [ -n "$$failed" ]; then echo "timing-figures: FAIL in$$failed"; exit 1; fi
 	$(PYTHON) scripts/report/timing_tables.py --revision $(REVISION) --signoff-run $(SIGNOFF_RUN) \
 	  --logs $(FIGURES_DIR) --output $(FIGURES_TABLES)
+
+# Failing setup endpoints of a sign-off run by path class, at the slow corner in function mode
+ENDPOINTS_RUN ?= build/signoff/160-baseline
+ENDPOINTS_SDC ?= constraints/grade_160/func.sdc
+
+.PHONY: failing-endpoints grade-baseline
+failing-endpoints grade-baseline: SHELL = /bin/bash
+failing-endpoints grade-baseline: .SHELLFLAGS = -o pipefail -c
+failing-endpoints:
+	@test -d $(ENDPOINTS_RUN) || { echo "failing-endpoints: FAIL, no sign-off run folder $(ENDPOINTS_RUN)"; exit 1; }
+	SIGNOFF_RUN=$(ENDPOINTS_RUN) CONSTRAINTS=$(ENDPOINTS_SDC) $(FIGURES_OPENROAD) scripts/report/failing_endpoints.tcl \
+	  2>&1 | $(FIGURES_QUIET) | tee $(ENDPOINTS_RUN)/failing_endpoints.log
+
+# Time the 137.5 MHz base layout of this build at the clocks and with the constraints of the 160 MHz grade
+# The timing checks are expected to fail there, so the run counts when it ends on a verdict.
+grade-baseline:
+	mkdir -p build/signoff
+	signoff run signoff/scan_integrator_160.toml -D layout=build/orfs/results/ihp-sg13g2/scan_integrator/base \
+	  --only timing -j 8 --out build/signoff/160-baseline > build/signoff/160-baseline.log 2>&1; \
+	  cat build/signoff/160-baseline.log; tail -1 build/signoff/160-baseline.log | grep -Eq "^SIGNOFF (FAIL|PARTIAL)"
+	$(MAKE) --no-print-directory failing-endpoints
 
 # A sign-off report whose slow setup figure is 10 ps off must fail
 timing-figures-bad:

@@ -163,13 +163,16 @@ def main():
         print(f"timing_tables: reading {path}")
         logs[(mode, corner)] = read_log(path, arguments.revision, mode, corner)
 
-    title = f"Timing figures of the {'base' if arguments.revision == 'base' else arguments.revision.upper()} revision"
+    if arguments.revision == "160":
+        title = "Timing figures of the 160 MHz grade"
+    else:
+        title = f"Timing figures of the {'base' if arguments.revision == 'base' else arguments.revision.upper()} revision"
     logs_folder = os.path.relpath(os.path.abspath(arguments.logs), root)
     run_folder = os.path.relpath(os.path.abspath(arguments.signoff_run), root)
     largest_gap = max(log["worst"][check][2] for log in logs.values() for check in CHECKS)
     introduction = (
         f"These figures come from the routed database and the extracted parasitics of the sign-off run in "
-        f"``{run_folder}``, timed with the revision's constraints at each mode and corner with 5% derates. "
+        f"``{run_folder}``, timed with its own constraints at each mode and corner with 5% derates. "
         f"Port budgets count from the register nearest the mean clock arrival, as the constraints set them. "
         f"Over all modes and corners, the worst setup and hold slack of the timing session are at most "
         f"{largest_gap:.1f} ps from the sign-off report's figures, and the script fails above 2 ps. "

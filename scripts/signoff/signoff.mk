@@ -3,8 +3,8 @@
 own_default_goal := $(.DEFAULT_GOAL)
 
 # Inputs
-OWN_DIR = $(CURDIR)/build/owncheck
-OWN_RESULTS ?= $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base
+OWN_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)
+OWN_RESULTS ?= $(FLOW_RESULTS)
 FINAL_DEF ?= $(OWN_RESULTS)/6_final.def
 FINAL_SPEF ?= $(OWN_RESULTS)/6_final.spef
 FINAL_GDS ?= $(OWN_RESULTS)/6_final.gds
@@ -17,7 +17,8 @@ OWN_OPENROAD = openroad -exit -no_splash -threads 3
 CLOCK_INSERTION_LIMIT_NS = 3.0
 CLOCK_SKEW_LIMIT_NS = 0.6
 SRAM_CLOCK_SLEW_LIMIT_NS = 0.5
-HOLD_SHARE_LIMIT_PCT ?= 6
+# The 160 MHz grade takes the ECO revision's share from the start
+HOLD_SHARE_LIMIT_PCT ?= $(if $(GRADE_SUFFIX),8,6)
 HOLD_BUFFER_PATTERNS ?= hold*
 UTILIZATION_TARGET_PCT = 52
 
@@ -65,7 +66,7 @@ check-reset-choices-bad:
 # Clock trees at each mode and corner
 # The router's SPEF is read where the flow wrote one, and the routed wires are extracted again where it did not.
 CLOCK_TREE_RUNS = func-slow func-fast shift-slow shift-fast
-clock_tree_variables = INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
+clock_tree_variables = CONSTRAINT_GRADE=$(GRADE) INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
   SRAM_SLEW_LIMIT_NS=$(SRAM_CLOCK_SLEW_LIMIT_NS) LAYOUT_SPEF=$(wildcard $(FINAL_SPEF))
 
 check-clock-tree:
