@@ -913,3 +913,66 @@ Both revisions are signed off under the level name ``scan_integrator``, as
 the variants ``base`` and ``eco`` of one configuration with the same limits.
 The testbench prints ``FIGURE mcells_per_s`` from its sustained workload and
 ``FIGURE latency_cycles`` from every run.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is a faster speed grade of the same block. It is pin- and
+cycle-compatible with the 137.5 MHz block, so it drops into the same place on
+the chip: the same ports, pin order and outline, the same twelve SRAMs, 16
+hypotheses, one cell every four cycles and 13 cycles of latency. It is built
+from the same RTL with its own constraints (``constraints/grade_160``),
+layout settings (``flow/config_160.mk``) and sign-off configuration
+(``signoff/scan_integrator_160.toml``), and takes the hold uncertainty,
+transition limit and hold-buffer share of the ECO revision from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Target
+     - 160 MHz grade
+   * - clk_core, clk_cfg and scan shift periods
+     - 6.25 ns, 12.5 ns and 40 ns, slow corner (1.08 V, 125 C)
+   * - Setup and hold uncertainty
+     - 0.22 ns and 60 ps in both modes
+   * - Maximum transition, core nets
+     - 0.9 ns, SRAM clock and input pins within their Liberty
+   * - Hold buffers, share of cell area
+     - 8%
+   * - Clock skew and insertion delay
+     - 0.6 ns and 3.0 ns
+   * - West input, west and east output, AXI4-Lite delays
+     - 2.9 ns, 3.3 ns and 7.3 ns, as the block's
+   * - Static IR drop per rail
+     - 2%
+   * - Outline, pins and macros
+     - 2,174.88 x 1,099.98 um, the block's pins and pin order, twelve 256x16
+       two-port SRAMs
+   * - Behavior
+     - every port cycle as the 137.5 MHz block, latency 13 cycles
+   * - Throughput
+     - 40 M cells/s
+
+The port budgets are the block's because they are set by the distance to the
+neighbors, not by the clock, so the west inputs keep 3.35 ns of a cycle
+instead of 4.37 ns. The testbench's workload run counts one cycle more than
+its 1,536 cells take, so it measures 39.99 M cells/s at 6.25 ns, and the
+goal is 39.9.
+
+Three changes to the RTL, made for the grade and kept for both grades, take
+the west inputs and the history decision off the longest paths without moving
+a register or a port cycle:
+
+* The read scheduler routes the addresses of the usable lanes to the banks
+  first and masks the ages that the cell misses last. The missing-history
+  decision, which comes late in the cycle of the first read group, then gates
+  twelve requests instead of every lane's select.
+* The history writer works out the beat after the expected one from its
+  registers, so the west inputs only select between ready values. A dropped
+  beat of the expected row or the next one is recognized by two equality
+  compares instead of a subtraction.
+* The clock gate of the beat registers opens on every transfer, and the
+  registers load only a written beat. The port compare that decides a write
+  then goes to register data inputs instead of the gate's enable, whose
+  clock arrives about 0.9 ns before the registers'.

@@ -44,7 +44,9 @@ module history_writer (
   logic        starts_sync;
   logic        written;
   logic        dropped;
-  logic [18:0] distance_dropped;
+  logic [18:0] position_plus_one;
+  logic [18:0] position_plus_two;
+  logic        at_expected;
   logic        dropped_near;
   logic        open_start;
   logic        opens_start;
@@ -76,6 +78,8 @@ module history_writer (
 
   logic        row_end;
   logic [18:0] position_after;
+  logic [1:0]  age_after;
+  logic [3:0]  doppler_after;
   logic        limit_hold;
   logic        limit_after;
   logic        new_start;
@@ -117,28 +121,42 @@ module history_writer (
 
   // Move on only for a dropped beat of the expected row or the next one. A beat from anywhere else is
   // taken as stray, because a step back or a jump ahead could overwrite a slot that a cell is reading.
-  assign distance_dropped = input_position - expected_position;
-  assign dropped_near = distance_dropped[18:1] == 18'd0;
+  assign position_plus_one = expected_position + 19'd1;
+  assign position_plus_two = expected_position + 19'd2;
+  assign at_expected = input_position == expected_position;
+  assign dropped_near = at_expected || input_position == position_plus_one;
+
+  // Work out the beat after the expected one from registers alone
+  assign row_end = expected_doppler == 4'd15 && expected_age >= ages;
+  assign position_after = row_end ? position_plus_one : expected_position;
+  assign doppler_after = expected_doppler + 4'd1;
+  always_comb begin
+    if (expected_doppler != 4'd15) begin
+      age_after = expected_age;
+    end else if (row_end) begin
+      age_after = 2'd1;
+    end else begin
+      age_after = expected_age + 2'd1;
+    end
+  end
 
   // Move the expectation to the next beat
+  // A new start writes Doppler 0 of age 1, so its next beat stays on its row. The west inputs then only select
+  // between values that the registers give.
   always_comb begin
     position_next = expected_position;
     age_next = expected_age;
     doppler_next = expected_doppler;
-    if (written) begin
-      position_next = written_position;
-      age_next = written_age;
-      doppler_next = written_doppler + 4'd1;
-      if (written_doppler == 4'd15) begin
-        if (written_age >= ages) begin
-          position_next = written_position + 19'd1;
-          age_next = 2'd1;
-        end else begin
-          age_next = written_age + 2'd1;
-        end
-      end
+    if (written && starts_sync) begin
+      position_next = input_position;
+      age_next = 2'd1;
+      doppler_next = 4'd1;
+    end else if (written) begin
+      position_next = position_after;
+      age_next = age_after;
+      doppler_next = doppler_after;
     end else if (dropped && synced && dropped_near) begin
-      position_next = input_position + 19'd1;
+      position_next = at_expected ? position_plus_one : position_plus_two;
       age_next = 2'd1;
       doppler_next = 4'd0;
     end
@@ -232,8 +250,6 @@ module history_writer (
   endfunction
 
   // Judge both outcomes of the next beat from registers alone, so that the west inputs only select
-  assign row_end = expected_doppler == 4'd15 && expected_age >= ages;
-  assign position_after = row_end ? expected_position + 19'd1 : expected_position;
   assign limit_hold = synced && !activating && reaches_window(expected_position, current_first_position, has_cell,
                                                                 previous_first_position, previous_live, first_position);
   assign limit_after = reaches_window(position_after, current_first_position, has_cell,
@@ -289,18 +305,22 @@ module history_writer (
   end
 
   // Hold each written beat for its write cycles
+  // The gate opens on every transfer, since the compare that decides a write comes too late for its enable. A
+  // dropped beat leaves the registers as they are.
   clock_gate u_beat_gate (
     .clock(clock),
-    .enable(written),
+    .enable(take),
     .test_enable(scan_en),
     .gated_clock(beat_clock)
   );
 
   always_ff @(posedge beat_clock) begin
-    beat_data <= hist_data;
-    beat_row <= written_position[3:0];
-    beat_doppler <= written_doppler;
-    beat_age <= written_age;
+    if (written) begin
+      beat_data <= hist_data;
+      beat_row <= written_position[3:0];
+      beat_doppler <= written_doppler;
+      beat_age <= written_age;
+    end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

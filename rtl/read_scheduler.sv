@@ -58,6 +58,8 @@ module read_scheduler #(
   logic [2:0]            missing_held;
   logic [2:0]            missing_use;
   logic [3:0][2:0]       slot_valid_1;
+  logic [2:0][3:0]       bank_request;
+  logic [2:0][3:0][7:0]  bank_address;
 
   logic [4:2]                  group_valid_pipe;
   logic [4:2][2:0]             group_index_pipe;
@@ -154,18 +156,30 @@ module read_scheduler #(
     end
   end
 
-  // Route one address to each bank that an unmasked lane needs
+  // Route one address to each bank that a usable lane needs
   always_comb begin
-    read_request = '0;
-    read_address = '0;
+    bank_request = '0;
+    bank_address = '0;
     for (int age = 0; age < 3; age++) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int lane = 3; lane >= 0; lane--) begin
-          if (slot_valid_1[lane][age] && slot_bank_1[lane][age] == 2'(bank)) begin
-            read_request[age][bank] = 1'b1;
-            read_address[age][bank] = slot_address_1[lane][age];
+          if (group_valid_1 && slot_usable_1[lane][age] && slot_bank_1[lane][age] == 2'(bank)) begin
+            bank_request[age][bank] = 1'b1;
+            bank_address[age][bank] = slot_address_1[lane][age];
           end
         end
+      end
+    end
+  end
+
+  // Mask the missing ages last
+  // The decision on missing history comes late in the cycle of the first group, and it masks every lane of an
+  // age alike, so it gates the routed requests instead of each lane's select.
+  always_comb begin
+    for (int age = 0; age < 3; age++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        read_request[age][bank] = bank_request[age][bank] && !missing_use[age];
+        read_address[age][bank] = missing_use[age] ? 8'd0 : bank_address[age][bank];
       end
     end
   end
