@@ -94,6 +94,12 @@ export SRAM_CLOCK_INVERTERS = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 # Slew aim at the SRAM clock pins, under their Liberty limit of 0.595 ns
 export SRAM_CLOCK_SLEW = 0.45
 
+# Design repair margins
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, which the flow's estimates leave
+# out, so repair aims 10% under the slew and capacitance limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Timing repair after the tree
 # The port budgets follow the built tree, so the flow's own repair after
 # the tree is skipped and cts_finish.tcl repairs once the constraints are

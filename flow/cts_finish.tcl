@@ -239,6 +239,11 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_arrivals {slow fast}
 
+# Repair the wires that the tree stretched
+# The tree builder moves each clock gate to its branch, away from the logic that drives its enable, so slew is
+# repaired again before timing.
+repair_design_helper
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

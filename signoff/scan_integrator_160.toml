@@ -14,7 +14,7 @@ layout = "build/orfs_160/results/ihp-sg13g2/scan_integrator/base"
 decks = "main"
 
 [files]
-synth = "build/synth/scan_integrator.synth.v"
+synth = "build/synth_160/scan_integrator.synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

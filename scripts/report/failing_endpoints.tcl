@@ -30,7 +30,7 @@ set_cmd_units -time ns -capacitance fF
 set classes {
   decision_to_read_address {u_cell_ingress.decision_*position*} {*u_sram.read_address_register* *u_sram.read_enable_register*}
   west_inputs_to_beat_gate {port:cell_* port:hist_*} {u_history_writer.u_beat_gate*}
-  west_inputs_to_history {port:cell_* port:hist_*} {u_history_writer.*}
+  west_inputs_to_history {port:cell_* port:hist_*} {u_history_writer.*$_DFF*}
   sram_read_data {*u_sram.u_macro} {*u_sram.read_data_register*}
 }
 
