@@ -279,7 +279,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v pin_order.
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 view_results = $(HANDOFF_SCRATCH)/$(1)/results/ihp-sg13g2/scan_integrator/base
 HANDOFF_STA = sta -no_init -no_splash -threads 2 -exit
-HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=2
+HANDOFF_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=2
 
 .PHONY: handoff check-handoff check-handoff-bad handoff-clean
 handoff: $(HANDOFF_VIEWS)
@@ -322,7 +322,7 @@ $(HANDOFF_DIR)/scan_integrator.%.sdc: $(HANDOFF_SDC_DIR)/%.sdc constraints/%.sdc
     scripts/handoff_sdc.tcl scripts/handoff_session.tcl $(HANDOFF_DIR)/scan_integrator.v \
     $(HANDOFF_DIR)/scan_integrator_$(corner_slow).spef $(HANDOFF_DIR)/scan_integrator_$(corner_fast).spef
 	mkdir -p $(HANDOFF_SCRATCH)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$(HANDOFF_REVISION) HANDOFF_MODE=$* \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_REVISION=$(HANDOFF_REVISION) HANDOFF_GRADE=$(GRADE) HANDOFF_MODE=$* \
 	  HANDOFF_SOURCE_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SDC=$@.new \
 	  $(HANDOFF_STA) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_SCRATCH)/sdc_$*.log | grep -v '^Warning'
 	mv $@.new $@

@@ -178,4 +178,5 @@ if {$stitched} {
     set_multicycle_path -hold 1 -to $core_test_outputs
 }
 
-unset constraint_mode constraint_grade
+unset constraint_mode
+unset constraint_grade
