@@ -116,8 +116,8 @@ equivalence: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
 # Equivalence of the placed netlist with the RTL
 # Scan is compared in function mode: scan_en is held low and the scan outputs, which the RTL ties low until the
 # chains are stitched, are taken off both sides.
-LAYOUT_NETLIST ?= $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base/3_place.v
-EQCHECK_LAYOUT_DIR = $(CURDIR)/build/eqcheck_layout
+LAYOUT_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+EQCHECK_LAYOUT_DIR = $(CURDIR)/build/eqcheck_layout$(GRADE_SUFFIX)
 
 .PHONY: equivalence-layout
 equivalence-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
