@@ -51,6 +51,16 @@ step check-x-reset make check-x-reset check-x-reset-bad
 step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
 step window-seeds make check-window-seeds check-window-seeds-bad
 
+# The 160 MHz grade: its lock and bench at its clocks, and its flow through placement
+step signoff-function-160 signoff_step build/ci/signoff-function-160.out run signoff/scan_integrator_160.toml \
+    --only lock,design,bench -j 12 --out build/signoff-ci-160
+step flow-place-160 make flow-place GRADE=160
+step equivalence-layout-160 make equivalence-layout GRADE=160
+step signoff-early-160 signoff_step build/ci/signoff-early-160.out run signoff/scan_integrator_160.toml \
+    --early build/orfs_160/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def -j 12
+step check-floorplan-160 make check-floorplan GRADE=160
+step check-scan-chains-160 make check-scan-chains GRADE=160
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
