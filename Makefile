@@ -220,6 +220,28 @@ signoff-160: flow-final flow-image-routed grade-start
 	$(MAKE) --no-print-directory grade-checks grade-checks-bad
 	$(MAKE) --no-print-directory timing-figures REVISION=160
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
+	$(MAKE) --no-print-directory GRADE=137 handoff
+	$(MAKE) --no-print-directory compare-grade-views compare-grade-views-bad
+
+# The grade's abstract and pin order against the 137.5 MHz base's from the same commit
+BASE_HANDOFF = $(CURDIR)/build/handoff/base
+
+.PHONY: compare-grade-views compare-grade-views-bad
+compare-grade-views:
+	$(PYTHON) scripts/compare_lef.py $(BASE_HANDOFF)/scan_integrator.lef $(HANDOFF_DIR)/scan_integrator.lef
+	cmp $(BASE_HANDOFF)/scan_integrator.pin_order.txt $(HANDOFF_DIR)/scan_integrator.pin_order.txt
+	@echo "compare-grade-views: PASS, pin order files equal"
+
+# An abstract with one pin moved a track must fail
+compare-grade-views-bad:
+	@mkdir -p $(HANDOFF_BAD)
+	sed -f tests/cases/lef_moved_pin.sed $(HANDOFF_DIR)/scan_integrator.lef > $(HANDOFF_BAD)/moved_pin.lef
+	@if $(PYTHON) scripts/compare_lef.py $(BASE_HANDOFF)/scan_integrator.lef $(HANDOFF_BAD)/moved_pin.lef \
+	    > $(HANDOFF_BAD)/moved_pin.log 2>&1; then \
+	  echo "compare-grade-views-bad: FAIL, lef_moved_pin.sed passed"; exit 1; \
+	fi
+	@grep "pins differ in direction, use or shape: cell_dwell\[4\]" $(HANDOFF_BAD)/moved_pin.log
+	@echo "compare-grade-views-bad: PASS, the moved pin was rejected"
 
 # Own checks of the grade, and each of them on its bad input with the grade's settings
 .PHONY: grade-checks grade-checks-bad
