@@ -54,7 +54,7 @@ read_rtl {*}$options {*}$sources
 
 # Read the layout flow's constraints at the clock of the speed grade
 set constraint_grade $::env(SYNTH_GRADE)
-puts "synth: constraints of the $constraint_grade MHz grade"
+puts "synth: constraints with constraint_grade $constraint_grade"
 read_sdc -read_dir /opt/signoff constraints/scan_integrator.sdc
 
 # Time the ports from the registers' clock
