@@ -58,7 +58,7 @@ proc note_clock_path_limit {command operation} {
 trace add execution set_max_transition enter note_clock_path_limit
 set constraint_mode $mode
 set constraint_grade [require_variable CONSTRAINT_GRADE]
-puts "$check_name: constraints of the $constraint_grade MHz grade"
+puts "$check_name: constraints with constraint_grade $constraint_grade"
 set ::clock_tree_built 1
 if {[catch {source $project/constraints/scan_integrator.sdc} message]} {
   fail_check "SDC not read: $message"
