@@ -147,11 +147,11 @@ SIGNOFF_RELEASE ?=
 signoff:
 	@failed=""; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  echo "== sign-off of the $$grade MHz grade"; \
+	  echo "== sign-off with GRADE=$$grade"; \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-$$grade || failed="$$failed $$grade"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in the grades$$failed"; exit 1; fi; \
-	echo "signoff: the grades $(SIGNOFF_GRADES) passed"
+	if [ -n "$$failed" ]; then echo "signoff: FAIL with GRADE=$$failed"; exit 1; fi; \
+	echo "signoff: PASS with GRADE=$(SIGNOFF_GRADES)"
 
 signoff-137: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
