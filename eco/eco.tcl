@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BASE_RESULTS)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+
+# Route the changed nets on the tracks that are free
+# The layer adjustments keep tracks for the pins of a first global route. On the routed base they were counted on
+# top of its wires, and the incremental route of 21 nets left an overflow of 99 tracks instead of 3.
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 set block [ord::get_db_block]
 
 # Read the base parasitics at each corner

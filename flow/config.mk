@@ -96,8 +96,10 @@ export SRAM_CLOCK_SLEW = 0.45
 
 # Design repair margins
 # Sign-off times the slow corner with 1.12 times the extracted capacitance, which the flow's estimates leave
-# out, so repair aims 10% under the slew and capacitance limits.
-export SLEW_MARGIN = 10
+# out, so repair aims at least 10% under the limits. The base aims 25% under its 1.2 ns, at the ECO revision's
+# 0.9 ns, because a transition repair by the ECO reroutes long nets through the crowded west edge: one 320 um
+# net took 3.2 mm and reached 1.0 ns.
+export SLEW_MARGIN ?= 25
 export CAP_MARGIN = 10
 
 # Timing repair after the tree

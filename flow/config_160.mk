@@ -1,5 +1,8 @@
 # Scan integrator layout settings, 160 MHz grade
 
+# Repair 10% under the grade's own 0.9 ns limit
+export SLEW_MARGIN = 10
+
 # Same floorplan, pins, macros and grid as the 137.5 MHz block
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
