@@ -284,3 +284,92 @@ Second review
        it.
      - Synthesis fails on the warning if it comes back (tools/README.rst,
        Synthesis warnings).
+
+Review of the 160 MHz grade
+---------------------------
+
+The first three rows come from the review of the grade's plan and limits.
+The others are weaknesses found while the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The workload run at 6.25 ns counts 6,145 cycles for its 1,536 cells
+       and prints 39.99 M cells/s, so a throughput goal of 40.0 could never
+       pass.
+     - High
+     - The goal is 39.9, which still fails a clock slower than about
+       6.26 ns or one lost cycle in 400.
+     - The grade's sign-off goals with the locked testbench (runs 16 and
+       18: 39.99).
+   * - G2
+     - A goal on the die area alone passes a 2,000 x 1,196 um die, which
+       does not drop into the block's place.
+     - Medium
+     - Goals on the die width and height within 0.01 um of
+       2,174.88 x 1,099.98 um and on the area of the twelve SRAMs; pins,
+       pin order and outline held to the base DEF of the same commit by the
+       grade's ``[frozen]`` table.
+     - The grade's sign-off goals and frozen check (runs 16 and 18), and the
+       LEF abstracts compared by ``make compare-grade-views`` (run 18).
+   * - G3
+     - A latency goal of 12 to 15 cycles passes the RTL built for 12
+       hypotheses, which gives 12 cycles and one cell every three, so results
+       leave a cycle early.
+     - Medium
+     - Latency goal 13 to 13.
+     - The grade's sign-off goals (runs 16 and 18: 13).
+   * - G4
+     - At 6.25 ns the missing-history decision reached the SRAM read-address
+       registers through each lane's select (-0.184 ns), and the west inputs
+       reached the beat clock gate's enable and the history writer's state
+       through 19-bit additions (-0.072 ns).
+     - High
+     - RTL changes for both grades: the missing ages are masked after the
+       lanes are routed to the banks, the next expectation comes from
+       registers, and the beat gate opens on every transfer (Scan integrator
+       specification, 160 MHz grade).
+     - Run 15 (classes measured), run 16 (+0.378, +1.740 and +0.426 ns on
+       the three classes). The equivalence checker proves all but the beat
+       gate change equal to release 1.1's netlist; the locked bench, the
+       window run across seeds and gate-level runs cover the rest (run 18).
+   * - G5
+     - Timing repair took out the buffer of ``cell_dwell[4]``, so the port
+       met logic directly, and the enable of the configuration copy gate,
+       stretched to 385 um when the tree builder moved the gate, reached
+       1.31 ns of transition against 1.2 ns. Both failed the 137.5 MHz base's
+       sign-off after the RTL change.
+     - Medium
+     - Every port buffer is put back where it was lost and kept from repair
+       (``flow/port_buffers.tcl``); slew is repaired again after the tree,
+       and repair aims 10% under the slew and capacitance limits.
+     - Sign-off's electrical check of all three layouts (run 18).
+   * - G7
+     - On the new base, the ECO's transition repair put a buffer 320 um from
+       its load on the crowded west edge, the router took 3.2 mm for the
+       net, and the ECO revision failed sign-off with 1.008 ns against
+       0.9 ns at ``_20989_/B`` (run 17).
+     - Medium
+     - The base builds its data nets to 0.9 ns (repair 25% under its
+       1.2 ns limit), so the ECO meets 8 slew misses instead of 17, and the
+       ECO's incremental route no longer counts the first route's layer
+       adjustments (overflow 99 to 3 tracks).
+     - Sign-off of the ECO revision (run 18).
+   * - G6
+     - The equivalence checker pairs the 74 beat registers by their gated
+       clock, whose enable changed from a write to a transfer, and gives no
+       answer (exit 2) in modes replace and reset and with the clock gates
+       read as enables, though each register takes the same value at every
+       edge.
+     - Low
+     - No change. The RTL without the gate change is proved equal to release
+       1.1's netlist, and the gate change is covered by simulation.
+     - Locked bench on both simulators at both clocks, window run across 38
+       seed pairs, gate-level runs of all three layouts (run 18).

@@ -97,7 +97,8 @@ one, so the AXI paths never cross into clk_core inside the block.
 Clocks
 ------
 
-``clk_core`` runs at 137.5 MHz in function mode. ``clk_cfg`` must be the same
+``clk_core`` runs at 137.5 MHz in function mode, and at 160 MHz in the
+160 MHz grade (see 160 MHz grade). ``clk_cfg`` must be the same
 clock source divided by two, so that every clk_cfg rising edge falls on a
 clk_core rising edge. Deliver it as that divided clock, never resynchronized
 or regenerated from another source, because the block times paths between the
@@ -111,8 +112,8 @@ The Liberty views carry the clock latency of each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which you can
 balance your tree against. The table gives their rising-edge values in ns,
 from the smallest to the largest input transition of the tables, as the
-views of release 1.1 carry them (the figures come from ``make check-handoff``,
-which prints them, in run 12). The earliest clk_core sinks are the SRAM clock pins,
+views of release 1.2 carry them (the figures come from ``make check-handoff``,
+which prints them, in run 18). The earliest clk_core sinks are the SRAM clock pins,
 which the block clocks about 0.35 ns ahead of its registers, so the minimum
 clk_core latency lies below the maximum by that much.
 
@@ -128,40 +129,40 @@ clk_core latency lies below the maximum by that much.
      - clk_cfg max
    * - base
      - slow
-     - 0.807 to 1.123
-     - 1.353 to 1.670
-     - 1.260 to 1.647
-     - 1.362 to 1.748
+     - 0.664 to 0.976
+     - 1.237 to 1.547
+     - 1.198 to 1.521
+     - 1.258 to 1.581
    * - base
      - typical
-     - 0.517 to 0.749
-     - 0.853 to 1.086
-     - 0.772 to 1.070
-     - 0.854 to 1.152
+     - 0.430 to 0.663
+     - 0.798 to 1.033
+     - 0.736 to 0.970
+     - 0.781 to 1.016
    * - base
      - fast
-     - 0.344 to 0.515
-     - 0.566 to 0.738
-     - 0.490 to 0.715
-     - 0.560 to 0.785
+     - 0.294 to 0.464
+     - 0.546 to 0.717
+     - 0.470 to 0.638
+     - 0.510 to 0.678
    * - ECO
      - slow
-     - 0.806 to 1.067
-     - 1.380 to 1.641
-     - 1.260 to 1.580
-     - 1.362 to 1.682
+     - 0.664 to 0.921
+     - 1.236 to 1.492
+     - 1.198 to 1.469
+     - 1.258 to 1.529
    * - ECO
      - typical
-     - 0.516 to 0.709
-     - 0.857 to 1.051
-     - 0.772 to 1.020
-     - 0.854 to 1.101
+     - 0.430 to 0.624
+     - 0.796 to 0.992
+     - 0.735 to 0.934
+     - 0.781 to 0.980
    * - ECO
      - fast
-     - 0.343 to 0.486
-     - 0.566 to 0.709
-     - 0.490 to 0.677
-     - 0.560 to 0.747
+     - 0.294 to 0.435
+     - 0.545 to 0.687
+     - 0.470 to 0.612
+     - 0.510 to 0.652
 
 Resets
 ------
@@ -285,17 +286,18 @@ draws nothing on TopMetal2, so that layer is yours over the block, and the
 kit's TopMetal2 spacing rules, TM2.bR among them, apply to your straps there.
 
 The specification allows 2% of static IR drop per rail. The block's own drop,
-measured from its TopMetal1 pins with ideal supplies on them, is 0.07%
-(0.8 mV) at 44.5 mW in the workload of its testbench, in the sign-off of
-release 1.1 (see the release notes). Drops add through a hierarchy, so the
-drop of your grid down to the block's pins must stay within 1.94% of the
+measured from its TopMetal1 pins with ideal supplies on them, is 0.08%
+(0.9 mV) at 44.7 mW in the workload of its testbench, in the sign-off of
+release 1.2 (run 18, see the release notes). Drops add through a hierarchy, so the
+drop of your grid down to the block's pins must stay within 1.92% of the
 supply, less any margin that you keep.
 
 Hand-off
 --------
 
-Two revisions are delivered. The base revision is built for the targets of
-the requirements, and the ECO revision also for the tighter hold and
+Two revisions of the 137.5 MHz block are delivered, and the 160 MHz grade
+beside them (see 160 MHz grade). The base revision is built for the targets
+of the requirements, and the ECO revision also for the tighter hold and
 transition figures of the reliability review. Both have the same outline,
 pins, macros and clock tree, so you can exchange them without changing the
 chip floorplan.
@@ -377,13 +379,95 @@ clock.
 The sign-off and the Liberty views use the standard-cell Liberty that comes
 with the layout flow's platform (revision 0.1.3). The kit's own copy
 (revision 0.1.4) is slower, and ``make check-handoff`` reads that copy. In
-the hand-off check of release 1.1 (run 12), with the kit's copy and the
-hand-off SPEF, the worst slack of the base revision was +0.502 ns setup at
-the slow corner and +0.047 ns hold at the fast corner in function mode, and
-+0.012 ns hold at the fast corner in scan shift. The ECO revision gave
-+0.524, +0.061 and +0.033 ns. Release 1.0 gave +0.637 ns setup and +0.029 ns
-hold at worst. If your top level is timed with the kit's
+the hand-off check of release 1.2 (run 18), with the kit's copy and the
+hand-off SPEF, the worst slack of the base revision was +0.322 ns setup at
+the slow corner and +0.043 ns hold at the fast corner in function mode, and
++0.040 ns hold at the fast corner in scan shift. The ECO revision gave
++0.325, +0.057 and +0.036 ns. Release 1.1 gave +0.502 ns setup and +0.012 ns
+hold at worst, and release 1.0 +0.637 ns and +0.029 ns. If your top level is timed with the kit's
 copy, expect the block's own paths to show slack of that order.
 
+160 MHz grade
+-------------
+
+The 160 MHz grade is a faster speed grade of the same block, built from the
+same RTL. It drops into the place of the 137.5 MHz block: the outline, the
+pins, their order, the twelve SRAMs, the port budgets and every port cycle
+are the same, so the chip floorplan and the neighbours' timing stay as they
+are. Only the clocks change. ``clk_core`` runs at 160 MHz (6.25 ns) and
+``clk_cfg`` at 80 MHz, divided by two from the same source with its edges on
+clk_core edges, and scan shift stays at 25 MHz. The grade takes the hold
+uncertainty (60 ps) and transition limit (0.9 ns) of the ECO revision. Its
+netlist is synthesized for 6.25 ns and laid out on the block's floorplan, so
+its netlist, parasitics and timing views are its own: take every view of the
+grade from its own folder.
+
+``make handoff GRADE=160`` writes the grade's views to
+``build/handoff_160/base/`` with the same file names as the block's, and
+``make check-handoff GRADE=160`` checks them as it checks the block's.
+``make signoff`` builds and checks the grade after the block.
+
+The following is shown to be the same as the 137.5 MHz base built from the
+same commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - How it is shown
+   * - Outline, pins and pin order
+     - The grade's sign-off holds the pins, their order and the outline to the
+       base DEF (``[frozen]`` in ``signoff/scan_integrator_160.toml``), and
+       ``make compare-grade-views GRADE=160`` finds the pin-order files equal
+   * - LEF abstract
+     - ``scripts/compare_lef.py`` finds the size, every pin's direction, use
+       and shapes, and the obstructions equal. Only the antenna data of the
+       pins differs, since it follows the wiring inside.
+   * - Macros
+     - The sign-off goal on the area of the twelve SRAMs
+   * - Port cycles, latency and throughput
+     - The testbench of release 1.1, unchanged, passes on the grade's RTL and
+       netlists at 6.25 ns: 13 cycles for every cell, 39.99 M cells/s in the
+       workload run
+
+The clock latency that the grade's Liberty views carry, in ns, as
+``make check-handoff GRADE=160`` prints it (run 18):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - clk_core min
+     - clk_core max
+     - clk_cfg min
+     - clk_cfg max
+   * - slow
+     - 0.632 to 0.893
+     - 1.181 to 1.439
+     - 1.060 to 1.337
+     - 1.117 to 1.393
+   * - typical
+     - 0.412 to 0.607
+     - 0.790 to 0.981
+     - 0.661 to 0.869
+     - 0.699 to 0.907
+   * - fast
+     - 0.287 to 0.430
+     - 0.562 to 0.701
+     - 0.433 to 0.588
+     - 0.456 to 0.610
+
+The grade's static drop is 0.08% (0.9 mV) at 52.2 mW in the workload of its
+testbench, so your grid keeps 1.92% of the supply. With the kit's standard-cell
+Liberty (revision 0.1.4), as the hand-off check reads it, the grade's worst
+slack is +0.208 ns setup at the slow corner and +0.058 ns hold at the fast
+corner in function mode, and +0.052 ns hold at the fast corner in scan shift
+(run 18). The top-level multicycle exception for the clk_core scan chain ends
+(Scan) holds for the grade too: its 7.3 ns test-port budget fits two 6.25 ns
+cycles.
+
 The repository's README gives the sign-off status and the measured figures
-of each revision, and the release notes the figures of releases 1.0 and 1.1.
+of each revision and of the 160 MHz grade, and the release notes the figures of
+releases 1.0, 1.1 and 1.2.

@@ -1,6 +1,132 @@
 Scan integrator release notes
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 of the scan integrator is commit ``06df310`` of the repository.
+It holds the two revisions of the 137.5 MHz block, as releases 1.0 and 1.1
+did, and the 160 MHz grade: a faster speed grade of the same block with the
+same pins, pin order, outline, SRAMs and port cycles, which drops into the
+block's place. Each is signed off at its own targets, and the hand-off views
+of all three are built and checked. Releases 1.1 and 1.0 stay commits
+``6391d10`` and ``0fb54e2``.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 160 MHz grade. ``clk_core`` at 6.25 ns and ``clk_cfg`` at 12.5 ns at the
+  slow corner, 60 ps of hold uncertainty and a 0.9 ns transition limit from
+  the start, hold buffers within 8%, and the block's port budgets (Scan
+  integrator specification, 160 MHz grade). It has its own constraints
+  (``constraints/grade_160/``), layout settings (``flow/config_160.mk``),
+  sign-off configuration (``signoff/scan_integrator_160.toml``, which includes
+  the locked limits and holds pins, pin order and outline to the base DEF of
+  the same commit) and build folders. ``GRADE=160`` selects it for every
+  make target, and ``make signoff`` builds it after the block.
+* The testbench and model of release 1.1 are locked and unchanged. At 6.25 ns
+  the workload run measures 39.99 M cells/s, and every run 13 cycles of
+  latency.
+* RTL. Timed on release 1.1's layout at the grade's clocks (run 15), setup
+  missed by 0.184 ns on 35 endpoints in three classes: the missing-history
+  decision to the SRAM read-address registers, the west inputs to the beat
+  clock gate's enable, and the west inputs to the history writer's registers.
+  The read scheduler now masks the missing ages after routing the lanes to
+  the banks, the history writer forms the next expectation from registers
+  alone, and the beat clock gate opens on every transfer while the registers
+  load only a written beat. No register and no port cycle moved. The first
+  layout of the grade after these changes met every target (run 16), so no
+  floorplan, clock or repair setting was changed for it. The RTL is one for
+  both grades, so the 137.5 MHz revisions changed with it.
+* Equivalence. The equivalence checker proves the RTL without the beat-gate
+  change equal to release 1.1's netlist. On the beat-gate change it gives no
+  answer, since it pairs the beat registers by their gated clock (design
+  review G6).
+* Flow. Every port buffer is put back where timing repair took it out, and
+  kept; slew is repaired again after the clock tree, 10% under the limit; and
+  the base builds its data nets to the ECO revision's 0.9 ns, after the ECO's
+  transition repair had rerouted a net through 3.2 mm of the crowded west
+  edge in run 17 (design review G5 and G7). The ECO's incremental route no
+  longer counts the first route's layer adjustments.
+* Checks. The grade runs the block's own checks with its settings, each also
+  on its bad input, and ``make compare-grade-views GRADE=160`` compares its
+  LEF abstract and pin order with the base's. CI runs the grade's lock and
+  bench, its flow through placement, the equivalence of its placed netlist
+  and its early sign-off.
+* DRC. The kit's extra DRC rules ran on the grade's GDS (run 19): 862 rules,
+  0 markers, 113 minutes, most of it in one latch-up part on one core.
+
+Contents
+~~~~~~~~
+
+The folders are those of release 1.1, with ``constraints/grade_160/`` and
+``flow/config_160.mk``. You build all three layouts, and their hand-off views,
+from a clean checkout:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RELEASE=--release
+
+The release run (run 20) took RELEASE_MINUTES minutes of wall time on 15 cores. The
+views land in ``build/handoff/base/``, ``build/handoff/eco/`` and
+``build/handoff_160/base/``. The grade's extra DRC rules run as:
+
+.. code-block:: sh
+
+   signoff run signoff/scan_integrator_160.toml -D decks=extra --only drc -j 4 --out build/drc_extra/grade_160
+
+Release run
+~~~~~~~~~~~
+
+The release figures come from run 20 (``runs/index.rst``), a ``make signoff``
+with ``SIGNOFF_RELEASE=--release`` at commit ``06df310`` from a clean checkout
+with an empty build folder. The release bars compare the figures with the
+record of run 18 in ``runs/signoff.csv``, made at commit ``15402b7`` with
+``SIGNOFF_FLAGS=--record``; the commit between them adds only that record,
+the interface tables and the layout pictures. The README gives the targets of
+each layout beside its measured figures, and what is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base
+     - ECO revision
+     - 160 MHz grade
+   * - Setup, slow, func (ns)
+     - +0.582
+     - +0.620
+     - +0.400
+   * - Hold, worst (ns)
+     - +0.072
+     - +0.083
+     - +0.080
+   * - Placed cells
+     - 31,428
+     - 31,442
+     - 32,230
+   * - Cell area (um2)
+     - 518,659
+     - 518,800
+     - 528,477
+   * - Power in the workload (mW)
+     - 44.7
+     - 44.6
+     - 52.2
+   * - Static IR drop
+     - 0.08%
+     - 0.06%
+     - 0.08%
+   * - Hold buffers, share of cell area
+     - 0.41%
+     - 0.42%
+     - 0.69%
+   * - Throughput (M cells/s)
+     - 34.38
+     - 34.38
+     - 39.99
+
 Release 1.1
 -----------
 

@@ -1,0 +1,90 @@
+Release 1.2: the 160 MHz grade and the block on the new RTL
+=============================================================
+
+Runs 17 to 20. Runs 17 and 18 are whole sign-offs of all three layouts with
+``SIGNOFF_FLAGS=--record`` from clean checkouts with empty build folders, run
+19 the kit's extra DRC rules on the grade's GDS, and run 20 the release run.
+Runs 15 and 16, the grade's first timing and first layout, have their own
+record (``15-grade-160.rst``).
+
+Run 17: first record run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``366de7e`` from a clean
+checkout. The base revision and the grade passed, and the ECO revision failed
+one item:
+
+::
+
+  SIGNOFF PASS scan_integrator-base: 29 passed
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst _20989_/B 1.008 ns (at most 0.9)
+  SIGNOFF FAIL scan_integrator-eco (not signed off): 29 passed; failed: electrical
+  SIGNOFF PASS scan_integrator_160: 30 passed
+
+The ECO's transition repair had split the loads of a long net on the west
+edge and placed the new buffer ``load_slew13394`` at (39, 446) um, 320 um from
+its only load ``_20989_`` at (30, 767) um. Its estimate was 226 fF and
+0.364 ns. The router took 3.2 mm for the net (1,695 um on Metal5, 1,380 um on
+Metal4) round the crowded edge, and sign-off read 1.008 ns. The ECO's
+incremental global route had also left an overflow of 99 tracks, because the
+first route's layer adjustments were counted again on top of the base's
+wires.
+
+Fixes in commit ``15402b7``. The base now repairs its data nets 25% under
+its 1.2 ns limit, at the ECO's 0.9 ns, so that the ECO has less transition
+work and inserts no long-net buffers of this kind; the grade keeps 10% under
+its own 0.9 ns. The ECO's incremental route takes no layer adjustments
+(overflow 3 tracks). The ECO then met 8 slew misses of its figures instead of
+17, and added 14 cells instead of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 17
+     - Run 18
+   * - Base setup, slow (ns)
+     - +0.882
+     - +0.582
+   * - Base hold (ns)
+     - +0.051
+     - +0.072
+   * - ECO setup, slow (ns)
+     - +0.885
+     - +0.620
+   * - ECO hold (ns)
+     - +0.070
+     - +0.083
+   * - ECO slew misses at sign-off
+     - 1
+     - 0
+   * - ECO cells added, resized, moved
+     - 26, 11, 3
+     - 14, 10, 2
+   * - Base placed cells
+     - 31,146
+     - 31,428
+
+The base's setup slack fell by 0.30 ns with the tighter repair, and stays
+well above zero. The grade's layout is the same in runs 17 and 18 (its DEF is
+byte for byte equal), since its settings did not change.
+
+Run 18: record run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``15402b7`` from a clean
+checkout with an empty build folder. It wrote the rows of all three names to
+``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS scan_integrator-base: 29 passed
+  SIGNOFF PASS scan_integrator-eco: 30 passed
+  SIGNOFF PASS scan_integrator_160: 30 passed
+
+Every own check and bad-input check of the three layouts passed, the
+per-interface tables were written, and the hand-off views of all three were
+built and checked, the grade's abstract and pin order compared with the
+base's.
