@@ -17,6 +17,8 @@ else
 endif
 DESIGN_JSON = design$(GRADE_SUFFIX).json
 FLOW_CONFIG = $(CURDIR)/flow/config$(GRADE_SUFFIX).mk
+FLOW_WORK ?= $(CURDIR)/build/orfs$(GRADE_SUFFIX)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/base
 
 include tools/tools.mk
 include tools/reset_xcheck.mk
@@ -29,9 +31,7 @@ include scripts/report/report.mk
 # The flow's own synthesis is replaced by the netlist below, so its copies of
 # netlist and constraints are made here and never remade by the flow. A
 # change to the flow's settings or scripts starts the stages again.
-FLOW_WORK ?= $(CURDIR)/build/orfs$(GRADE_SUFFIX)
 NETLIST ?= $(SYNTH_NETLIST)
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=6 \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
