@@ -330,7 +330,7 @@ The others are weaknesses found while the grade was built.
      - At 6.25 ns the missing-history decision reached the SRAM read-address
        registers through each lane's select (-0.184 ns), and the west inputs
        reached the beat clock gate's enable and the history writer's state
-       through 19-bit additions (-0.072 ns).
+       through 19-bit additions (-0.072 and -0.043 ns).
      - High
      - RTL changes for both grades: the missing ages are masked after the
        lanes are routed to the banks, the next expectation comes from
