@@ -67,7 +67,7 @@ from a clean checkout:
 
    make signoff SIGNOFF_RELEASE=--release
 
-The release run (run 20) took RELEASE_MINUTES minutes of wall time on 15 cores. The
+The release run (run 20) took 60 minutes of wall time on 15 cores. The
 views land in ``build/handoff/base/``, ``build/handoff/eco/`` and
 ``build/handoff_160/base/``. The grade's extra DRC rules run as:
 
@@ -84,7 +84,10 @@ with an empty build folder. The release bars compare the figures with the
 record of run 18 in ``runs/signoff.csv``, made at commit ``15402b7`` with
 ``SIGNOFF_FLAGS=--record``; the commit between them adds only that record,
 the interface tables and the layout pictures. The README gives the targets of
-each layout beside its measured figures, and what is open.
+each layout beside its measured figures, and what is open. After the release
+commit, commit ``6acc510`` mends the CI target that proves the placed netlist
+equal to the RTL, which looked for its netlist in a folder not yet defined; no
+build of the release reads it.
 
 .. list-table::
    :header-rows: 1

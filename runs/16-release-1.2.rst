@@ -88,3 +88,46 @@ Every own check and bad-input check of the three layouts passed, the
 per-interface tables were written, and the hand-off views of all three were
 built and checked, the grade's abstract and pin order compared with the
 base's.
+
+Run 19: the kit's extra DRC rules on the grade
+----------------------------------------------
+
+``signoff run signoff/scan_integrator_160.toml -D decks=extra --only drc -j 4``
+with its own ``--out``, on a copy of the grade's DEF and GDS taken at commit
+``366de7e``, side by side with runs 17 and 18. The DEF is byte for byte the
+one that runs 17, 18 and 20 built (SHA-256 ``04ac7297...``), so the result
+holds for the released grade.
+
+::
+
+  PASS  drc          3 of 3 items passed, 6804 s
+        deck: ran 862 KLayout rules
+        note: density was not checked
+
+862 rules, 0 markers, 113 minutes, most of it in one latch-up part on one
+core. Nothing in the flow needed a change.
+
+Run 20: release run
+-------------------
+
+``make signoff SIGNOFF_RELEASE=--release`` at commit ``06df310`` from a clean
+checkout with an empty build folder, 60 minutes of wall time on 15 cores:
+
+::
+
+  SIGNOFF PASS scan_integrator-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator-eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator_160: 31 passed; not applicable: rebuilt, levels, faults
+  signoff: PASS with GRADE=137 160
+
+The ``record`` check held every figure to run 18's, and every figure of the
+three reports equals run 18's. The three final DEFs are byte for byte those of
+run 18. Every own check and bad-input check passed for the three layouts, the
+interface tables were written (``runs/figures-*.rst`` are this run's), the
+hand-off views of all three were built and checked, and the grade's LEF
+abstract and pin order equal the base's.
+
+After the release commit, commit ``6acc510`` mended one make target that only
+CI uses: the equivalence check of the placed netlist named the layout results
+folder before it was defined, and looked for ``/3_place.v``. No build of the
+release reads it.

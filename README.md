@@ -47,8 +47,9 @@ Changes since release 1.1, in short:
   on release 1.1's layout, the grade missed by 0.184 ns on 35 endpoints; its
   first layout after the changes met every target.
 - Flow: every port keeps a buffer, slew is repaired again after the clock
-  tree, and the base builds its data nets to the ECO's 0.9 ns, so the ECO no
-  longer reroutes long nets (review rows G5 and G7).
+  tree, and the base builds its data nets to the ECO's 0.9 ns, so the ECO has
+  fewer transition misses to repair and none that failed sign-off after its
+  reroute (review rows G5 and G7).
 - The grade's abstract and pin order are compared with the base's
   (`make compare-grade-views GRADE=160`), and CI runs the grade's lock,
   bench, placement and early sign-off.
@@ -154,7 +155,9 @@ for `scan_integrator-base`, `scan_integrator-eco` and `scan_integrator_160`
 with the release bars, every own check and bad-input check of the three
 layouts passed, and the hand-off views of all three were built and checked.
 Run 18 at commit `15402b7` with `--record` gave the same figures. The kit's
-extra DRC rules found nothing on the grade's GDS (run 19). CI_LINE
+extra DRC rules found nothing on the grade's GDS (run 19). `make ci` in a fresh
+clone of `d4ef660` through `.ci/run` with an empty HOME ended with 19 passed,
+0 failed, in 14 minutes.
 
 The ECO revision ([runs/06-eco.rst](runs/06-eco.rst)) is a script on the
 routed base database. On release 1.2's base, with 60 ps of hold uncertainty
