@@ -255,6 +255,25 @@ grade-checks grade-checks-bad:
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
 	echo "$@: PASS"
 
+# The RTL of this commit without the beat-gate change against the netlist of release 1.1
+# Release 1.1 is synthesized from its own commit, and this RTL, with the beat clock gate opened on a write again by
+# tests/cases/beat_gate_on_write.patch, is proved equal to it. The gate change itself pairs no register by its
+# clock with release 1.1, and is left to simulation.
+RELEASE_1_1 = 6391d10
+EQUIVALENCE_1_1_DIR = $(CURDIR)/build/equivalence_1_1
+
+.PHONY: equivalence-release-1-1
+equivalence-release-1-1:
+	rm -rf $(EQUIVALENCE_1_1_DIR)
+	mkdir -p $(EQUIVALENCE_1_1_DIR)/release $(EQUIVALENCE_1_1_DIR)/current
+	git archive $(RELEASE_1_1) | tar -x -C $(EQUIVALENCE_1_1_DIR)/release
+	$(MAKE) --no-print-directory -C $(EQUIVALENCE_1_1_DIR)/release synth
+	git archive HEAD | tar -x -C $(EQUIVALENCE_1_1_DIR)/current
+	patch -p1 -d $(EQUIVALENCE_1_1_DIR)/current < tests/cases/beat_gate_on_write.patch
+	$(MAKE) --no-print-directory -C $(EQUIVALENCE_1_1_DIR)/current equivalence \
+	  EQCHECK_NETLIST=$(EQUIVALENCE_1_1_DIR)/release/build/synth/scan_integrator.synth.v \
+	  EQCHECK_HINTS=$(EQUIVALENCE_1_1_DIR)/release/build/synth/stages
+
 # Picture for the README, made from the routed layout and reduced to 640 px and 32 colours
 .PHONY: doc-image
 doc-image: flow-image-routed
