@@ -175,7 +175,7 @@ Open:
   the beat clock gate that now opens on every transfer (exit 2, out of its
   search budget in mode reset). It pairs the 74 beat registers by their gated
   clock, whose enable changed. The RTL without that change is proved equal to
-  release 1.1's netlist, and the change is covered by the locked bench on both
+  release 1.1's netlist (`make equivalence-release-1-1`), and the change is covered by the locked bench on both
   simulators, the window run across seeds and the gate-level runs (review row
   G6).
 - The kit's extra DRC rules ran on the grade's GDS only. The 137.5 MHz
