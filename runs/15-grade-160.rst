@@ -93,8 +93,7 @@ with the first two changes equal to the release 1.1 netlist (EQUIVALENT,
 mode replace, 12 SRAMs compared at their pins). ``make
 equivalence-release-1-1`` repeats that proof: it synthesizes release 1.1
 from its commit and opens the beat gate on a write again in a copy of this
-RTL with ``tests/cases/beat_gate_on_write.patch`` (13 s at commit
-``d4ef660``). With the third it gives no
+RTL with ``tests/cases/beat_gate_on_write.patch`` (EQUIVALENT in 13 s). With the third it gives no
 answer (exit 2 in mode replace, also with the clock gates read as enables,
 and in mode reset with both resets named, where it ran out of its search
 budget after 2,275 s): it pairs the 74 beat registers by
