@@ -156,8 +156,8 @@ with the release bars, every own check and bad-input check of the three
 layouts passed, and the hand-off views of all three were built and checked.
 Run 18 at commit `15402b7` with `--record` gave the same figures. The kit's
 extra DRC rules found nothing on the grade's GDS (run 19). `make ci` in a fresh
-clone of `d4ef660` through `.ci/run` with an empty HOME ended with 19 passed,
-0 failed, in 14 minutes.
+clone of `2f2bf26` through `.ci/run` with an empty HOME ended with 19 passed,
+0 failed, in 14 minutes (as it did at `d4ef660`).
 
 The ECO revision ([runs/06-eco.rst](runs/06-eco.rst)) is a script on the
 routed base database. On release 1.2's base, with 60 ps of hold uncertainty
