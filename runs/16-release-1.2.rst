@@ -107,6 +107,12 @@ holds for the released grade.
 862 rules, 0 markers, 113 minutes, most of it in one latch-up part on one
 core. Nothing in the flow needed a change.
 
+The same rules were started on the base and ECO revisions of run 18 (whose
+DEFs equal run 20's), with ``-j 2`` each, beside the release run. With two
+jobs the deck ran its extra rules as one part, which had not ended after
+1 hour 52 minutes, and both runs were stopped unfinished. They gave no result,
+so the extra rules last ran on the 137.5 MHz layouts of release 1.1.
+
 Run 20: release run
 -------------------
 

@@ -179,8 +179,9 @@ Open:
   simulators, the window run across seeds and the gate-level runs (review row
   G6).
 - The kit's extra DRC rules ran on the grade's GDS only. The 137.5 MHz
-  layouts of release 1.2 changed with the RTL and the flow, and the extra
-  rules last ran on release 1.1's (0 markers).
+  layouts of release 1.2 changed with the RTL and the flow; a run of the extra
+  rules on them was stopped unfinished after 1 hour 52 minutes (run 19's
+  record), and the rules last ran to the end on release 1.1's (0 markers).
 - The kit's density rules were not run: the sign-off's density check reads
   them after fill, and the block draws no fill.
 - One mutant survives within the bar: the output stage of the core's
