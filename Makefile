@@ -24,6 +24,7 @@ include tools/tools.mk
 include tools/reset_xcheck.mk
 include scripts/signoff/signoff.mk
 include scripts/report/report.mk
+include scripts/signoff/spare_cells.mk
 
 .DEFAULT_GOAL := flow-place
 
@@ -195,9 +196,35 @@ eco-signoff: eco
 	signoff run signoff/scan_integrator.toml -D variant=eco -j 12 --out build/signoff/scan_integrator-eco \
 	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory check-hold-share check-clock-tree check-scan-shift check-x-reset-netlist check-reset-choices \
-	  OWN_RESULTS=$(ECO_RESULTS) OWN_DIR=$(CURDIR)/build/owncheck/eco HOLD_SHARE_LIMIT_PCT=8 \
+	  check-spare-cells OWN_RESULTS=$(ECO_RESULTS) OWN_DIR=$(CURDIR)/build/owncheck/eco HOLD_SHARE_LIMIT_PCT=8 \
 	  SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory timing-figures REVISION=eco
+
+# Metal-only change through spare cells, a trial on the routed base
+# It reconnects a spare buffer and a spare inverter pair, routes the changed nets again and changes no cell. Its
+# sign-off holds every layer below the first metal to the base DEF, which is copied beside it.
+TRIAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/spare_trial
+TRIAL_START_DEF = $(CURDIR)/build/spare_trial/base_6_final.def
+TRIAL_FLOW = $(FLOW) FLOW_VARIANT=spare_trial BASE_RESULTS=$(FLOW_RESULTS) TRIAL_SDC_FILE=$(FLOW_SDC) \
+  TRIAL_BUFFER_GROUP=t0704 TRIAL_INVERTER_GROUP=t0703 TRIAL_MIN_SPAN_UM=150 TRIAL_REACH_UM=60 TRIAL_MIN_SLACK_NS=1.0
+
+.PHONY: spare-trial spare-trial-signoff
+spare-trial: $(TRIAL_RESULTS)/6_final.gds
+
+$(STAMP_DIR)/spare_trial.sha: $(FLOW_RESULTS)/6_final.def content-stamps
+	@bash scripts/content_stamp.sh $@ $(FLOW_RESULTS)/6_final.def $(wildcard spare_trial/*) $(FLOW_SDC)
+
+$(TRIAL_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/spare_trial.sha
+	mkdir -p $(TRIAL_RESULTS) $(dir $(TRIAL_START_DEF))
+	cp $(FLOW_RESULTS)/6_final.def $(TRIAL_START_DEF)
+	$(TRIAL_FLOW) run RUN_SCRIPT=$(CURDIR)/spare_trial/trial.tcl RUN_LOG_NAME_STEM=6_0_trial
+
+$(TRIAL_RESULTS)/6_final.gds: $(TRIAL_RESULTS)/6_1_fill.odb
+	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_final.sdc
+	$(TRIAL_FLOW) do-6_report do-gds
+
+spare-trial-signoff: spare-trial
+	signoff run signoff/scan_integrator.toml -D variant=spare_trial -j 8 --out build/signoff/scan_integrator-spare_trial
 
 # 160 MHz grade
 # The grade drops into the place of the 137.5 MHz block, so its pins, pin order and outline are compared with the
@@ -205,7 +232,7 @@ eco-signoff: eco
 GRADE_START_DEF = $(CURDIR)/build/grade_160/base_6_final.def
 BASE_FINAL_DEF = $(CURDIR)/build/orfs/results/ihp-sg13g2/scan_integrator/base/6_final.def
 GRADE_OWN_CHECKS = check-x-reset-netlist check-snapshot-handshake check-clock-tree check-hold-share check-utilization \
-  check-topmetal2 check-scan-shift check-reset-choices
+  check-topmetal2 check-scan-shift check-reset-choices check-spare-cells
 
 .PHONY: grade-start
 grade-start:
@@ -316,7 +343,7 @@ corner_fast = fast_1p32V_m40C
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_integrator_$(corner_$(corner)).spef)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/scan_integrator_$(corner_$(corner)).lib)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/scan_integrator.$(mode).sdc)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v pin_order.txt) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/scan_integrator.,gds lef v pin_order.txt spare_cells.rst) \
   $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 view_results = $(HANDOFF_SCRATCH)/$(1)/results/ihp-sg13g2/scan_integrator/base
 HANDOFF_STA = sta -no_init -no_splash -threads 2 -exit
@@ -420,6 +447,11 @@ $(HANDOFF_DIR)/scan_integrator.v: $(HANDOFF_RESULTS)/6_final.v
 $(HANDOFF_DIR)/scan_integrator.pin_order.txt: $(HANDOFF_DEF) scripts/pin_order.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(HANDOFF_DEF) $@
+
+# Spare cells of the layout, by group and by kind, for metal-only changes at the chip
+$(HANDOFF_DIR)/scan_integrator.spare_cells.rst: $(HANDOFF_DEF) scripts/report/spare_table.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/report/spare_table.py $(HANDOFF_DEF) $@
 
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py --constraints $(HANDOFF_SDC_DIR) $(HANDOFF_DIR) $(HANDOFF_DEF)

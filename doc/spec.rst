@@ -705,7 +705,7 @@ Pins
    * - East
      - ``res_*`` (58 pins)
      - Metal3
-     - Height of the north channel, 97 um
+     - Height of the south channel, 97 um
    * - North
      - ``cfg_*`` (107 pins), ``clk_cfg``, ``clk_core``, resets and test
        (22 pins)
@@ -733,6 +733,140 @@ therefore has nothing to apply to in this block.
 
 The static IR drop on VDD and on VSS must stay within 2% at the workload's
 power.
+
+Spare cells
+~~~~~~~~~~~
+
+Every layout carries spare cells, so that a later change of function can be
+made in the metal and via layers alone, with the same cells in the same
+places. The floorplan places them right after the rows are cut around the
+macros, before global placement, and fixes them (flow/spares.tcl). They are
+named ``spare_<group>_<kind>``, their tie nets ``spare_<group>_high`` and
+``spare_<group>_low``.
+
+The cells stand in groups, each a strip of abutting cells in one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Group
+     - Count
+     - Place
+   * - Tile, ``tCCRR``
+     - 72
+     - One in every tile of 150 x 150 um, counted from the core's lower left
+       corner, of which a quarter or more lies outside the macros and their
+       halos: the two channels and the spine. The group sits at the middle of
+       the tile's free part. Logic and register groups alternate, so the
+       neighbours of a tile hold the other kind.
+   * - Bank, ``a<age>b<bank>``
+     - 12
+     - Beside each SRAM's read-data and address registers, one row past the
+       four rows that those registers take at the pin edge.
+   * - Port, ``p<prefix>``
+     - 5
+     - By the ``cell_``, ``hist_``, ``res_``, ``cfg_`` and ``scan_`` pins,
+       40 um inside the core.
+
+The mix follows the cells that synthesis uses most. The netlist holds
+4,288 registers with asynchronous reset, 4,132 two-pair AND-OR-invert gates,
+3,394 inverters, 2,129 NAND2, 1,884 OR-AND-invert gates, 1,315 NOR2 and 1,608
+XOR and XNOR gates, and the spare mux and drive-4 buffer serve an enable
+around a gated register and a long net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 14 30
+
+   * - Kind
+     - Cell
+     - Logic group
+     - Register group
+     - Use
+   * - ``inva``, ``invb``
+     - sg13g2_inv_1
+     - 2
+     - 2
+     - Inversion, or a pair as a delay
+   * - ``nand2``
+     - sg13g2_nand2_1
+     - 1
+     - 1
+     - Gating, and any function with the inverters
+   * - ``nor2``
+     - sg13g2_nor2_1
+     - 1
+     - 1
+     -
+   * - ``aoi22``
+     - sg13g2_a22oi_1
+     - 1
+     -
+     - Two-input selection without a mux
+   * - ``oai21``
+     - sg13g2_o21ai_1
+     - 1
+     -
+     -
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - 1
+     -
+     - Compares and parity
+   * - ``mux2``
+     - sg13g2_mux2_1
+     -
+     - 1
+     - Selection, and the hold loop of a register that needs an enable
+   * - ``buf4``
+     - sg13g2_buf_4
+     -
+     - 1
+     - A long or heavily loaded net
+   * - ``flop``
+     - sg13g2_sdfrbpq_1
+     -
+     - 1
+     - A register with asynchronous reset
+   * - ``diodea``, ``diodeb``
+     - sg13g2_antennanp
+     - 2
+     - 2
+     - Antenna repair of a rerouted net
+   * - ``tiehi``, ``tielo``
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1 each
+     - 1 each
+     - The group's ties
+
+A metal-only change can't add the diodes that antenna repair inserts, so each
+group carries two. Their pins stay open until a net needs them.
+
+Every input is tied to its own group's tie cell, one per polarity, so that
+freeing an input cuts one wire. Each tie drives at most eight inputs, the
+library's fanout limit, which is why the register groups carry no AND-OR,
+OR-AND or XOR gate. Inputs are tied low, except the NAND2, the AND-OR gate,
+the OR-AND gate's B1 and the mux select, which are tied high to keep each tie
+within the limit, and the register's reset, which is tied high because a
+register held in reset would cut its scan chain. Gate outputs are left
+unconnected.
+
+A spare register is a scan flop whose clock pin is on the root net of its
+clock (``clk_cfg`` in the ``pcfg`` group, ``clk_core`` elsewhere), so the
+tree builder gives it a leaf like any other register, and whose scan input
+and output are stitched into a chain with the rest. A change that uses it
+connects its data input, output and reset and leaves the clock and the chain
+as they are, so it needs no new clock-tree cell and full scan is kept with
+the chain lengths unchanged. The register is clocked without a gate, so a
+register of a gated clock domain is made from it with the group's mux as a
+hold loop. The 53 spare registers add 6 or 7 flops to each chain, which the
+scan shift simulation flushes with the rest.
+
+The 979 spare cells take 10,859 um2, about 2.1% of the standard-cell area.
+They count in the placed cells and the utilization, and the utilization
+check reports the core both with and without them. The outline keeps its
+figure at RTL freeze, 52% without spares.
 
 SRAM timing
 -----------

@@ -63,6 +63,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
+# Spare cells
+# Groups of spare gates, registers and diodes for metal-only changes are
+# placed and fixed with the rows, one group in every tile of this size
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_TILE_UM = 150
+
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl

@@ -45,6 +45,7 @@ step signoff-early signoff_step build/ci/signoff-early.out run signoff/scan_inte
 step check-floorplan make check-floorplan
 step check-floorplan-cases make check-floorplan-cases
 step check-scan-chains make check-scan-chains check-scan-chains-cases
+step check-spare-cells make check-spare-cells-placed check-spare-cells-bad
 step synth-warnings make check-synth-warnings-bad
 step reset-choices make check-reset-choices check-reset-choices-bad RESET_CHOICES_NETLISTS=build/synth/scan_integrator.synth.v
 step check-x-reset make check-x-reset check-x-reset-bad
@@ -60,6 +61,7 @@ step signoff-early-160 signoff_step build/ci/signoff-early-160.out run signoff/s
     --early build/orfs_160/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def -j 12
 step check-floorplan-160 make check-floorplan GRADE=160
 step check-scan-chains-160 make check-scan-chains GRADE=160
+step check-spare-cells-160 make check-spare-cells-placed GRADE=160
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -23,7 +23,7 @@ HOLD_BUFFER_PATTERNS ?= hold*
 UTILIZATION_TARGET_PCT = 52
 
 OWN_CHECKS = check-x-reset check-x-reset-netlist check-snapshot-handshake check-window-seeds check-clock-tree \
-  check-hold-share check-utilization check-topmetal2 check-scan-shift check-reset-choices
+  check-hold-share check-utilization check-topmetal2 check-scan-shift check-reset-choices check-spare-cells
 OWN_TARGETS = own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 .PHONY: $(OWN_TARGETS)
 
