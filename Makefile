@@ -25,6 +25,7 @@ include tools/reset_xcheck.mk
 include scripts/signoff/signoff.mk
 include scripts/report/report.mk
 include scripts/signoff/spare_cells.mk
+include scripts/report/density.mk
 
 .DEFAULT_GOAL := flow-place
 
@@ -161,6 +162,8 @@ signoff-137: flow-final flow-image-routed
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_REVISION=eco
+	$(MAKE) --no-print-directory density-report density-report-bad
+	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(ECO_RESULTS)/6_final.gds DENSITY_NAME=eco
 
 # ECO revision on the routed base
 # The ECO starts from the base's final database and never writes into the base results. It has no rule that
@@ -249,6 +252,7 @@ signoff-160: flow-final flow-image-routed grade-start
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-bad
 	$(MAKE) --no-print-directory GRADE=137 handoff
 	$(MAKE) --no-print-directory compare-grade-views compare-grade-views-bad
+	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(FLOW_RESULTS)/6_final.gds DENSITY_NAME=grade_160
 
 # The grade's abstract and pin order against the 137.5 MHz base's from the same commit
 BASE_HANDOFF = $(CURDIR)/build/handoff/base

@@ -124,9 +124,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Detailed route and fill
-# Filler cells alone: the decap cells break the kit's rule M1.b.
+# Filler cells alone: the decap cells break the kit's rule M1.b. The wider
+# fillers come first, because they carry more Activ and GatPoly, which the
+# chip's fill can't add inside the rows: Activ rises from 31% to about 34% of
+# the die, against the kit's global minimum of 35%.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Final views
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
