@@ -26,6 +26,7 @@ include scripts/signoff/signoff.mk
 include scripts/report/report.mk
 include scripts/signoff/spare_cells.mk
 include scripts/report/density.mk
+include formal/formal.mk
 
 .DEFAULT_GOAL := flow-place
 

@@ -47,6 +47,7 @@ step check-floorplan-cases make check-floorplan-cases
 step check-scan-chains make check-scan-chains check-scan-chains-cases
 step check-spare-cells make check-spare-cells-placed check-spare-cells-bad
 step synth-warnings make check-synth-warnings-bad
+step proof-beat-gate make proof-beat-gate proof-beat-gate-bad
 step reset-choices make check-reset-choices check-reset-choices-bad RESET_CHOICES_NETLISTS=build/synth/scan_integrator.synth.v
 step check-x-reset make check-x-reset check-x-reset-bad
 step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
