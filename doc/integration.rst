@@ -292,6 +292,140 @@ release 1.2 (run 18, see the release notes). Drops add through a hierarchy, so t
 drop of your grid down to the block's pins must stay within 1.92% of the
 supply, less any margin that you keep.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Every layout carries 979 spare cells in 89 groups, so that a change of
+function found after tapeout can be made in the metal and via layers alone
+(Scan integrator specification, Spare cells). The groups are the same in the
+base, the ECO revision and the 160 MHz grade. Each hand-off folder holds
+``scan_integrator.spare_cells.rst``, which lists every group with its role,
+the lower left corner of its strip and its cells, and then the cells by kind.
+In the netlist and the DEF a spare is named ``spare_<group>_<kind>``:
+
+- tile groups ``tCCRR``, one in every 150 x 150 um tile of the channels and
+  the spine, column CC and row RR counted from the core's lower left corner;
+- bank groups ``a<age>b<bank>``, beside each SRAM's read-data and address
+  registers;
+- port groups ``pcell``, ``phist``, ``pres``, ``pcfg`` and ``pscan`` by those
+  pins.
+
+To use a spare, take the nearest group that holds the kind you need. Cut the
+input from the group's tie net (``spare_<group>_low`` or ``_high``) and
+connect it, and connect the output, which is open. The layout flow marks the
+spare gates, the ties and the tie nets dont_touch, so lift that for the cell
+and net you change. A spare register keeps its clock and its scan
+connections. Connect its data input and output, and its reset pin, which is
+tied high, to the reset of the domain. Its clock comes from the ungated root
+of ``clk_core`` (``clk_cfg`` in group ``pcfg``), so a register that needs an
+enable takes the group's mux as a hold loop. Route the changed nets
+incrementally. If a rerouted net breaks the antenna rule, connect one of the
+group's two diodes, whose pins are open, and route that net again.
+
+The spares were tried on the routed base before any change needs them
+(run 22, ``make spare-trial spare-trial-signoff``). The trial script wired
+the buffer of group t0704 into net ``net7487``, a drive-2 buffer in the north
+channel whose AND-OR loads lie up to 530 um away in the spine, and took the
+two loads near the group behind it. It wired the inverter pair of group t0703
+into ``net6441``, which runs 940 um from a drive-4 buffer at the east edge to
+four AND-OR gates in the spine, and took three of them behind the pair. Seven
+nets were routed again, no net broke the antenna rule, so no diode was
+needed, and every cell of the base kept its master, place and orientation.
+The trial's sign-off (``signoff/spare_trial.toml``) held the cells, their
+places and the fill, the logic, the clock tree, the pins, the pin order, the
+outline and the layers TopVia1 to TopMetal2 to the base, and passed.
+
+Layer density
+-------------
+
+The block draws no fill. Your fill step fills it, as it fills TopMetal2,
+which is yours. The kit's density deck (``density.drc``) judges a whole chip,
+so it is not part of the block's sign-off: it would fail on TopMetal2 alone,
+which the block leaves empty, and on every metal layer before fill. The
+figures below were measured on each layout's GDS by
+``scripts/report/density.py`` against that deck's rules (``make
+density-report``), over the die and in its 800 um windows at a 400 um step,
+which start at the block's lower left corner. The fill estimate counts the
+area clear of the layer's own shapes, of the rows and of the SRAMs, covered
+at the kit fill pattern's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 14 14 32
+
+   * - Layer
+     - Rule, minimum
+     - Base, die
+     - Grade, die
+     - Worst window (base)
+     - What your fill must add
+   * - Activ
+     - AFil.g 35%, AFil.g2 25%
+     - 34.02%
+     - 34.08%
+     - 33.73%
+     - 1.0 point over the die, which fill around the block reaches
+       (about 35.9%). Every window is met.
+   * - GatPoly
+     - GFil.g 15%
+     - 24.57%
+     - 24.47%
+     -
+     - Nothing
+   * - Metal1
+     - M1.j 35%, M1Fil.h 25%
+     - 25.36%
+     - 25.49%
+     - 24.43%
+     - 9.6 points, one window under 25%
+   * - Metal2
+     - M2.j 35%, M2Fil.h 25%
+     - 15.45%
+     - 15.50%
+     - 13.20%
+     - 19.6 points, every window
+   * - Metal3
+     - M3.j 35%, M3Fil.h 25%
+     - 18.90%
+     - 19.13%
+     - 16.50%
+     - 16.1 points, 8 of 10 windows
+   * - Metal4
+     - M4.j 35%, M4Fil.h 25%
+     - 16.21%
+     - 16.18%
+     - 13.91%
+     - 18.8 points, every window
+   * - Metal5
+     - M5.j 35%, M5Fil.h 25%
+     - 9.75%
+     - 9.78%
+     - 8.49%
+     - 25.3 points, every window
+   * - TopMetal1
+     - TM1.c 25%
+     - 8.22%
+     - 8.22%
+     -
+     - 16.8 points
+   * - TopMetal2
+     - TM2.c 25%
+     - 0%
+     - 0%
+     -
+     - 25 points, all of it yours
+
+Every maximum is met, and no metal plate is wide enough for the slit rules.
+By the estimate your fill can bring every metal window to 34% or more. Activ
+and GatPoly inside the rows and the SRAMs are the block's alone, since fill
+can't reach them: in the base the rows hold 33.2% Activ and 28.7% GatPoly,
+and the SRAMs 41.6% and 19.4%. The rows are filled with the widest filler
+cells first, which carry the most Activ and GatPoly of the kit's fillers.
+With only the 1- and 2-site fillers the base held 31.0% Activ over the die
+(28.6% in the rows), out of reach of the 35% that AFil.g asks of the chip.
+The ECO revision keeps the base's fill but where its new cells stand, and
+its figures lie within 0.1 point of the base's.
+
 Hand-off
 --------
 
@@ -335,6 +469,9 @@ Each folder holds the same files.
      - The block's constraints for each mode, standing alone
    * - ``scan_integrator.pin_order.txt``
      - Every pin with its edge, layer and position
+   * - ``scan_integrator.spare_cells.rst``
+     - Every spare-cell group with its role, location and cells, and the
+       spare cells by kind
 
 The SPEF files come from one extraction of the routed wires with the kit's
 pattern rules, which are nominal, and the kit's layer resistances. The typical

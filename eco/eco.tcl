@@ -60,94 +60,151 @@ foreach net [$block getNets] {
   }
 }
 
+# Note every cell as a round of repair starts
+proc note_round_cells {} {
+  set ::round_cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::round_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# Legalize the cells that the round added or resized, count the changes against the base, and route the nets of
+# the round's changes globally
+proc place_and_route_changes {} {
+  global block base_cells round_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name] && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Count the changes
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $base_cells $name] master location
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+    if {$location ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  set base_count [dict size $base_cells]
+  puts [format "ECO: %d cells added, %d resized, %d of %d moved (%.2f%%)" $added $resized $moved $base_count \
+    [expr {100.0 * $moved / $base_count}]]
+  if {$moved > 0.02 * $base_count} {
+    error "ECO moved more than 2% of the base cells"
+  }
+
+  # Destroy the wires of every net on a cell that the round changed
+  set rerouted [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name]
+        && [dict get $round_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $rerouted] nets to route again"
+  global_route -end_incremental
+}
+
 # Repair transition and hold on the global route of the base
 # Changed nets are estimated by the resizer, and the rest keep the extracted parasitics.
+note_round_cells
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_eco_timing repaired
 
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+# Place and route the changes
+# A second round repairs slew again on the global route of the changed nets, whose estimate before the route
+# does not see a detour.
+place_and_route_changes
+estimate_parasitics -global_routing
+report_eco_timing routed
+note_round_cells
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+report_eco_timing "repaired again"
+place_and_route_changes
 
-# Count the changes
-set added 0
-set resized 0
-set moved 0
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    incr added
-    lappend changed $inst
-    continue
-  }
-  lassign [dict get $base_cells $name] master location
-  if {$master ne [[$inst getMaster] getName]} {
-    incr resized
-    lappend changed $inst
-  }
-  if {$location ne [$inst getLocation]} {
-    incr moved
-    if {$master eq [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
-  }
-}
-set base_count [dict size $base_cells]
-puts [format "ECO: %d cells added, %d resized, %d of %d moved (%.2f%%)" $added $resized $moved $base_count \
-  [expr {100.0 * $moved / $base_count}]]
-if {$moved > 0.02 * $base_count} {
-  error "ECO moved more than 2% of the base cells"
-}
-
-# Destroy the wires of every net on a changed cell
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $rerouted] nets to route again"
-global_route -end_incremental
-
-# Route the changed nets
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas, routing again after each round
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "ECO: antenna round $round, $violations nets over the limit"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas
+# Route the changed nets, and repair antennas, routing again after each round
+proc route_changes {} {
+  set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
   detailed_route {*}$route_args
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "ECO: antenna round $round, $violations nets over the limit"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+  }
 }
+route_changes
+
+# Repair slew once more on the extracted wires
+# The detailed router can take a longer way than the global route. A net between the two channels on the west
+# side went 2.3 mm round the west macro block through the spine, and reached 0.914 ns against 0.9 ns at sign-off
+# (run 21), unseen by both rounds above. The wires are extracted with the kit's layer resistances and the nominal
+# rules, and the margin covers the 12% more capacitance that sign-off gives the slow corner.
+set tech [ord::get_db_tech]
+set lef [open $::env(ECO_TECH_LEF)]
+set layer_name ""
+foreach line [split [read $lef] \n] {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer_name $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^\s+RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> per_square ohms]} {
+    [$tech findLayer $layer_name] setResistance $ohms
+  }
+}
+close $lef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco_extracted.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_extracted.spef
+}
+report_eco_timing extracted
+note_round_cells
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+report_eco_timing "repaired on the extracted wires"
+place_and_route_changes
+route_changes
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Fill and connect the supplies
