@@ -166,6 +166,19 @@ signoff-137: flow-final flow-image-routed
 	$(MAKE) --no-print-directory density-report density-report-bad
 	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(ECO_RESULTS)/6_final.gds DENSITY_NAME=eco
 
+# The kit's extra DRC rules on the three layouts, each in a run of its own with four jobs
+# Run it after make signoff, with make -j 3, so that the three runs go side by side. About 20 minutes each.
+DRC_EXTRA_DIR = build/drc_extra
+DRC_EXTRA = signoff run -D decks=extra --only drc -j 4
+.PHONY: drc-extra drc-extra-base drc-extra-eco drc-extra-160
+drc-extra: drc-extra-base drc-extra-eco drc-extra-160
+
+drc-extra-base drc-extra-eco:
+	$(DRC_EXTRA) signoff/scan_integrator.toml -D variant=$(subst drc-extra-,,$@) --out $(DRC_EXTRA_DIR)/$(subst drc-extra-,,$@)
+
+drc-extra-160:
+	$(DRC_EXTRA) signoff/scan_integrator_160.toml --out $(DRC_EXTRA_DIR)/grade_160
+
 # ECO revision on the routed base
 # The ECO starts from the base's final database and never writes into the base results. It has no rule that
 # rebuilds the base, so run flow-final first. The base DEF is copied beside it as the start of the frozen checks.

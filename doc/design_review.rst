@@ -369,7 +369,94 @@ The others are weaknesses found while the grade was built.
        read as enables, though each register takes the same value at every
        edge.
      - Low
-     - No change. The RTL without the gate change is proved equal to release
-       1.1's netlist, and the gate change is covered by simulation.
-     - Locked bench on both simulators at both clocks, window run across 38
-       seed pairs, gate-level runs of all three layouts (run 18).
+     - No change to the RTL. The RTL without the gate change is proved equal
+       to release 1.1's netlist, and the gate change itself by a sequential
+       proof on a miter of the two history writers (row T5).
+     - ``make proof-beat-gate`` (run 23), locked bench on both simulators at
+       both clocks, window run across 38 seed pairs, gate-level runs of all
+       three layouts.
+
+Review of the tapeout database
+------------------------------
+
+The first five rows come from the review of the plan for spare cells,
+density and the last rule decks. The others are weaknesses found while the
+layouts of release 1.3 were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The kit's density deck holds TopMetal2 to 25% of the die or more
+       (TM2.c, global). The block draws nothing on TopMetal2, which is the
+       chip's, so every layout fails with the sign-off's density setting on.
+     - High
+     - No density setting in the sign-off. Each layer's density over the die
+       and in the deck's windows is measured and given to the chip with what
+       its fill must add.
+     - ``make density-report`` on the three layouts (run 24), integration
+       notes, Layer density
+   * - T2
+     - The kit's fill script fills only inside a seal ring and draws
+       TopMetal1 and TopMetal2 together, so a block gets no fill or fill
+       over its cells.
+     - High
+     - The block draws no fill, and the chip's fill step fills it.
+     - DRC and LVS of each layout as before (runs 24 and 26), the kit's
+       extra rules (run 25)
+   * - T3
+     - Metal5 over the SRAMs holds only the straps, and Activ in rows of
+       filler cells is 24 to 29%, so the global minimums are at or under
+       the bar inside the block.
+     - Medium
+     - Measured and reported. The rows now take the widest fillers first,
+       which raised Activ from 31.0% to 34.0% of the die and in the rows from
+       28.6% to 33.2%, so that fill around the block can bring the chip to
+       35%. Every window minimum of Activ is met in the block.
+     - Density report of each layout (run 24)
+   * - T4
+     - A metal-only change can't add the diodes that antenna repair inserts,
+       and the sign-off's antenna check allows no violation.
+     - High
+     - Two spare diodes in every group, and a metal-only trial that must
+       pass the antenna check with wires and spare diodes alone.
+     - Trial sign-off with the base layers frozen (run 22). No rerouted net
+       broke the rule, so the script's diode step was not exercised.
+   * - T5
+     - The two RTLs of the beat gate agree only where a write implies a
+       transfer, so a combinational pairing meets the same unreachable
+       mismatch as the equivalence checker did.
+     - Medium
+     - A sequential proof: the invariant by induction from reset on a miter
+       of the two history writers, then the outputs under it.
+     - ``make proof-beat-gate`` proved in 33 s, and the mutated gate of
+       ``proof-beat-gate-bad`` failed with a trace (run 23)
+   * - T6
+     - The incremental routes after the flow's timing repair moved one net
+       2 mm round the west macro block from a buf_1, and the first layout
+       with spares failed sign-off's slew limit at 1.285 ns.
+     - Medium
+     - Slew is repaired once more on the final global route
+       (flow/global_route.tcl).
+     - Sign-off electrical of the base (failed in run 21, passed in run 24)
+   * - T7
+     - The ECO revision's new buffer at the west edge drove a net that the
+       detailed router took 2.3 mm round the west macro block, 0.904 ns
+       against 0.9 ns at sign-off (run 21), unseen by the repair's estimate
+       and still 0.914 ns after a second repair on the global route.
+     - Medium
+     - The ECO repairs slew again on the global route of its changes and a
+       third time on its extracted wires, 20% under the limit.
+     - Sign-off electrical of the ECO revision (runs 21 and 24)
+   * - T8
+     - The grade's repair aimed 10% under its 0.9 ns limit, and a buf_1
+       driving 817 um along the north channel reached 0.972 ns at sign-off.
+     - Medium
+     - The grade repairs 20% under its limit.
+     - Sign-off electrical of the grade (runs 21 and 24)

@@ -860,8 +860,9 @@ connects its data input, output and reset and leaves the clock and the chain
 as they are, so it needs no new clock-tree cell and full scan is kept with
 the chain lengths unchanged. The register is clocked without a gate, so a
 register of a gated clock domain is made from it with the group's mux as a
-hold loop. The 53 spare registers add 6 or 7 flops to each chain, which the
-scan shift simulation flushes with the rest.
+hold loop. The 53 spare registers add 8 or 9 flops to each clk_core chain
+and one to a clk_cfg chain, which the scan shift simulation flushes with the
+rest.
 
 The 979 spare cells take 10,859 um2, about 2.1% of the standard-cell area.
 They count in the placed cells and the utilization, and the utilization
@@ -1042,6 +1043,21 @@ macros, outline and pins stay frozen. The ECO revision is accepted when it
 has no hold or transition violation under the new figures at the slow and
 fast corners, keeps a setup WNS of zero or better at the slow corner, and
 keeps hold buffers within 8% of the cell area.
+
+The ECO repairs in three rounds: on the base's sign-off parasitics, again on
+the global route of its changes, and once more on the extraction of its
+routed wires, aiming 20% under the limit there for the slow corner's larger
+capacitance. A net between the two channels on the west side can't cross the
+west macro block and is routed round it through the spine, which only the
+routed wires show.
+
+A later change of function is made as a metal-only ECO through the spare
+cells (Spare cells). ``spare_trial/trial.tcl`` shows the method on the routed
+base: it wires a spare buffer and a spare inverter pair into two long nets,
+routes the changed nets again and checks that no cell was added, moved or
+resized. Its sign-off configuration (``signoff/spare_trial.toml``) freezes the
+base layers, the logic, the clock tree, the pins, the pin order, the outline
+and the top metal layers against the base. It is a trial, not a revision.
 
 Both revisions are signed off under the level name ``scan_integrator``, as
 the variants ``base`` and ``eco`` of one configuration with the same limits.

@@ -176,9 +176,9 @@ route_changes
 
 # Repair slew once more on the extracted wires
 # The detailed router can take a longer way than the global route. A net between the two channels on the west
-# side went 2.3 mm round the west macro block through the spine, and reached 0.914 ns against 0.9 ns at sign-off
-# (run 21), unseen by both rounds above. The wires are extracted with the kit's layer resistances and the nominal
-# rules, and the margin covers the 12% more capacitance that sign-off gives the slow corner.
+# side went 2.3 mm round the west macro block through the spine, and reached 0.904 ns against 0.9 ns at sign-off
+# (run 21), and 0.914 ns with the second round alone. The wires are extracted with the kit's layer resistances
+# and the nominal rules, and the margin covers the 12% more capacitance that sign-off gives the slow corner.
 set tech [ord::get_db_tech]
 set lef [open $::env(ECO_TECH_LEF)]
 set layer_name ""
