@@ -112,8 +112,8 @@ The Liberty views carry the clock latency of each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which you can
 balance your tree against. The table gives their rising-edge values in ns,
 from the smallest to the largest input transition of the tables, as the
-views of release 1.2 carry them (the figures come from ``make check-handoff``,
-which prints them, in run 18). The earliest clk_core sinks are the SRAM clock pins,
+views of release 1.3 carry them (the figures come from ``make check-handoff``,
+which prints them, in run 24). The earliest clk_core sinks are the SRAM clock pins,
 which the block clocks about 0.35 ns ahead of its registers, so the minimum
 clk_core latency lies below the maximum by that much.
 
@@ -129,40 +129,40 @@ clk_core latency lies below the maximum by that much.
      - clk_cfg max
    * - base
      - slow
-     - 0.664 to 0.976
-     - 1.237 to 1.547
-     - 1.198 to 1.521
-     - 1.258 to 1.581
+     - 0.723 to 1.051
+     - 1.287 to 1.613
+     - 1.171 to 1.556
+     - 1.201 to 1.587
    * - base
      - typical
-     - 0.430 to 0.663
-     - 0.798 to 1.033
-     - 0.736 to 0.970
-     - 0.781 to 1.016
+     - 0.460 to 0.701
+     - 0.812 to 1.055
+     - 0.726 to 1.024
+     - 0.761 to 1.059
    * - base
      - fast
-     - 0.294 to 0.464
-     - 0.546 to 0.717
-     - 0.470 to 0.638
-     - 0.510 to 0.678
+     - 0.307 to 0.484
+     - 0.538 to 0.715
+     - 0.470 to 0.695
+     - 0.507 to 0.731
    * - ECO
      - slow
-     - 0.664 to 0.921
-     - 1.236 to 1.492
-     - 1.198 to 1.469
-     - 1.258 to 1.529
+     - 0.723 to 0.995
+     - 1.287 to 1.558
+     - 1.172 to 1.492
+     - 1.201 to 1.521
    * - ECO
      - typical
-     - 0.430 to 0.624
-     - 0.796 to 0.992
-     - 0.735 to 0.934
-     - 0.781 to 0.980
+     - 0.460 to 0.661
+     - 0.812 to 1.016
+     - 0.726 to 0.974
+     - 0.761 to 1.008
    * - ECO
      - fast
-     - 0.294 to 0.435
-     - 0.545 to 0.687
-     - 0.470 to 0.612
-     - 0.510 to 0.652
+     - 0.307 to 0.455
+     - 0.545 to 0.695
+     - 0.470 to 0.657
+     - 0.507 to 0.693
 
 Resets
 ------
@@ -286,9 +286,9 @@ draws nothing on TopMetal2, so that layer is yours over the block, and the
 kit's TopMetal2 spacing rules, TM2.bR among them, apply to your straps there.
 
 The specification allows 2% of static IR drop per rail. The block's own drop,
-measured from its TopMetal1 pins with ideal supplies on them, is 0.08%
-(0.9 mV) at 44.7 mW in the workload of its testbench, in the sign-off of
-release 1.2 (run 18, see the release notes). Drops add through a hierarchy, so the
+measured from its TopMetal1 pins with ideal supplies on them, is 0.06%
+(0.8 mV) at 45.5 mW in the workload of its testbench, in the sign-off of
+release 1.3 (run 24, see the release notes). Drops add through a hierarchy, so the
 drop of your grid down to the block's pins must stay within 1.92% of the
 supply, less any margin that you keep.
 
@@ -342,7 +342,8 @@ The block draws no fill. Your fill step fills it, as it fills TopMetal2,
 which is yours. The kit's density deck (``density.drc``) judges a whole chip,
 so it is not part of the block's sign-off: it would fail on TopMetal2 alone,
 which the block leaves empty, and on every metal layer before fill. The
-figures below were measured on each layout's GDS by
+figures below (run 24, the die percentage of each layout) were measured on
+each layout's GDS by
 ``scripts/report/density.py`` against that deck's rules (``make
 density-report``), over the die and in its 800 um windows at a 400 um step,
 which start at the block's lower left corner. The fill estimate counts the
@@ -351,65 +352,75 @@ at the kit fill pattern's share.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 14 14 14 32
+   :widths: 12 16 11 11 11 12 27
 
    * - Layer
      - Rule, minimum
-     - Base, die
-     - Grade, die
+     - Base
+     - ECO
+     - Grade
      - Worst window (base)
      - What your fill must add
    * - Activ
      - AFil.g 35%, AFil.g2 25%
      - 34.02%
-     - 34.08%
+     - 34.02%
+     - 34.11%
      - 33.73%
      - 1.0 point over the die, which fill around the block reaches
        (about 35.9%). Every window is met.
    * - GatPoly
      - GFil.g 15%
      - 24.57%
-     - 24.47%
+     - 24.56%
+     - 24.46%
      -
      - Nothing
    * - Metal1
      - M1.j 35%, M1Fil.h 25%
      - 25.36%
-     - 25.49%
+     - 25.37%
+     - 25.52%
      - 24.43%
-     - 9.6 points, one window under 25%
+     - 9.6 points, one window of ten under 25%
    * - Metal2
      - M2.j 35%, M2Fil.h 25%
-     - 15.45%
-     - 15.50%
-     - 13.20%
+     - 15.43%
+     - 15.44%
+     - 15.47%
+     - 13.12%
      - 19.6 points, every window
    * - Metal3
      - M3.j 35%, M3Fil.h 25%
-     - 18.90%
-     - 19.13%
-     - 16.50%
-     - 16.1 points, 8 of 10 windows
+     - 18.84%
+     - 18.87%
+     - 19.15%
+     - 16.44%
+     - 16.2 points, 8 windows
    * - Metal4
      - M4.j 35%, M4Fil.h 25%
-     - 16.21%
-     - 16.18%
-     - 13.91%
-     - 18.8 points, every window
+     - 16.26%
+     - 16.20%
+     - 16.17%
+     - 14.10%
+     - 18.7 points, every window
    * - Metal5
      - M5.j 35%, M5Fil.h 25%
-     - 9.75%
-     - 9.78%
-     - 8.49%
-     - 25.3 points, every window
+     - 9.90%
+     - 9.69%
+     - 9.72%
+     - 8.58%
+     - 25.1 points, every window
    * - TopMetal1
      - TM1.c 25%
+     - 8.22%
      - 8.22%
      - 8.22%
      -
      - 16.8 points
    * - TopMetal2
      - TM2.c 25%
+     - 0%
      - 0%
      - 0%
      -
@@ -419,12 +430,11 @@ Every maximum is met, and no metal plate is wide enough for the slit rules.
 By the estimate your fill can bring every metal window to 34% or more. Activ
 and GatPoly inside the rows and the SRAMs are the block's alone, since fill
 can't reach them: in the base the rows hold 33.2% Activ and 28.7% GatPoly,
-and the SRAMs 41.6% and 19.4%. The rows are filled with the widest filler
+and the SRAMs 41.6% and 19.4%, and the ECO revision and the grade are within
+0.2 points of that. The rows are filled with the widest filler
 cells first, which carry the most Activ and GatPoly of the kit's fillers.
 With only the 1- and 2-site fillers the base held 31.0% Activ over the die
 (28.6% in the rows), out of reach of the 35% that AFil.g asks of the chip.
-The ECO revision keeps the base's fill but where its new cells stand, and
-its figures lie within 0.1 point of the base's.
 
 Hand-off
 --------
@@ -516,12 +526,13 @@ clock.
 The sign-off and the Liberty views use the standard-cell Liberty that comes
 with the layout flow's platform (revision 0.1.3). The kit's own copy
 (revision 0.1.4) is slower, and ``make check-handoff`` reads that copy. In
-the hand-off check of release 1.2 (run 18), with the kit's copy and the
-hand-off SPEF, the worst slack of the base revision was +0.322 ns setup at
-the slow corner and +0.043 ns hold at the fast corner in function mode, and
-+0.040 ns hold at the fast corner in scan shift. The ECO revision gave
-+0.325, +0.057 and +0.036 ns. Release 1.1 gave +0.502 ns setup and +0.012 ns
-hold at worst, and release 1.0 +0.637 ns and +0.029 ns. If your top level is timed with the kit's
+the hand-off check of release 1.3 (run 24), with the kit's copy and the
+hand-off SPEF, the worst slack of the base revision was +0.444 ns setup at
+the slow corner and +0.061 ns hold at the fast corner in function mode, and
++0.059 ns hold at the fast corner in scan shift. The ECO revision gave
++0.475, +0.040 and +0.038 ns. Release 1.2 gave +0.322 ns setup and +0.036 ns
+hold at worst, release 1.1 +0.502 ns and +0.012 ns, and release 1.0
++0.637 ns and +0.029 ns. If your top level is timed with the kit's
 copy, expect the block's own paths to show slack of that order.
 
 160 MHz grade
@@ -569,7 +580,7 @@ same commit:
        workload run
 
 The clock latency that the grade's Liberty views carry, in ns, as
-``make check-handoff GRADE=160`` prints it (run 18):
+``make check-handoff GRADE=160`` prints it (run 24):
 
 .. list-table::
    :header-rows: 1
@@ -581,30 +592,29 @@ The clock latency that the grade's Liberty views carry, in ns, as
      - clk_cfg min
      - clk_cfg max
    * - slow
-     - 0.632 to 0.893
-     - 1.181 to 1.439
-     - 1.060 to 1.337
-     - 1.117 to 1.393
+     - 0.696 to 0.957
+     - 1.238 to 1.497
+     - 1.170 to 1.444
+     - 1.217 to 1.492
    * - typical
-     - 0.412 to 0.607
-     - 0.790 to 0.981
-     - 0.661 to 0.869
-     - 0.699 to 0.907
+     - 0.459 to 0.657
+     - 0.820 to 1.018
+     - 0.725 to 0.930
+     - 0.749 to 0.955
    * - fast
-     - 0.287 to 0.430
-     - 0.562 to 0.701
-     - 0.433 to 0.588
-     - 0.456 to 0.610
+     - 0.324 to 0.467
+     - 0.581 to 0.723
+     - 0.461 to 0.615
+     - 0.487 to 0.639
 
-The grade's static drop is 0.08% (0.9 mV) at 52.2 mW in the workload of its
+The grade's static drop is 0.06% (0.8 mV) at 52.8 mW in the workload of its
 testbench, so your grid keeps 1.92% of the supply. With the kit's standard-cell
 Liberty (revision 0.1.4), as the hand-off check reads it, the grade's worst
-slack is +0.208 ns setup at the slow corner and +0.058 ns hold at the fast
-corner in function mode, and +0.052 ns hold at the fast corner in scan shift
-(run 18). The top-level multicycle exception for the clk_core scan chain ends
+slack is +0.176 ns setup at the slow corner and +0.039 ns hold at the fast
+corner in function mode and in scan shift (run 24). The top-level multicycle exception for the clk_core scan chain ends
 (Scan) holds for the grade too: its 7.3 ns test-port budget fits two 6.25 ns
 cycles.
 
 The repository's README gives the sign-off status and the measured figures
 of each revision and of the 160 MHz grade, and the release notes the figures of
-releases 1.0, 1.1 and 1.2.
+releases 1.0 to 1.3.

@@ -1,6 +1,128 @@
 Scan integrator release notes
 =============================
 
+Release 1.3
+-----------
+
+Release 1.3 of the scan integrator is the commit of the repository that
+brings this section. It is the tapeout database of the three layouts of release 1.2,
+the 137.5 MHz base, its ECO revision and the 160 MHz grade, on the same RTL,
+pins, pin order, outline and port cycles. The locked testbench and limits are
+unchanged. Releases 1.2, 1.1 and 1.0 stay commits ``06df310``, ``6391d10``
+and ``0fb54e2``.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spare cells. Every layout carries 89 groups of 979 spare cells
+  (10,859 um2, about 2% of the standard cells), placed and fixed with the
+  rows before global placement: one group in every 150 um tile of the
+  channels and the spine, one beside each bank's registers and one by each
+  port group (Scan integrator specification, Spare cells). The spare
+  registers are scan flops on the clock roots, in the chains and on the
+  trees. ``make check-spare-cells`` checks count, area share, spread, ties
+  and open outputs, and fails on a missing group and on a loaded spare
+  output. Each hand-off folder holds a spare-cell table.
+* Metal-only trial. ``make spare-trial spare-trial-signoff`` wires a spare
+  buffer and a spare inverter pair into two long nets of the routed base and
+  signs the result off with the base layers, logic, clock tree, pins, pin
+  order, outline and top metal layers frozen (run 22).
+* Density. The rows take the widest filler cells first, which carry the
+  most Activ and GatPoly: Activ rose from 31.0% to 34.0% of the die, within
+  reach of the chip's fill for the kit's 35%. ``make density-report`` gives
+  each layer over the die and in the kit's windows, and the integration
+  notes say what the chip's fill must add. The sign-off's density setting
+  stays off, since the kit's deck judges a whole chip and TopMetal2 is the
+  chip's (design review T1).
+* Extra DRC rules on every layout: 862 rules, 0 markers, 18 to 21 minutes
+  each with four jobs (run 25, ``make -j 3 drc-extra``).
+* The beat-gate change of release 1.2 is proved by induction on a miter of
+  the two history writers (``make proof-beat-gate``, in CI), which fails on
+  a mutated gate (run 23, design review G6 and T5).
+* Flow. Slew is repaired once more on the final global route; the ECO
+  repairs slew again on the global route of its changes and a third time on
+  its extracted wires; the grade repairs 20% under its 0.9 ns limit. Each
+  followed a sign-off miss of the first spare layouts (run 21, design review
+  T6 to T8).
+
+Contents
+~~~~~~~~
+
+The folders are those of release 1.2, with ``spare_trial/`` and
+``formal/``. You build all three layouts, and their hand-off views, from a
+clean checkout:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RELEASE=--release
+   make -j 3 drc-extra
+
+Release run
+~~~~~~~~~~~
+
+The release figures come from run 26 (``runs/index.rst``), a ``make signoff``
+with ``SIGNOFF_RELEASE=--release`` at the release commit from a clean
+checkout with an empty build folder. The release bars compare the figures
+with the record of run 24 in ``runs/signoff.csv``, made at commit ``b942d75``
+with ``SIGNOFF_FLAGS=--record``; the commits between them change only
+documents, records, CI and comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, release 1.2 to 1.3
+     - Base
+     - ECO revision
+     - 160 MHz grade
+   * - Setup, slow, func (ns)
+     - +0.582 to +0.595
+     - +0.620 to +0.631
+     - +0.400 to +0.318
+   * - Hold, worst (ns)
+     - +0.072 to +0.088
+     - +0.083 to +0.067
+     - +0.080 to +0.051
+   * - Placed cells
+     - 31,428 to 32,187
+     - 31,442 to 32,266
+     - 32,230 to 33,170
+   * - Cell area (um2)
+     - 518,659 to 528,170
+     - 518,800 to 529,003
+     - 528,477 to 540,597
+   * - Power in the workload (mW)
+     - 44.7 to 45.5
+     - 44.6 to 45.5
+     - 52.2 to 52.8
+   * - Static IR drop
+     - 0.08% to 0.06%
+     - 0.06% to 0.08%
+     - 0.08% to 0.06%
+   * - Hold buffers, share of cell area
+     - 0.41% to 0.39%
+     - 0.42% to 0.41%
+     - 0.69% to 0.88%
+   * - Throughput (M cells/s)
+     - 34.38
+     - 34.38
+     - 39.99
+
+The spares explain the cell counts and areas: 979 cells and 10,859 um2 in
+each layout. Beside them the base holds 220 repair cells fewer (1,350 um2),
+the grade 39 cells fewer but 1,260 um2 more in the larger drivers of its 20%
+slew margin, and the ECO adds 79 cells in three repair rounds against 14
+before. Power rose
+by the 53 clocked spare registers and the longer scan-enable and tie wiring
+(0.6 to 0.8 mW). Slack moved because every layout was placed anew around the
+fixed spare strips: the base's and the ECO's worst setup paths moved into the
+SRAM write data and gained, and the grade's worst path, the west input
+``hist_doppler[3]`` into the history writer's slot tags, lost 0.082 ns. Three spare groups (``phist``, ``t0001``,
+``t0002``) stand in the first 100 um by the ``hist_`` pins, where that path
+starts. No run separated the spares' share of that loss from
+the slew margin's. Hold stays above zero in every mode
+and corner with the uncertainty of each target, the grade's at 60 ps.
+
 Release 1.2
 -----------
 

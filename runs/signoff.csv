@@ -1,36 +1,36 @@
 name,figure,value
 scan_integrator-base,bench_latency_cycles,13
 scan_integrator-base,bench_mcells_per_s,34.38
-scan_integrator-base,cell_area_um2,518659
+scan_integrator-base,cell_area_um2,528170
 scan_integrator-base,core_area_um2,2.32128e+06
 scan_integrator-base,die_area_um2,2.39232e+06
 scan_integrator-base,excepted_endpoints,2608
 scan_integrator-base,exceptions,10
-scan_integrator-base,hold_slack_ns,0.072034
+scan_integrator-base,hold_slack_ns,0.087768
 scan_integrator-base,max_delays_ns,7.27
 scan_integrator-base,multicycles,3
 scan_integrator-base,period_ns,7.27
-scan_integrator-base,power_mw,44.6664
-scan_integrator-base,setup_slack_ns,0.582227
+scan_integrator-base,power_mw,45.4978
+scan_integrator-base,setup_slack_ns,0.595094
 scan_integrator-base,synth_cells,24827
-scan_integrator-base,timed_endpoints,19190
-scan_integrator-base,wire_length_um,2.09371e+06
+scan_integrator-base,timed_endpoints,19296
+scan_integrator-base,wire_length_um,2.20394e+06
 scan_integrator-eco,bench_latency_cycles,13
 scan_integrator-eco,bench_mcells_per_s,34.38
-scan_integrator-eco,cell_area_um2,518800
+scan_integrator-eco,cell_area_um2,529003
 scan_integrator-eco,core_area_um2,2.32128e+06
 scan_integrator-eco,die_area_um2,2.39232e+06
 scan_integrator-eco,excepted_endpoints,2608
 scan_integrator-eco,exceptions,10
-scan_integrator-eco,hold_slack_ns,0.083026
+scan_integrator-eco,hold_slack_ns,0.066782
 scan_integrator-eco,max_delays_ns,7.27
 scan_integrator-eco,multicycles,3
 scan_integrator-eco,period_ns,7.27
-scan_integrator-eco,power_mw,44.6347
-scan_integrator-eco,setup_slack_ns,0.619879
+scan_integrator-eco,power_mw,45.4879
+scan_integrator-eco,setup_slack_ns,0.631478
 scan_integrator-eco,synth_cells,24827
-scan_integrator-eco,timed_endpoints,19190
-scan_integrator-eco,wire_length_um,2.08456e+06
+scan_integrator-eco,timed_endpoints,19296
+scan_integrator-eco,wire_length_um,2.17829e+06
 scan_integrator-spare_trial,bench_latency_cycles,13
 scan_integrator-spare_trial,bench_mcells_per_s,34.38
 scan_integrator-spare_trial,cell_area_um2,528170
@@ -49,17 +49,17 @@ scan_integrator-spare_trial,timed_endpoints,19296
 scan_integrator-spare_trial,wire_length_um,2.20412e+06
 scan_integrator_160,bench_latency_cycles,13
 scan_integrator_160,bench_mcells_per_s,39.99
-scan_integrator_160,cell_area_um2,528477
+scan_integrator_160,cell_area_um2,540597
 scan_integrator_160,core_area_um2,2.32128e+06
 scan_integrator_160,die_area_um2,2.39232e+06
 scan_integrator_160,excepted_endpoints,2608
 scan_integrator_160,exceptions,10
-scan_integrator_160,hold_slack_ns,0.080367
+scan_integrator_160,hold_slack_ns,0.05121
 scan_integrator_160,max_delays_ns,6.25
 scan_integrator_160,multicycles,3
 scan_integrator_160,period_ns,6.25
-scan_integrator_160,power_mw,52.1545
-scan_integrator_160,setup_slack_ns,0.399792
+scan_integrator_160,power_mw,52.7764
+scan_integrator_160,setup_slack_ns,0.317606
 scan_integrator_160,synth_cells,25024
-scan_integrator_160,timed_endpoints,19190
-scan_integrator_160,wire_length_um,2.19363e+06
+scan_integrator_160,timed_endpoints,19296
+scan_integrator_160,wire_length_um,2.21553e+06
