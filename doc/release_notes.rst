@@ -4,8 +4,7 @@ Scan integrator release notes
 Release 1.3
 -----------
 
-Release 1.3 of the scan integrator is the commit of the repository that
-brings this section. It is the tapeout database of the three layouts of release 1.2,
+Release 1.3 of the scan integrator is commit ``63ca68e`` of the repository. It is the tapeout database of the three layouts of release 1.2,
 the 137.5 MHz base, its ECO revision and the 160 MHz grade, on the same RTL,
 pins, pin order, outline and port cycles. The locked testbench and limits are
 unchanged. Releases 1.2, 1.1 and 1.0 stay commits ``06df310``, ``6391d10``
@@ -61,11 +60,12 @@ Release run
 ~~~~~~~~~~~
 
 The release figures come from run 26 (``runs/index.rst``), a ``make signoff``
-with ``SIGNOFF_RELEASE=--release`` at the release commit from a clean
+with ``SIGNOFF_RELEASE=--release`` at commit ``63ca68e`` from a clean
 checkout with an empty build folder. The release bars compare the figures
 with the record of run 24 in ``runs/signoff.csv``, made at commit ``b942d75``
 with ``SIGNOFF_FLAGS=--record``; the commits between them change only
-documents, records, CI and comments.
+documents, records, CI and comments. It gave ``SIGNOFF PASS`` for all three
+layouts in 62 minutes of wall time on 15 cores, with the figures of run 24.
 
 .. list-table::
    :header-rows: 1

@@ -115,7 +115,7 @@ give:
      - Net
      - Change
    * - ``spare_t0704_buf4`` (spine)
-     - ``net7487``: a buf_2 at (1343, 960) um driving five AND-OR gates, two
+     - ``net7487``: a buf_2 at (1343, 960) um driving five AND-OR gates and a buffer, two
        of them 530 um away in the spine; setup slack 9.85 ns
      - The buffer's input from its tie to the net, the two near loads to
        its output
@@ -237,5 +237,34 @@ three runs.
 Run 26: release run
 -------------------
 
-``make signoff SIGNOFF_RELEASE=--release`` at the release commit from a clean
-checkout with an empty build folder.
+``make signoff SIGNOFF_RELEASE=--release`` at commit ``63ca68e`` from a clean
+checkout with an empty build folder, 62 minutes of wall time on 15 cores,
+beside the CI run of the same commit:
+
+::
+
+  SIGNOFF PASS scan_integrator-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator-eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator_160: 31 passed; not applicable: rebuilt, levels, faults
+  signoff: PASS with GRADE=137 160
+
+The ``record`` check held every figure to run 24's, and the figures of the
+three reports equal run 24's. The three final DEFs are byte for byte those
+of run 24 and of run 25's DRC; the GDS files differ from run 25's copies only
+in the dates of their library and cell headers. Every own check and bad-input
+check passed for the three layouts, the interface tables equal run 24's but
+for the commit in their first line, the hand-off views of all three were
+built and checked, each with its spare-cell table, the grade's abstract and
+pin order equal the base's, and the density reports equal run 24's. The
+start of the base's table:
+
+::
+
+  The layout 6_final.def holds 89 spare groups (72 tile, 12 bank and 5 port groups) with 979 cells
+  and 10859.2 um2.
+  Group  Role  Location (um)     Cells  Kinds
+  a1b0   bank  200.16, 778.68    11     tielo 1, flop 1, mux2 1, buf4 1, inva 1, invb 1, nand2 1, ...
+
+``make ci`` through ``.ci/run`` in a fresh clone of ``63ca68e`` with an empty
+HOME, beside this run: 22 passed, 0 failed, 22 minutes (the spare-cell checks
+of both grades and the beat-gate proof are the new steps).

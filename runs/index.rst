@@ -246,6 +246,15 @@ something is listed under the table.
      - 
      - 0 (862 rules each)
      - 
+   * - 26 release 1.3, clean checkout, release bars
+     - ``63ca68e``
+     - sign-off of all three layouts, hand-off views, density
+     - +0.595 (base), +0.631 (ECO), +0.318 (grade)
+     - 0
+     - +0.088 (base), +0.067 (ECO), +0.051 (grade)
+     - 
+     - 0
+     - 528,170 (base), 529,003 (ECO), 540,597 (grade)
 
 Records:
 

@@ -20,7 +20,7 @@ floorplan (`doc/images/scan_integrator_routed.png`).
 
 ## Release 1.3
 
-Release 1.3 is the commit that brings this section. It is the tapeout database of the three
+Release 1.3 is commit `63ca68e`. It is the tapeout database of the three
 layouts, the 137.5 MHz base, its ECO revision and the 160 MHz grade, on the
 RTL, pins, outline and port cycles of release 1.2. Its figures come from one
 whole sign-off of all three layouts with the release bars
@@ -63,7 +63,7 @@ Changes since release 1.2, in short:
 ## Targets and results of the 160 MHz grade
 
 Figures are from the sign-off of release 1.3 (runs 24 and 26, commits
-`b942d75` and the release commit) at the slow corner (1.08 V, 125 C) with extracted
+`b942d75` and `63ca68e`) at the slow corner (1.08 V, 125 C) with extracted
 parasitics and 5% derates, unless the row says otherwise. "Sign-off" names a
 check of the `signoff` command, "own" one of the project's scripts in
 `scripts/signoff/`, and "figures" the per-interface tables in
@@ -162,13 +162,17 @@ The ECO revision against its own targets:
 
 ## What is closed and what is open
 
-Run 24 at commit `b942d75` with `--record`, from a clean checkout, gave
-`SIGNOFF PASS` for `scan_integrator-base`, `scan_integrator-eco` and
-`scan_integrator_160` and the figures of the tables above; every own check
-and bad-input check of the three layouts passed, and the hand-off views of
-all three were built and checked with their spare-cell tables. Run 26, the
-release run with the release bars from a clean checkout of the release
-commit, is recorded in [runs/17-release-1.3.rst](runs/17-release-1.3.rst).
+Release 1.3 is signed off: run 26 at commit `63ca68e` gave `SIGNOFF PASS`
+for `scan_integrator-base`, `scan_integrator-eco` and `scan_integrator_160`
+with the release bars, from a clean checkout with an empty build folder in
+62 minutes. Every own check and bad-input check of the three layouts passed,
+and the hand-off views of all three were built and checked with their
+spare-cell tables. Run 24 at commit `b942d75` with `--record` gave the same
+figures, and the three final DEFs of runs 24 and 26 are byte for byte those
+on which the kit's extra DRC rules ran (run 25). `make ci` in a fresh clone
+of `63ca68e` through `.ci/run` with an empty HOME ended with 22 passed,
+0 failed, in 22 minutes beside the release run (14 minutes alone at release
+1.2, with three fewer steps).
 
 Closed in release 1.3:
 
