@@ -374,9 +374,10 @@ read as zero and ignore writes. ``cfg_wstrb`` selects the bytes written.
    * - 0x000
      - ``CONTROL``
      - RW
-     - Bit 0 ``ENABLE`` (reset 0). Bits 5:4 ``AGES``, ages in use, 0 to 3
-       (reset 3). Bit 8 ``CLEAR_COUNTERS``, write 1 to clear every counter,
-       reads 0.
+     - Bit 0 ``ENABLE`` (reset 0). Bit 1 ``FULL_ONLY`` (reset 0), in the
+       metal-only revisions alone; see Result filter of the metal-only
+       revisions. Bits 5:4 ``AGES``, ages in use, 0 to 3 (reset 3). Bit 8
+       ``CLEAR_COUNTERS``, write 1 to clear every counter, reads 0.
    * - 0x004
      - ``STATUS``
      - RO
@@ -689,3 +690,57 @@ counters) are sampled only while a synchronized qualifier says that they are
 stable. A reset drops the qualifier first, and the data that it qualifies is
 cleared only after the receiving synchronizer must have seen the drop, so an
 asynchronous reset edge never reaches a capturing register while it samples.
+
+Result filter of the metal-only revisions
+-----------------------------------------
+
+The metal-only revisions (``scan_integrator-base-metal``,
+``scan_integrator-eco-metal`` and ``scan_integrator_160-metal``) add
+``CONTROL`` bit 1, ``FULL_ONLY``. The released layouts and the frozen RTL
+have no such bit: there it reads 0 and a write of it has no effect.
+
+``FULL_ONLY`` is read-write and reset to 0 by ``rst_cfg_n``, like the rest of
+``CONTROL``. A write of ``CONTROL`` with ``cfg_wstrb[0]`` set stores it at
+the same clk_cfg edge as ``ENABLE``, whatever ``ENABLE`` is, and a read of
+``CONTROL`` returns it.
+
+While ``FULL_ONLY`` is 1, a cell whose result word would carry any
+``MISSING`` bit gives no result: ``res_valid`` stays low in the cycle in which
+the result would have been driven. Every other cell gives its result at the
+fixed latency. In the cycle of a dropped result, ``res_data``, ``res_range``,
+``res_doppler`` and ``res_dwell`` take the dropped cell's word and tags, as
+they would have with the result, and hold them until the next result; the
+east neighbor ignores them, since ``res_valid`` is low. Cells are accepted,
+and flags and counters count, as with ``FULL_ONLY`` at 0: the cell counts in
+``CELL_COUNT`` and, with its missing ages, in ``MISSING_COUNT`` and
+``MISSING_HISTORY``.
+
+The bit reaches clk_core through a two-stage synchronizer, reset by
+``rst_core_n``. Number the clk_core edges as in Enable and configuration
+copy, and call a result driven at edge k when ``res_valid`` would be high
+after edge k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Results judged by the new value
+   * - ``FULL_ONLY`` written at edge e, the clk_cfg edge after which
+       ``cfg_bvalid`` is high for the write
+     - Those driven at e + 3 and later. Those driven at e + 2 and earlier
+       are judged by the old value.
+   * - ``rst_cfg_n`` falls, and r is the first clk_core edge after the fall
+     - ``FULL_ONLY`` is 0 at once. Results driven at r + 2 and later are
+       judged by 0, those driven at r + 1 and earlier by the old value. A
+       fall within a register's setup and hold window of edge r may count
+       edge r + 1 as the first, one edge later.
+   * - ``rst_core_n`` is asserted
+     - The synchronizer clears, and no result is driven until the core is
+       active again. ``FULL_ONLY`` reaches the synchronizer's output two
+       edges after the core reset is released, long before the first
+       result.
+
+With ``FULL_ONLY`` at 0, as it is from reset until a write sets it, the
+metal-only revisions behave as release 1.3 at every port in every cycle.
+
