@@ -16,6 +16,7 @@ SLOW_SRAM = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08
 design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['$(1)'] or []))")
 RTL_TOP = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])")
 RTL_FILES = $(call design_list,files)
+design_files := $(RTL_FILES)
 RTL_INCLUDES = $(call design_list,inc)
 
 # Synthesis
@@ -58,6 +59,21 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 
 $(SYNTH_DIR)/h%/scan_integrator.synth.v: $(STAMP_DIR)/synth.sha
 	$(call run_synthesis,$(SYNTH_DIR)/h$*,HYPOTHESES=$*,$*)
+
+# The RTL patched with CONTROL.FULL_ONLY, synthesized at the grade's clock for the metal-only revisions'
+# equivalence checks. The copies come from eco/full_only/full_only.mk, which the Makefile includes after this file.
+METAL_SYNTH_DIR = $(CURDIR)/build/synth_metal$(GRADE_SUFFIX)
+METAL_SYNTH_NETLIST = $(METAL_SYNTH_DIR)/scan_integrator.synth.v
+.PHONY: synth-metal
+synth-metal: $(METAL_SYNTH_NETLIST)
+
+$(STAMP_DIR)/synth_metal.sha: content-stamps full-only-sources
+	@bash scripts/content_stamp.sh $@ $(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) $(FULL_ONLY_DIR)/rtl/*.sv \
+	  $(if $(GRADE_SUFFIX),$(FLOW_SDC))
+
+$(METAL_SYNTH_NETLIST): RTL_FILES = $(addprefix $(FULL_ONLY_DIR)/,$(design_files))
+$(METAL_SYNTH_NETLIST): $(STAMP_DIR)/synth_metal.sha
+	$(call run_synthesis,$(METAL_SYNTH_DIR),,$(RTL_HYPOTHESES))
 
 synth-trials: $(SYNTH_NETLIST) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)/scan_integrator.synth.v)
 	@for folder in $(SYNTH_DIR) $(foreach count,$(SYNTH_TRIALS),$(SYNTH_DIR)/h$(count)); do \
