@@ -27,6 +27,8 @@ include scripts/report/report.mk
 include scripts/signoff/spare_cells.mk
 include scripts/report/density.mk
 include formal/formal.mk
+include eco/full_only/full_only.mk
+include eco/metal/metal.mk
 
 .DEFAULT_GOAL := flow-place
 
@@ -165,6 +167,9 @@ signoff-137: flow-final flow-image-routed
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_REVISION=eco
 	$(MAKE) --no-print-directory density-report density-report-bad
 	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(ECO_RESULTS)/6_final.gds DENSITY_NAME=eco
+	$(MAKE) --no-print-directory metal-release METAL_REVISION=base
+	$(MAKE) --no-print-directory check-spare-cells-metal-bad
+	$(MAKE) --no-print-directory metal-release METAL_REVISION=eco
 
 # The kit's extra DRC rules on the three layouts, each in a run of its own with four jobs
 # Run it after make signoff, with make -j 3, so that the three runs go side by side. About 20 minutes each.
@@ -196,7 +201,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # Redo the ECO when the contents of the base result or of the ECO files change
 $(STAMP_DIR)/eco.sha: $(FLOW_RESULTS)/6_final.def content-stamps
-	@bash scripts/content_stamp.sh $@ $(FLOW_RESULTS)/6_final.def $(wildcard eco/*) $(FLOW_SDC)
+	@bash scripts/content_stamp.sh $@ $(FLOW_RESULTS)/6_final.def $(filter-out eco/full_only eco/metal,$(wildcard eco/*)) $(FLOW_SDC)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/eco.sha
 	mkdir -p $(ECO_RESULTS) $(dir $(ECO_START_DEF))
@@ -267,6 +272,7 @@ signoff-160: flow-final flow-image-routed grade-start
 	$(MAKE) --no-print-directory GRADE=137 handoff
 	$(MAKE) --no-print-directory compare-grade-views compare-grade-views-bad
 	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(FLOW_RESULTS)/6_final.gds DENSITY_NAME=grade_160
+	$(MAKE) --no-print-directory metal-release
 
 # The grade's abstract and pin order against the 137.5 MHz base's from the same commit
 BASE_HANDOFF = $(CURDIR)/build/handoff/base
@@ -341,8 +347,8 @@ check-scan-chains-cases:
 # make handoff check-handoff takes the base revision and HANDOFF_REVISION=eco the ECO revision, each from its own
 # results folder into a folder of its own, and each with its own constraints.
 HANDOFF_REVISION ?= base
-ifeq ($(filter $(HANDOFF_REVISION),base eco),)
-  $(error HANDOFF_REVISION is '$(HANDOFF_REVISION)', not base or eco)
+ifeq ($(filter $(HANDOFF_REVISION),base eco base_metal eco_metal grade_metal),)
+  $(error HANDOFF_REVISION is '$(HANDOFF_REVISION)', not base, eco or a metal-only revision)
 endif
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/$(HANDOFF_REVISION)
 ifneq ($(notdir $(HANDOFF_RESULTS)),$(HANDOFF_REVISION))
@@ -352,7 +358,7 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
 HANDOFF_SCRATCH ?= $(CURDIR)/build/handoff_scratch$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
 HANDOFF_BAD ?= $(CURDIR)/build/handoff_bad$(GRADE_SUFFIX)/$(HANDOFF_REVISION)
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
-HANDOFF_SDC_DIR = $(if $(filter eco,$(HANDOFF_REVISION)),eco,$(GRADE_CONSTRAINTS))
+HANDOFF_SDC_DIR = $(if $(filter eco eco_metal,$(HANDOFF_REVISION)),eco,$(GRADE_CONSTRAINTS))
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 corner_slow = slow_1p08V_125C
@@ -469,7 +475,8 @@ $(HANDOFF_DIR)/scan_integrator.pin_order.txt: $(HANDOFF_DEF) scripts/pin_order.p
 # Spare cells of the layout, by group and by kind, for metal-only changes at the chip
 $(HANDOFF_DIR)/scan_integrator.spare_cells.rst: $(HANDOFF_DEF) scripts/report/spare_table.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/report/spare_table.py $(HANDOFF_DEF) $@
+	$(PYTHON) scripts/report/spare_table.py \
+	  $(if $(filter %_metal,$(HANDOFF_REVISION)),--used $(HANDOFF_RESULTS)/6_metal_spares.txt) $(HANDOFF_DEF) $@
 
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py --constraints $(HANDOFF_SDC_DIR) $(HANDOFF_DIR) $(HANDOFF_DEF)
