@@ -9,10 +9,25 @@ SPARE_TILE_UM ?= $(call spare_setting,SPARE_TILE_UM)
 SPARE_MACRO_HALO_UM ?= $(call spare_setting,MACRO_HALO)
 SPARE_PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
 SPARE_BAD_DIR = $(OWN_DIR)/spare_cells_bad
-spare_check = SPARE_TILE_UM='$(SPARE_TILE_UM)' SPARE_MACRO_HALO_UM='$(SPARE_MACRO_HALO_UM)' \
-  $(OWN_OPENROAD) scripts/signoff/spare_cells.tcl
 
-SPARE_TARGETS = check-spare-cells check-spare-cells-placed check-spare-cells-bad spare-cell-table
+# A metal-only revision gives its plan and change list, and the record of spares used beside its layout. Released
+# layouts give none, so every spare is held to its ties.
+SPARE_PLAN ?=
+SPARE_CHANGE_LIST ?=
+SPARE_USED ?= $(if $(SPARE_PLAN),$(OWN_RESULTS)/6_metal_spares.txt)
+spare_check_with = SPARE_PLAN='$(1)' SPARE_CHANGE_LIST='$(2)' SPARE_USED='$(3)' \
+  SPARE_TILE_UM='$(SPARE_TILE_UM)' SPARE_MACRO_HALO_UM='$(SPARE_MACRO_HALO_UM)' \
+  $(OWN_OPENROAD) scripts/signoff/spare_cells.tcl
+spare_check = $(call spare_check_with,,,)
+
+# Metal-only layout of the bad cases, with its plan and list
+SPARE_METAL_RESULTS ?= $(METAL_RESULTS)
+SPARE_METAL_PLAN ?= $(METAL_DIR)/plan.txt
+SPARE_METAL_LIST ?= $(METAL_LIST)
+SPARE_METAL_BAD_DIR = $(OWN_DIR)/spare_cells_metal_bad
+
+SPARE_TARGETS = check-spare-cells check-spare-cells-placed check-spare-cells-bad check-spare-cells-metal-bad \
+  spare-cell-table
 .PHONY: $(SPARE_TARGETS)
 $(SPARE_TARGETS): SHELL = /bin/bash
 $(SPARE_TARGETS): .SHELLFLAGS = -o pipefail -c
@@ -20,7 +35,8 @@ $(SPARE_TARGETS): .SHELLFLAGS = -o pipefail -c
 # Spare cells of the routed layout
 check-spare-cells:
 	@mkdir -p $(OWN_DIR)
-	LAYOUT_DEF=$(FINAL_DEF) $(spare_check) 2>&1 | tee $(OWN_DIR)/spare_cells.log | $(OWN_QUIET)
+	LAYOUT_DEF=$(FINAL_DEF) $(call spare_check_with,$(SPARE_PLAN),$(SPARE_CHANGE_LIST),$(SPARE_USED)) 2>&1 \
+	  | tee $(OWN_DIR)/spare_cells.log | $(OWN_QUIET)
 
 # Spare cells right after placement
 check-spare-cells-placed:
@@ -51,9 +67,31 @@ check-spare-cells-bad:
 	@grep "^spare_table: FAIL, " $(SPARE_BAD_DIR)/table_truncated.log
 	@echo "check-spare-cells-bad: PASS, the table script rejected a truncated DEF"
 
-# Spare cell table of the routed layout for the hand-off
+# Plans that leave out a spare the metal-only layout uses must fail
+# Arguments: case, spare left out, what it held.
+define spare_metal_bad_case
+	sed -f tests/cases/metal_spare_$(1).sed $(SPARE_METAL_PLAN) > $(SPARE_METAL_BAD_DIR)/$(1).txt
+	@if cmp -s $(SPARE_METAL_PLAN) $(SPARE_METAL_BAD_DIR)/$(1).txt; then \
+	  echo "check-spare-cells-metal-bad: FAIL, metal_spare_$(1).sed changed nothing"; exit 1; \
+	fi
+	@if LAYOUT_DEF=$(SPARE_METAL_RESULTS)/6_final.def $(call spare_check_with,$(SPARE_METAL_BAD_DIR)/$(1).txt,$(SPARE_METAL_LIST),$(SPARE_METAL_RESULTS)/6_metal_spares.txt) \
+	    > $(SPARE_METAL_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "check-spare-cells-metal-bad: FAIL, the plan without $(2) passed"; exit 1; \
+	fi
+	@grep "FAIL used: $(2) is wired into the design .*, but no gate or repeater line of the plan takes it" \
+	  $(SPARE_METAL_BAD_DIR)/$(1).log
+	@grep "^spare_cells: FAIL, " $(SPARE_METAL_BAD_DIR)/$(1).log
+	@echo "check-spare-cells-metal-bad: PASS, the plan without $(2) ($(3)) was rejected"
+endef
+
+check-spare-cells-metal-bad:
+	@mkdir -p $(SPARE_METAL_BAD_DIR)
+	$(call spare_metal_bad_case,not_in_plan,spare_t0602_nor2,gate missing_none_12)
+	$(call spare_metal_bad_case,repeater_not_in_plan,spare_t1002_inva,repeater keep_result_r2_n)
+
+# Spare cell table of the routed layout for the hand-off, with the spares used when SPARE_USED names them
 spare-cell-table:
 	@mkdir -p $(OWN_DIR)
-	python3 scripts/report/spare_table.py $(FINAL_DEF) $(OWN_DIR)/spare_cells.rst
+	python3 scripts/report/spare_table.py $(FINAL_DEF) $(OWN_DIR)/spare_cells.rst $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .DEFAULT_GOAL := $(spare_default_goal)

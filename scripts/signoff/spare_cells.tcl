@@ -158,6 +158,219 @@ if {[llength $spare_cells] == 0} {
 }
 puts "$check_name: [llength $spare_cells] spare cells in [dict size $spares] groups"
 
+proc optional_variable {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# Names without the escapes that DEF puts before brackets
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc find_object {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [expr {$kind eq "net" ? [$block findNet $candidate] : [$block findInst $candidate]}]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+# Lines of a list or plan without comments, with their numbers
+proc statement_lines {path} {
+  set handle [open $path]
+  set lines {}
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line ne ""} {
+      lappend lines [list $number $line]
+    }
+  }
+  close $handle
+  return $lines
+}
+
+# Change list and plan of a metal-only revision
+# A released layout has neither, and every spare stays on its ties.
+set plan_file [optional_variable SPARE_PLAN]
+set list_file [optional_variable SPARE_CHANGE_LIST]
+set used_file [optional_variable SPARE_USED]
+set metal [expr {$plan_file ne "" || $list_file ne "" || $used_file ne ""}]
+set used_spares {}
+set plan_spares {}
+if {$metal} {
+  require_file $list_file "change list (SPARE_CHANGE_LIST)"
+  require_file $plan_file "plan (SPARE_PLAN)"
+  if {$used_file ne ""} {
+    require_file $used_file "list of used spares (SPARE_USED)"
+  }
+
+  # Read the change list
+  set list_kinds {flop mux2 buf4 inv nand2 nor2 aoi22 oai21 xor2}
+  set list_gates {}
+  set list_decodes {}
+  set list_cuts {}
+  set list_wires {}
+  set list_budget {}
+  foreach entry [statement_lines $list_file] {
+    lassign $entry number line
+    set where "[file tail $list_file]:$number"
+    set words [regexp -all -inline {\S+} $line]
+    switch [lindex $words 0] {
+      decode {
+        if {![regexp {^decode\s+(\S+)\s*=\s*\S} $line -> name]} {
+          fail_check "$where: decode not parsed: $line"
+        }
+        dict set list_decodes $name $where
+      }
+      gate {
+        lassign $words verb name kind
+        if {[llength $words] < 4 || $kind ni $list_kinds} {
+          fail_check "$where: gate not parsed, it needs a name, one of the kinds [join $list_kinds {, }] and pins: $line"
+        }
+        if {[dict exists $list_gates $name]} {
+          fail_check "$where: gate $name is given twice"
+        }
+        set clock ""
+        set pins {}
+        foreach word [lrange $words 3 end] {
+          if {![regexp {^([^=]+)=(.+)$} $word -> key value]} {
+            fail_check "$where: $word is not PIN=NET"
+          }
+          if {$key eq "clock"} {
+            set clock $value
+          } else {
+            dict set pins $key $value
+          }
+        }
+        dict set list_gates $name [list $kind $clock $pins $where]
+      }
+      cut {
+        if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> register pin]} {
+          fail_check "$where: cut not parsed, it is REGISTER/PIN NET: $line"
+        }
+        lappend list_cuts [list $register $pin [lindex $words 2] $where]
+      }
+      wire {
+        if {[llength $words] != 3 || ![regexp {^every=[0-9.]+$} [lindex $words 2]]} {
+          fail_check "$where: wire not parsed, it is NET every=UM: $line"
+        }
+        dict set list_wires [lindex $words 1] $where
+      }
+      budget {
+        if {[llength $words] < 3} {
+          fail_check "$where: budget not parsed, it is GROUP KIND=COUNT ...: $line"
+        }
+        foreach word [lrange $words 2 end] {
+          if {![regexp {^([a-z0-9]+)=([0-9]+)$} $word -> kind count]} {
+            fail_check "$where: $word is not KIND=COUNT"
+          }
+          dict set list_budget [lindex $words 1] $kind $count
+        }
+      }
+      default {
+        fail_check "$where: statement not parsed: $line"
+      }
+    }
+  }
+  if {![dict size $list_gates]} {
+    fail_check "no gate statement in $list_file"
+  }
+
+  # Read the plan: the spares it takes, the pins as its lines leave them, its outputs and cuts
+  set plan_words {gate 5 repeater 5 connect 4 move 4 keep 4 output 4 cut 4}
+  set plan_names {}
+  set plan_lines {}
+  foreach entry [statement_lines $plan_file] {
+    lassign $entry number line
+    set where "[file tail $plan_file]:$number"
+    if {[catch {llength $line} count] || ![dict exists $plan_words [lindex $line 0]]
+        || $count != [dict get $plan_words [lindex $line 0]]} {
+      fail_check "$where: plan line not parsed: $line"
+    }
+    lassign $line verb first second third fourth
+    switch $verb {
+      gate - repeater {
+        if {[dict exists $plan_spares $third]} {
+          fail_check "$where: the plan takes $third twice"
+        }
+        if {[dict exists $plan_names $first]} {
+          fail_check "$where: the plan names two spares $first"
+        }
+        dict set plan_spares $third [list $verb $first $second $fourth $where]
+        dict set plan_names $first $third
+      }
+      keep {
+        if {$third ni {low high}} {
+          fail_check "$where: keep names level $third, not low or high"
+        }
+      }
+    }
+    lappend plan_lines [list $where $verb $first $second $third]
+  }
+  if {![dict size $plan_spares]} {
+    fail_check "no gate or repeater line in $plan_file"
+  }
+  set plan_initial {}
+  set plan_final {}
+  set plan_outputs {}
+  set plan_cuts {}
+  set plan_moves {}
+  set plan_nets {}
+  foreach entry $plan_lines {
+    lassign $entry where verb inst pin value
+    if {$verb in {gate repeater}} {
+      continue
+    }
+    if {$verb ne "cut" && ![dict exists $plan_spares $inst]} {
+      fail_check "$where: $verb names $inst, which no gate or repeater line takes"
+    }
+    switch $verb {
+      connect - keep {
+        if {[dict exists $plan_initial $inst $pin]} {
+          fail_check "$where: $inst/$pin has a connect or keep line already"
+        }
+        dict set plan_initial $inst $pin [list $verb $value]
+        dict set plan_final $inst $pin [list [expr {$verb eq "keep" ? "tie" : "net"}] $value]
+      }
+      move {
+        dict set plan_final $inst $pin [list net $value]
+        lappend plan_moves [list $inst $pin $value $where]
+      }
+      output {
+        if {[dict exists $plan_outputs $inst]} {
+          fail_check "$where: $inst has a second output line"
+        }
+        dict set plan_outputs $inst [list $pin $value]
+      }
+      cut {
+        lappend plan_cuts [list $inst $pin $value $where]
+      }
+    }
+    if {$verb ne "keep"} {
+      dict set plan_nets [plain $value] 1
+    }
+  }
+
+  # Collect the spares that the plan takes
+  # The change repairs antennas with spare diodes, so a diode on a net of the plan counts as used.
+  foreach inst [dict keys $plan_spares] {
+    dict set used_spares $inst plan
+  }
+  foreach inst $spare_cells {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [set net [[$inst findITerm A] getNet]] ne "NULL"
+        && [dict exists $plan_nets [plain [$net getName]]]} {
+      dict set used_spares [$inst getName] antenna
+    }
+  }
+  puts "$check_name: metal-only revision, [dict size $list_gates] gates and [llength $list_cuts] cuts in $list_file,\
+    [llength $plan_lines] lines taking [dict size $plan_spares] spares in $plan_file"
+}
+
 # Name the SRAMs by age and bank, and find their pin edges
 # The pin edge is the one nearer the read data and address pins, whatever the orientation says.
 set srams {}
@@ -399,6 +612,7 @@ puts "  $checked groups checked against their tiles, SRAMs and ports, [llength $
 # Ties
 puts "$check_name: ties"
 set tied_pins 0
+set group_ties {}
 dict for {group found} $spares {
   if {![dict exists $expected $group]} {
     continue
@@ -425,6 +639,7 @@ dict for {group found} $spares {
       continue
     }
     dict set tie_nets $polarity $net
+    dict set group_ties $group $polarity $net
     if {[llength [$net getBTerms]]} {
       fail ties "tie net [$net getName] reaches port [[lindex [$net getBTerms] 0] getName]"
     }
@@ -448,6 +663,9 @@ dict for {group found} $spares {
       continue
     }
     set inst [dict get $found $kind]
+    if {[dict exists $used_spares [$inst getName]]} {
+      continue
+    }
     foreach {pin polarity} $ties {
       incr tied_pins
       set iterm [$inst findITerm $pin]
@@ -504,7 +722,7 @@ set outputs_checked 0
 dict for {group found} $spares {
   dict for {kind inst} $found {
     set cell [[$inst getMaster] getName]
-    if {$cell in {sg13g2_tiehi sg13g2_tielo}} {
+    if {$cell in {sg13g2_tiehi sg13g2_tielo} || [dict exists $used_spares [$inst getName]]} {
       continue
     }
     if {$cell eq "sg13g2_antennanp"} {
@@ -617,7 +835,11 @@ dict for {group found} $spares {
   } elseif {[string match spare_*_high [$scan_in getName]] || [string match spare_*_low [$scan_in getName]]} {
     fail registers "[$flop getName]/SCD is tied on [$scan_in getName], off the scan chain"
   }
+  # A used register takes the reset that the plan gives it
   set reset [[$flop findITerm RESET_B] getNet]
+  if {[dict exists $used_spares [$flop getName]]} {
+    continue
+  }
   if {$reset eq "NULL" || [set driver [net_driver $reset]] eq ""
       || [[[$driver getInst] getMaster] getName] ne "sg13g2_tiehi"} {
     fail registers "[$flop getName]/RESET_B is not tied high"
@@ -634,6 +856,543 @@ puts "  $registers registers traced, at most [dict get $depths CLK] cells from C
   [dict get $depths SCE] from SCE to scan_en"
 puts "  [expr {[llength $spare_cells] - $unfixed}] of [llength $spare_cells] spares FIXED"
 
+# Layout registers by their RTL names, which synthesis and layout keep up to the '$'
+proc layout_registers {} {
+  set registers {}
+  foreach inst $::cells {
+    set name [plain [$inst getName]]
+    if {![string match spare_* $name] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      dict lappend registers [lindex [split $name {$}] 0] $inst
+    }
+  }
+  return $registers
+}
+
+proc is_list_net {name} {
+  return [expr {[dict exists $::list_gates $name] || [dict exists $::plan_names $name]}]
+}
+
+# What the plan must give a pin that the list names: a tie, a net of its own, or a net of the start
+# A register pin that the list cuts has left its net, so any net of the start will do there.
+proc expected_pin {reference} {
+  if {$reference in {low high}} {
+    return [list tie $reference]
+  }
+  if {[dict exists $::list_gates $reference]} {
+    return [list net $reference]
+  }
+  if {[dict exists $::list_decodes $reference]} {
+    return [expr {[dict exists $::plan_names $reference] ? [list net $reference] : [list found ""]}]
+  }
+  if {[dict exists $::cut_pins $reference]} {
+    return [list found ""]
+  }
+  set slash [string last / $reference]
+  if {$slash >= 0} {
+    set register [string range $reference 0 [expr {$slash - 1}]]
+    set pin [string range $reference [expr {$slash + 1}] end]
+    if {![dict exists $::registers_by_name $register] || [llength [dict get $::registers_by_name $register]] != 1} {
+      return [list missing "register $register is not one register of the layout"]
+    }
+    set iterm [[lindex [dict get $::registers_by_name $register] 0] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return [list missing "$reference is on no net of the layout"]
+    }
+    return [list net [plain [[$iterm getNet] getName]]]
+  }
+  set bterm [[ord::get_db_block] findBTerm $reference]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list missing "$reference names no net of the list, register pin or port"]
+  }
+  return [list net [plain [[$bterm getNet] getName]]]
+}
+
+# Problem of a plan line against the list's reference, or nothing
+proc reference_problem {reference verb value} {
+  lassign [expected_pin $reference] rule wanted
+  set value [plain $value]
+  switch $rule {
+    tie {
+      set problem [expr {$verb ne "keep" || $value ne $wanted ? "keep $wanted" : ""}]
+    }
+    net {
+      set problem [expr {$verb ne "connect" || $value ne $wanted ? "connect $wanted" : ""}]
+    }
+    found {
+      set problem [expr {$verb ne "connect" || [is_list_net $value] ? "connect to a net of the start" : ""}]
+    }
+    missing {
+      return $wanted
+    }
+  }
+  return [expr {$problem eq "" ? "" : "$reference is $verb $value in the plan, not $problem"}]
+}
+
+# Pins of a list gate against the connect and keep lines of its spare
+proc pin_problems {inst pins swap} {
+  set planned [expr {[dict exists $::plan_initial $inst] ? [dict get $::plan_initial $inst] : {}}]
+  set problems {}
+  set named {}
+  dict for {pin reference} $pins {
+    if {$swap && $pin in {A0 A1}} {
+      set pin [expr {$pin eq "A0" ? "A1" : "A0"}]
+    }
+    lappend named $pin
+    if {![dict exists $planned $pin]} {
+      lappend problems "$pin=$reference has no connect or keep line"
+      continue
+    }
+    set problem [reference_problem $reference {*}[dict get $planned $pin]]
+    if {$problem ne ""} {
+      lappend problems "$pin: $problem"
+    }
+  }
+  dict for {pin entry} $planned {
+    if {$pin ni $named} {
+      lappend problems "the plan has [lindex $entry 0] $pin [lindex $entry 1], which the list does not name"
+    }
+  }
+  return $problems
+}
+
+proc net_state {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "open" : "on net [$net getName]"}]
+}
+
+# Check the plan against the change list
+if {$metal} {
+  puts "$check_name: change list"
+  set registers_by_name [layout_registers]
+  set cut_pins {}
+  foreach cut $list_cuts {
+    dict set cut_pins [lindex $cut 0]/[lindex $cut 1] 1
+  }
+
+  # Check the plan's gate and repeater lines by name and kind
+  set built_decodes 0
+  set repeaters 0
+  dict for {inst entry} $plan_spares {
+    lassign $entry verb name kind group where
+    if {$verb eq "gate"} {
+      if {[dict exists $list_gates $name]} {
+        set list_kind [lindex [dict get $list_gates $name] 0]
+        if {$kind ne $list_kind} {
+          fail list "$where: gate $name takes kind $kind ($inst), but the list asks for kind $list_kind"
+        }
+      } elseif {[dict exists $list_decodes $name]} {
+        incr built_decodes
+        if {$kind ni {nand2 nor2}} {
+          fail list "$where: decode $name is joined with kind $kind ($inst), not with a nand2 or nor2"
+        }
+      } else {
+        fail list "$where: gate $name ($inst) is neither a gate nor a decode of the change list"
+      }
+    } elseif {![regexp {^(.+)_r[0-9]+(_n)?$} $name -> wire inverted] || ![dict exists $list_wires $wire]} {
+      fail list "$where: repeater $name ($inst) repeats no wire of the change list"
+    } elseif {$kind ni {buf4 inv} || ($inverted ne "" && $kind ne "inv")} {
+      fail list "$where: repeater $name takes kind $kind ($inst), not a buf4 or one of an inverter pair"
+    } else {
+      incr repeaters
+    }
+    if {![dict exists $plan_outputs $inst]} {
+      fail list "$where: $inst has no output line"
+    } elseif {[plain [lindex [dict get $plan_outputs $inst] 1]] ne $name} {
+      fail list "$where: the output of $inst is [lindex [dict get $plan_outputs $inst] 1], not $name"
+    }
+  }
+
+  # Check every gate of the list, once, pin by pin
+  # A mux whose select is a decode that the plan takes in complement has its data inputs swapped.
+  dict for {name entry} $list_gates {
+    lassign $entry kind clock pins where
+    if {$kind eq "flop"} {
+      foreach pin {CLK SCD SCE} {
+        if {[dict exists $pins $pin]} {
+          fail list "$where: gate $name names $pin, but a spare register keeps its clock and scan"
+        }
+      }
+    } elseif {$clock ne ""} {
+      fail list "$where: gate $name of kind $kind takes no clock"
+    }
+    if {![dict exists $plan_names $name] || [lindex [dict get $plan_spares [dict get $plan_names $name]] 0] ne "gate"} {
+      fail list "$where: gate $name ($kind) of the change list has no gate line in the plan"
+      continue
+    }
+    set inst [dict get $plan_names $name]
+    set orientations 0
+    if {$kind eq "mux2" && [dict exists $pins S] && [dict exists $list_decodes [dict get $pins S]]} {
+      set decode [dict get $pins S]
+      set decode_kind [expr {[dict exists $plan_names $decode] ? [lindex [dict get $plan_spares [dict get $plan_names $decode]] 2] : ""}]
+      set orientations [expr {$decode_kind eq "nand2" ? 1 : ($decode_kind eq "nor2" ? 0 : {0 1})}]
+    }
+    set first_problems {}
+    foreach swap $orientations {
+      set problems [pin_problems $inst $pins $swap]
+      if {![llength $problems]} {
+        if {$swap} {
+          puts "  mux $name takes decode [dict get $pins S] in complement, so A0 and A1 change places"
+        }
+        break
+      }
+      if {![llength $first_problems]} {
+        set first_problems $problems
+      }
+    }
+    if {[llength $problems]} {
+      foreach problem $first_problems {
+        fail list "$where: gate $name ($inst): $problem"
+      }
+    }
+  }
+
+  # Check the decodes that the plan joins from two nets of the start
+  dict for {name where} $list_decodes {
+    if {![dict exists $plan_names $name]} {
+      continue
+    }
+    set inst [dict get $plan_names $name]
+    set planned [expr {[dict exists $plan_initial $inst] ? [dict get $plan_initial $inst] : {}}]
+    if {[lsort [dict keys $planned]] ne {A B}} {
+      fail list "$where: decode $name ($inst) has lines on [join [lsort [dict keys $planned]] {, }], not on A and B"
+    }
+    dict for {pin line} $planned {
+      lassign $line verb net
+      if {$verb ne "connect" || [is_list_net [plain $net]]} {
+        fail list "$where: decode $name ($inst) has $verb $pin $net, not a connect to a net of the start"
+      }
+    }
+  }
+
+  # Check the cuts both ways
+  set cuts_matched {}
+  foreach cut $list_cuts {
+    lassign $cut register pin net where
+    set found {}
+    foreach plan_cut $plan_cuts {
+      lassign $plan_cut inst plan_pin
+      if {[lindex [split [plain $inst] {$}] 0] eq $register && $plan_pin eq $pin} {
+        lappend found $plan_cut
+      }
+    }
+    if {[llength $found] != 1} {
+      fail list "$where: cut $register/$pin has [llength $found] cut lines in the plan, not one"
+      continue
+    }
+    lassign [lindex $found 0] inst plan_pin plan_net plan_where
+    dict set cuts_matched $plan_where 1
+    set problem [reference_problem $net connect $plan_net]
+    if {$problem ne ""} {
+      fail list "$plan_where: cut $register/$pin: $problem"
+    }
+  }
+  foreach plan_cut $plan_cuts {
+    lassign $plan_cut inst pin net where
+    if {![dict exists $cuts_matched $where]} {
+      fail list "$where: the plan cuts $inst/$pin, which the change list does not cut"
+    }
+  }
+
+  # Check that each repeater continues its wire, and each move ends it at a gate of the list
+  dict for {inst entry} $plan_spares {
+    lassign $entry verb name kind group where
+    if {$verb ne "repeater" || ![regexp {^(.+)_r[0-9]+(_n)?$} $name -> wire]} {
+      continue
+    }
+    set planned [expr {[dict exists $plan_initial $inst] ? [dict get $plan_initial $inst] : {}}]
+    if {[dict keys $planned] ne {A} || [lindex [dict get $planned A] 0] ne "connect"} {
+      fail list "$where: repeater $name ($inst) has [llength $planned] input lines, not one connect on A"
+      continue
+    }
+    set input [plain [lindex [dict get $planned A] 1]]
+    if {$input ne $wire && !([regexp {^(.+)_r[0-9]+(_n)?$} $input -> input_wire] && $input_wire eq $wire
+        && [dict exists $plan_names $input])} {
+      fail list "$where: repeater $name ($inst) takes $input, not wire $wire or one of its repeaters"
+    }
+  }
+  foreach move $plan_moves {
+    lassign $move inst pin net where
+    set wire [expr {[dict exists $plan_initial $inst $pin] ? [plain [lindex [dict get $plan_initial $inst $pin] 1]] : ""}]
+    if {[lindex [dict get $plan_spares $inst] 0] ne "gate" || ![dict exists $list_wires $wire]} {
+      fail list "$where: the plan moves $inst/$pin, which takes no wire of the list"
+    } elseif {!([regexp {^(.+)_r[0-9]+$} [plain $net] -> base] && $base eq $wire && [dict exists $plan_names [plain $net]])} {
+      fail list "$where: $inst/$pin moves to $net, not to a repeater of wire $wire"
+    }
+  }
+
+  # Hold the spares taken to the list's budget, group by group and then in all groups it does not name
+  set taken {}
+  dict for {inst entry} $plan_spares {
+    lassign $entry verb name kind group
+    dict incr taken "$group $kind"
+  }
+  set beyond {}
+  dict for {key count} $taken {
+    lassign $key group kind
+    set allowed [expr {[dict exists $list_budget $group $kind] ? [dict get $list_budget $group $kind] : 0}]
+    if {$count > $allowed} {
+      dict incr beyond $kind [expr {$count - $allowed}]
+    }
+  }
+  dict for {kind count} $beyond {
+    set allowed [expr {[dict exists $list_budget any $kind] ? [dict get $list_budget any $kind] : 0}]
+    if {$count > $allowed} {
+      fail list "the plan takes $count spare $kind beyond the groups that the budget names, which allows $allowed"
+    }
+  }
+  puts "  [dict size $list_gates] gates, $built_decodes decodes joined by the plan, $repeaters repeaters on\
+    [dict size $list_wires] wires and [llength $list_cuts] cuts of the list in the plan"
+}
+
+# Check the layout against the plan: every pin of each spare taken, its output net and the cut registers
+if {$metal} {
+  puts "$check_name: connections"
+  set planned_at {}
+  dict for {inst pins} $plan_final {
+    dict for {pin entry} $pins {
+      if {[lindex $entry 0] eq "net"} {
+        dict set planned_at $inst/$pin [plain [lindex $entry 1]]
+      }
+    }
+  }
+  foreach cut $plan_cuts {
+    lassign $cut inst pin net
+    dict set planned_at [plain $inst]/$pin [plain $net]
+  }
+  set pins_checked 0
+  dict for {inst_name entry} $plan_spares {
+    lassign $entry verb name kind group where
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)$} $inst_name -> spare_group spare_kind]
+        || ![dict exists $spares $spare_group $spare_kind] || ![dict exists $expected $spare_group]} {
+      fail connections "$where: $verb $name takes $inst_name, which is no spare of the layout's groups"
+      continue
+    }
+    if {[regsub {^inv[ab]$} $spare_kind inv] ne $kind || $spare_group ne $group} {
+      fail connections "$where: $inst_name is kind $spare_kind in group $spare_group, not kind $kind in group $group"
+      continue
+    }
+    set ties {}
+    foreach {content_kind cell content_ties} [set [lindex [dict get $expected $group] 1]_contents] {
+      if {$content_kind eq $spare_kind} {
+        set ties $content_ties
+      }
+    }
+
+    # Check the inputs on the plan's nets or on their ties
+    set final [expr {[dict exists $plan_final $inst_name] ? [dict get $plan_final $inst_name] : {}}]
+    set input_pins {}
+    foreach iterm [signal_pins $inst input] {
+      set pin [[$iterm getMTerm] getName]
+      lappend input_pins $pin
+      set net [$iterm getNet]
+      if {[dict exists $final $pin]} {
+        incr pins_checked
+        lassign [dict get $final $pin] how value
+        if {$kind eq "flop" && $pin in {CLK SCD SCE}} {
+          fail connections "the plan puts [pin_name $iterm] on $value, but a spare register keeps its clock and scan"
+        } elseif {$how eq "net" && ($net eq "NULL" || [plain [$net getName]] ne [plain $value])} {
+          fail connections "[pin_name $iterm] is [net_state $iterm], not on net $value as the plan puts it"
+        } elseif {$how eq "tie" && (![dict exists $ties $pin] || [dict get $ties $pin] ne $value)} {
+          fail connections "the plan keeps [pin_name $iterm] $value, but the spare does not tie it $value"
+        } elseif {$how eq "tie" && (![dict exists $group_ties $group $value] || [dict get $group_ties $group $value] ne $net)} {
+          fail connections "[pin_name $iterm] is [net_state $iterm], not on the $value tie of $group as the plan keeps it"
+        }
+      } elseif {[dict exists $ties $pin]} {
+        incr pins_checked
+        set polarity [dict get $ties $pin]
+        if {![dict exists $group_ties $group $polarity] || [dict get $group_ties $group $polarity] ne $net} {
+          fail connections "[pin_name $iterm] is [net_state $iterm], not on the $polarity tie of $group,\
+            and the plan does not name it"
+        }
+      }
+    }
+    dict for {pin line} $final {
+      if {$pin ni $input_pins} {
+        fail connections "the plan names $inst_name/$pin, which is no input of [[$inst getMaster] getName]"
+      }
+    }
+
+    # Check the clock that the list asks of a register
+    if {$kind eq "flop" && [dict exists $list_gates $name]} {
+      set clock [lindex [dict get $list_gates $name] 1]
+      set group_clock [expr {$group eq "pcfg" ? "clk_cfg" : "clk_core"}]
+      if {$clock ne "" && $clock ne $group_clock} {
+        fail connections "gate $name asks for clock $clock, but $inst_name runs on $group_clock"
+      }
+    }
+
+    # Check the output net, its one driver, the plan's loads and a register's scan load
+    set outputs [signal_pins $inst output]
+    lassign [expr {[dict exists $plan_outputs $inst_name] ? [dict get $plan_outputs $inst_name] : {{} {}}}] \
+      output_pin output_net
+    if {[llength $outputs] != 1 || [[[lindex $outputs 0] getMTerm] getName] ne $output_pin} {
+      fail connections "$where: the plan takes output '$output_pin' of $inst_name, which is not its output"
+      continue
+    }
+    set iterm [lindex $outputs 0]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [plain [$net getName]] ne [plain $output_net]} {
+      fail connections "[pin_name $iterm] is [net_state $iterm], not on net $output_net as the plan names it"
+      continue
+    }
+    set drivers [lmap other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      pin_name $other
+    }]
+    if {[llength $drivers] != 1} {
+      fail connections "net $output_net has [llength $drivers] drivers: [join $drivers {, }]"
+    }
+    set loads [net_loads $net $iterm]
+    if {![llength $loads]} {
+      fail connections "[pin_name $iterm] drives nothing on net $output_net"
+    }
+    set scan_loads 0
+    foreach load $loads {
+      set load_inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      set key [plain [$load_inst getName]]/$pin
+      if {([dict exists $planned_at $key] && [dict get $planned_at $key] eq [plain $output_net])
+          || ([dict exists $used_spares [$load_inst getName]] && [dict get $used_spares [$load_inst getName]] eq "antenna")} {
+        continue
+      }
+      if {$kind eq "flop" && $pin eq "SCD"} {
+        incr scan_loads
+        continue
+      }
+      set load_outputs [signal_pins $load_inst output]
+      if {$kind eq "flop" && [is_buffer $load_inst] && [llength $load_outputs] == 1
+          && [[lindex $load_outputs 0] getNet] ne "NULL"} {
+        set problems [scan_path_problems [[lindex $load_outputs 0] getNet] [lindex $load_outputs 0] 1]
+        if {![llength $problems]} {
+          incr scan_loads
+          continue
+        }
+        fail connections "[pin_name $iterm] reaches [join $problems {, }] through [pin_name $load], not scan inputs only"
+        continue
+      }
+      fail connections "net $output_net of $inst_name also reaches [pin_name $load], which the plan does not put on it"
+    }
+    foreach bterm [$net getBTerms] {
+      if {$kind eq "flop" && [string match scan_out* [$bterm getName]]} {
+        incr scan_loads
+      } else {
+        fail connections "net $output_net of $inst_name reaches port [$bterm getName]"
+      }
+    }
+    if {$kind eq "flop" && !$scan_loads} {
+      fail connections "[pin_name $iterm] on net $output_net no longer reaches the scan chain"
+    }
+  }
+
+  # Check the register inputs that the plan cuts
+  foreach cut $plan_cuts {
+    lassign $cut inst_name pin net where
+    set inst [find_object inst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL"} {
+      fail connections "$where: the plan cuts $inst_name/$pin, which the layout does not hold"
+      continue
+    }
+    incr pins_checked
+    if {[$iterm getNet] eq "NULL" || [plain [[$iterm getNet] getName]] ne [plain $net]} {
+      fail connections "[pin_name $iterm] is [net_state $iterm], not on net $net as the plan cuts it"
+    }
+  }
+  puts "  [dict size $plan_spares] spares and [llength $plan_cuts] cut registers, $pins_checked pins as the plan leaves them"
+}
+
+# Find spares wired in without a line of the plan, and report the spares used
+if {$metal} {
+  puts "$check_name: used"
+  dict for {group found} $spares {
+    if {![dict exists $expected $group]} {
+      continue
+    }
+    foreach {kind cell ties} [set [lindex [dict get $expected $group] 1]_contents] {
+      if {![dict exists $found $kind] || $cell in {sg13g2_tiehi sg13g2_tielo}
+          || [dict exists $used_spares [[dict get $found $kind] getName]]} {
+        continue
+      }
+      set inst [dict get $found $kind]
+      set reasons {}
+      foreach {pin polarity} $ties {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && (![dict exists $group_ties $group $polarity]
+            || [dict get $group_ties $group $polarity] ne [$iterm getNet])} {
+          lappend reasons "$pin [net_state $iterm]"
+        }
+      }
+      foreach iterm [signal_pins $inst [expr {$cell eq "sg13g2_antennanp" ? "input" : "output"}]] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {$cell eq "sg13g2_antennanp"} {
+          lappend reasons "$pin [net_state $iterm]"
+        } elseif {$kind eq "flop"} {
+          set problems [scan_path_problems $net $iterm 0]
+          if {[llength $problems]} {
+            lappend reasons "$pin reaches [join $problems {, }]"
+          }
+        } elseif {[llength [net_loads $net $iterm]] || [llength [$net getBTerms]]} {
+          lappend reasons "$pin drives net [$net getName]"
+        }
+      }
+      if {[llength $reasons]} {
+        fail used "[$inst getName] is wired into the design ([join $reasons {, }]),\
+          but no gate or repeater line of the plan takes it"
+      }
+    }
+  }
+
+  # Compare with the record of spares used that the change left
+  if {$used_file ne ""} {
+    set listed {}
+    foreach entry [statement_lines $used_file] {
+      dict set listed [lindex $entry 1] 1
+    }
+    foreach name [dict keys $listed] {
+      if {![dict exists $used_spares $name]} {
+        fail used "[file tail $used_file] names $name, which no line of the plan takes and which is no spare diode\
+          on a changed net"
+      }
+    }
+    foreach name [dict keys $used_spares] {
+      if {![dict exists $listed $name]} {
+        fail used "$name is used, but [file tail $used_file] does not name it"
+      }
+    }
+    puts "  [dict size $listed] spares named in $used_file"
+  }
+
+  # Report the spares used, by group and by kind
+  set rows {}
+  set used_kinds {}
+  set used_groups {}
+  dict for {name use} $used_spares {
+    if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)$} $name -> group kind]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set pins [signal_pins $inst [expr {$use eq "antenna" ? "input" : "output"}]]
+    set net [expr {[llength $pins] && [[lindex $pins 0] getNet] ne "NULL" ? [[[lindex $pins 0] getNet] getName] : "-"}]
+    set role [expr {$use eq "antenna" ? "antenna diode" : [lindex [dict get $plan_spares $name] 0]}]
+    lappend rows [list $group $kind $name $role $net]
+    dict incr used_kinds $kind
+    dict incr used_groups $group
+  }
+  puts [format "  %-6s %-6s %-20s %-13s %s" group kind instance use net]
+  foreach row [lsort -index 0 [lsort -index 1 $rows]] {
+    puts [format "  %-6s %-6s %-20s %-13s %s" {*}$row]
+  }
+  puts "  used by kind: [join [lmap kind [lsort [dict keys $used_kinds]] {list $kind [dict get $used_kinds $kind]}] {, }]"
+  puts "  used by group: [join [lmap group [lsort [dict keys $used_groups]] {list $group [dict get $used_groups $group]}] {, }]"
+  puts "  [dict size $used_spares] spares used in [dict size $used_groups] groups,\
+    [expr {[llength $spare_cells] - [dict size $used_spares]}] left"
+}
+
 # Summary
 if {[llength $failures]} {
   set sections [lsort -unique [lmap failure $failures {lindex $failure 0}]]
@@ -641,5 +1400,6 @@ if {[llength $failures]} {
   fail_check "$count [expr {$count == 1 ? "problem" : "problems"}] in [join $sections {, }]"
 }
 puts [format "%s: PASS, %d groups, %d cells, %.0f um2 (%.2f%% of the standard cells),\
-  utilization %.2f%% with spares, %.2f%% without" $check_name [dict size $spares] [llength $spare_cells] \
-  $spare_area $share $with_spares $without_spares]
+  utilization %.2f%% with spares, %.2f%% without%s" $check_name [dict size $spares] [llength $spare_cells] \
+  $spare_area $share $with_spares $without_spares \
+  [expr {$metal ? ", [dict size $used_spares] used by the metal-only change" : ""}]]
