@@ -46,8 +46,10 @@ step check-floorplan make check-floorplan
 step check-floorplan-cases make check-floorplan-cases
 step check-scan-chains make check-scan-chains check-scan-chains-cases
 step check-spare-cells make check-spare-cells-placed check-spare-cells-bad
+step metal-plan make metal-plan-placed metal-plan-bad
 step synth-warnings make check-synth-warnings-bad
 step proof-beat-gate make proof-beat-gate proof-beat-gate-bad
+step proof-full-only make proof-full-only proof-full-only-bad
 step reset-choices make check-reset-choices check-reset-choices-bad RESET_CHOICES_NETLISTS=build/synth/scan_integrator.synth.v
 step check-x-reset make check-x-reset check-x-reset-bad
 step snapshot-handshake make check-snapshot-handshake check-snapshot-handshake-bad
@@ -63,6 +65,7 @@ step signoff-early-160 signoff_step build/ci/signoff-early-160.out run signoff/s
 step check-floorplan-160 make check-floorplan GRADE=160
 step check-scan-chains-160 make check-scan-chains GRADE=160
 step check-spare-cells-160 make check-spare-cells-placed GRADE=160
+step metal-plan-160 make metal-plan-placed GRADE=160
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
