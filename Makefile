@@ -28,6 +28,7 @@ include scripts/signoff/spare_cells.mk
 include scripts/report/density.mk
 include formal/formal.mk
 include eco/full_only/full_only.mk
+include eco/full_only/bench.mk
 include eco/metal/metal.mk
 
 .DEFAULT_GOAL := flow-place
@@ -169,6 +170,7 @@ signoff-137: flow-final flow-image-routed
 	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(ECO_RESULTS)/6_final.gds DENSITY_NAME=eco
 	$(MAKE) --no-print-directory metal-release METAL_REVISION=base
 	$(MAKE) --no-print-directory check-spare-cells-metal-bad
+	$(MAKE) --no-print-directory full-only-bench-bad proof-full-only proof-full-only-bad
 	$(MAKE) --no-print-directory metal-release METAL_REVISION=eco
 
 # The kit's extra DRC rules on the three layouts, each in a run of its own with four jobs

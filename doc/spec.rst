@@ -1064,6 +1064,138 @@ the variants ``base`` and ``eco`` of one configuration with the same limits.
 The testbench prints ``FIGURE mcells_per_s`` from its sustained workload and
 ``FIGURE latency_cycles`` from every run.
 
+Metal-only revisions
+--------------------
+
+The first change of function after the base layers are fixed adds
+``CONTROL.FULL_ONLY`` (Scan integrator interface, Result filter of the
+metal-only revisions): a result whose word carries a ``MISSING`` bit is not
+passed east while the bit is set, since its track sum integrates fewer scans
+than the configuration gives and the CFAR's statistics would differ. It goes
+on every layout that a chip can take, each as a revision of its own that
+changes the metal and via layers alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Revision
+     - Start
+     - Targets
+   * - ``scan_integrator-base-metal``
+     - routed base
+     - the base's: 40 ps hold, 1.2 ns transition
+   * - ``scan_integrator-eco-metal``
+     - routed ECO revision
+     - the ECO revision's: 60 ps hold, 0.9 ns transition
+   * - ``scan_integrator_160-metal``
+     - routed 160 MHz grade
+     - the grade's at 160 MHz
+
+The three released layouts stay as released, and so do the frozen design's
+RTL, bench and scripts. The change to the RTL, the model and the bench are
+patches in ``eco/full_only``, which make applies to copies in
+``build/full_only``; ``design_metal.json`` and ``design_160_metal.json``
+name the copies.
+
+The RTL change is three parts. The configuration registers hold the bit in a
+clk_cfg register with reset, written on the byte-0 write of ``CONTROL`` as
+``ENABLE`` is, and return it in bit 1 of the ``CONTROL`` read. The track
+select takes it through a two-stage synchronizer in clk_core, reset by the
+core reset, and loads ``res_valid`` with ``output_valid`` and not (the
+synchronized bit and any of ``output_missing``). The top level joins them.
+
+The change list, ``eco/full_only/change_list.txt``, writes the change once for
+the three layouts, by registers and pins that keep their names through
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Spares and nets
+   * - Write decode
+     - The byte-0 write of ``CONTROL`` (write address and data held, no
+       response pending, address 0, strobe 0). Found by function in every
+       layout: one net equals it.
+   * - Read decode
+     - A read of address 0 being committed. No single net equals it; two nets
+       of the read multiplexer give it with one spare NAND2, whose output is
+       its complement, so the read mux takes its inputs swapped.
+   * - ``FULL_ONLY`` register
+     - The spare register of group ``pcfg`` (clk_cfg), on the reset of the
+       read data register beside it, with a spare mux as its hold loop.
+   * - Read data, bit 1
+     - A spare mux before the D input of ``cfg_rdata[1]``.
+   * - Synchronizer
+     - Two spare clk_core registers beside the result word's registers, on
+       their reset. The wire from ``pcfg`` is repeated with spare buffers.
+   * - Drop term
+     - A NOR2, an inverter and an OR-AND-invert gate from the nets at the D
+       inputs of ``res_data[27:25]`` and the synchronized bit; a spare mux
+       of group ``pres`` before the D input of ``res_valid`` at the east edge,
+       which keeps its tie at 0. The wire from the spine to ``pres`` is
+       repeated with spare buffers or inverter pairs.
+
+A decode is found by evaluating every net whose cone reads only the decode's
+registers (and at most four more that the nets nearest it read) over all
+their values: that is a proof of the net's function at its cut point, and
+the equivalence checks of each revision hold the whole netlist to the patched
+RTL. The list gives its budget by group: ``pcfg`` a register and a mux,
+``pres`` a mux, and other groups at most two registers, a mux, a NAND2, a
+NOR2, seven inverters, an OR-AND-invert gate and four buffers. The three
+layouts take 16 to 18 spares.
+
+The mapping is two steps. ``eco/metal/plan.py`` reads the list and the
+start's DEF, finds the decodes, places each gate of the list at the middle of
+the cells it joins, takes the nearest free spare of its kind (a register of
+the right clock), repeats each listed wire about every 350 um with the
+nearest spare buffer or inverter pair, and writes the plan. It stops, before
+any routing, when a kind runs out or a group is asked for more than its
+budget. ``eco/metal/apply.tcl`` cuts the spares' inputs from their ties, puts
+the register resets on their domain's reset, makes the connections, routes
+the changed nets again on Metal1 to Metal5, holds them to the start's
+transition limit with the flow's margin, repairs antennas with the groups'
+spare diodes, and checks that every cell keeps its master, place and
+orientation.
+
+Each revision has its own top-level sign-off configuration, which includes
+the locked limits of its level and ``signoff/metal_revision.toml``, names its
+design description, the patched RTL synthesized at its grade as
+``files.synth``, its start's constraints and its start's DEF as the
+``[frozen]`` start. ``[frozen]`` keeps the base layers, the clock tree, the
+pins, the pin order and the outline, and the layers TopVia1 to TopMetal2;
+``logic`` is not kept, since the function changes.
+
+Verification of the change:
+
+- The patched bench adds a ``FULL_ONLY`` case to the run ``+test=reset_cfg
+  +seed=7``, after its register-reset cases; every run and check of the
+  locked bench stays, and the bench still holds twelve runs. The model drops
+  the results that the interface's table names and checks every result of
+  every run, and in a dropped cycle the word and tags that ``res_data`` and
+  the tags must carry. The case reads ``CONTROL`` back after writes with and
+  without byte 0 and after an ``IRQ_ENABLE`` write; stops the history inside
+  the last age so that cells come with no age, the last age or every age
+  missing; sets and clears the bit with ``ENABLE`` at 1 so that a result with
+  missing ages is driven at e + 2, e + 3 and e + 4; drops ``rst_cfg_n`` at
+  each edge from e - 2 to e + 4 of a write that sets the bit, and with the
+  bit settled at 1 on both clk_cfg phases, with results at r to r + 3; gives
+  a core reset during traffic with the bit at 1; and with ``AGES`` at 1 and
+  2 gives ``MISSING`` 001, 010 and 011 alone. Its register resets fall 0.3 of
+  a clk_core period after an edge, so the window in which edge r + 1 counts
+  as the first is not reached. The case fails on an RTL whose drop term
+  leaves out age 3 (``make full-only-bench-bad``).
+- ``make proof-full-only`` proves, by induction, that the two changed modules
+  equal the released ones at their outputs while no write sets bit 1
+  (formal/full_only).
+- The sign-off of each revision runs the patched bench on the RTL and on the
+  synthesized and final netlists, coverage and mutants on the patched RTL,
+  and equivalence and RTL match against the patched RTL.
+- The spare-cell check reads the list and the plan, and holds the used
+  spares to their new connections and the rest to their ties.
+
 160 MHz grade
 -------------
 

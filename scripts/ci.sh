@@ -37,6 +37,9 @@ signoff_step() {
 
 step signoff-function signoff_step build/ci/signoff-function.out run signoff/scan_integrator.toml \
     --only lock,design,bench,mutants,coverage -j 12 --out build/signoff-ci
+step full-only-sources make full-only-sources
+step signoff-function-metal signoff_step build/ci/signoff-function-metal.out run signoff/scan_integrator-base-metal.toml \
+    --only design,bench -j 12 --out build/signoff-ci-metal
 step schedule python3 tests/schedule/check_schedule.py
 step flow-place make flow-place
 step equivalence-layout make equivalence-layout

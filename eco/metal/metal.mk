@@ -76,6 +76,7 @@ METAL_OWN_CHECKS = check-x-reset-netlist check-clock-tree check-hold-share check
 METAL_OWN_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/$(METAL_VARIANT)
 METAL_OWN_SETTINGS = OWN_RESULTS=$(METAL_RESULTS) OWN_DIR=$(METAL_OWN_DIR) SCAN_CHAIN_LIST=$(FLOW_RESULTS)/scan_chains.txt \
   SPARE_PLAN=$(METAL_DIR)/plan.txt SPARE_CHANGE_LIST=$(METAL_LIST) \
+  RESET_CHOICES_NETLISTS="$(METAL_SYNTH_NETLIST) $(METAL_RESULTS)/6_final.v" \
   $(if $(filter eco,$(METAL_REVISION)),HOLD_SHARE_LIMIT_PCT=8)
 
 .PHONY: metal-own-checks metal-release compare-metal-views
