@@ -15,6 +15,22 @@ scan_integrator-base,setup_slack_ns,0.595094
 scan_integrator-base,synth_cells,24827
 scan_integrator-base,timed_endpoints,19296
 scan_integrator-base,wire_length_um,2.20394e+06
+scan_integrator-base-metal,bench_latency_cycles,13
+scan_integrator-base-metal,bench_mcells_per_s,34.38
+scan_integrator-base-metal,cell_area_um2,528170
+scan_integrator-base-metal,core_area_um2,2.32128e+06
+scan_integrator-base-metal,die_area_um2,2.39232e+06
+scan_integrator-base-metal,excepted_endpoints,2614
+scan_integrator-base-metal,exceptions,10
+scan_integrator-base-metal,hold_slack_ns,0.087812
+scan_integrator-base-metal,max_delays_ns,7.27
+scan_integrator-base-metal,multicycles,3
+scan_integrator-base-metal,period_ns,7.27
+scan_integrator-base-metal,power_mw,45.5022
+scan_integrator-base-metal,setup_slack_ns,0.595008
+scan_integrator-base-metal,synth_cells,24842
+scan_integrator-base-metal,timed_endpoints,19308
+scan_integrator-base-metal,wire_length_um,2.20849e+06
 scan_integrator-eco,bench_latency_cycles,13
 scan_integrator-eco,bench_mcells_per_s,34.38
 scan_integrator-eco,cell_area_um2,529003
@@ -31,6 +47,22 @@ scan_integrator-eco,setup_slack_ns,0.631478
 scan_integrator-eco,synth_cells,24827
 scan_integrator-eco,timed_endpoints,19296
 scan_integrator-eco,wire_length_um,2.17829e+06
+scan_integrator-eco-metal,bench_latency_cycles,13
+scan_integrator-eco-metal,bench_mcells_per_s,34.38
+scan_integrator-eco-metal,cell_area_um2,529003
+scan_integrator-eco-metal,core_area_um2,2.32128e+06
+scan_integrator-eco-metal,die_area_um2,2.39232e+06
+scan_integrator-eco-metal,excepted_endpoints,2614
+scan_integrator-eco-metal,exceptions,10
+scan_integrator-eco-metal,hold_slack_ns,0.066782
+scan_integrator-eco-metal,max_delays_ns,7.27
+scan_integrator-eco-metal,multicycles,3
+scan_integrator-eco-metal,period_ns,7.27
+scan_integrator-eco-metal,power_mw,45.4923
+scan_integrator-eco-metal,setup_slack_ns,0.631391
+scan_integrator-eco-metal,synth_cells,24842
+scan_integrator-eco-metal,timed_endpoints,19308
+scan_integrator-eco-metal,wire_length_um,2.18284e+06
 scan_integrator-spare_trial,bench_latency_cycles,13
 scan_integrator-spare_trial,bench_mcells_per_s,34.38
 scan_integrator-spare_trial,cell_area_um2,528170
@@ -63,3 +95,19 @@ scan_integrator_160,setup_slack_ns,0.317606
 scan_integrator_160,synth_cells,25024
 scan_integrator_160,timed_endpoints,19296
 scan_integrator_160,wire_length_um,2.21553e+06
+scan_integrator_160-metal,bench_latency_cycles,13
+scan_integrator_160-metal,bench_mcells_per_s,39.99
+scan_integrator_160-metal,cell_area_um2,540597
+scan_integrator_160-metal,core_area_um2,2.32128e+06
+scan_integrator_160-metal,die_area_um2,2.39232e+06
+scan_integrator_160-metal,excepted_endpoints,2614
+scan_integrator_160-metal,exceptions,10
+scan_integrator_160-metal,hold_slack_ns,0.05123
+scan_integrator_160-metal,max_delays_ns,6.25
+scan_integrator_160-metal,multicycles,3
+scan_integrator_160-metal,period_ns,6.25
+scan_integrator_160-metal,power_mw,52.7793
+scan_integrator_160-metal,setup_slack_ns,0.317545
+scan_integrator_160-metal,synth_cells,25002
+scan_integrator_160-metal,timed_endpoints,19308
+scan_integrator_160-metal,wire_length_um,2.21951e+06

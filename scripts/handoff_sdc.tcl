@@ -245,9 +245,10 @@ handoff_sdc::prune
 
 # Write the file
 set titles [dict create func "function mode" shift "scan shift mode"]
-set revisions [dict create base "base revision" eco "ECO revision"]
+set revisions [dict create base "base revision" eco "ECO revision" base_metal "metal-only revision of the base" \
+  eco_metal "metal-only revision of the ECO revision" grade_metal "metal-only revision of the 160 MHz grade"]
 set revision_title [dict get $revisions $revision]
-if {[info exists ::env(HANDOFF_GRADE)] && $::env(HANDOFF_GRADE) eq "160"} {
+if {[info exists ::env(HANDOFF_GRADE)] && $::env(HANDOFF_GRADE) eq "160" && $revision eq "base"} {
   set revision_title "160 MHz grade"
 }
 set lines [list \

@@ -65,7 +65,8 @@ metal-plan-bad:
 	@test ! -e $(METAL_PLACED_DIR)/short_of_flops.plan
 	@echo "metal-plan-bad: PASS, the list short of spare registers stopped before any plan was written"
 
-metal-signoff: metal
+# The sign-off reads the patched copies that the design description names and the patched RTL's synthesis
+metal-signoff: metal full-only-sources synth-metal
 	signoff run $(METAL_CONFIG) -j 12 --out build/signoff/$(METAL_NAME) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
 # Own checks of a metal-only revision, as its start takes them
