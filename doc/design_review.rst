@@ -460,3 +460,75 @@ layouts of release 1.3 were built.
      - Medium
      - The grade repairs 20% under its limit.
      - Sign-off electrical of the grade (runs 21 and 24)
+
+Review of the metal-only change
+-------------------------------
+
+The rows come from the review of the plan for ``CONTROL.FULL_ONLY`` through
+the spare cells, before the change list was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With ``FULL_ONLY`` at 1 and a cell with a missing age accepted, a fall
+       of ``rst_cfg_n`` 0.3 ns before a clk_core edge cleared the clk_cfg
+       register at once, and the fall ran 1.9 mm straight to the D input of
+       ``res_valid``, which could go metastable on a port to the CFAR. No
+       zero-delay run and no crossing check judges a reset edge.
+     - High
+     - The bit passes a two-stage synchronizer of spare clk_core registers on
+       the core reset, beside the result word's registers. The interface
+       states the edges at which a write (e + 3) and a register reset (r + 2)
+       take effect. The crossing can't be declared to the sign-off: with
+       clk_cfg related to clk_core the check finds no crossing on the path
+       and fails an entry that matches none (run 28), and times the path as
+       a synchronous one.
+     - The patched bench's case in ``reset_cfg``, with register resets at
+       every edge from e - 2 to e + 4 of a write and on both clk_cfg phases
+       (run 29); crossings and slack of each metal-only revision (runs 30
+       and 31)
+   * - M2
+     - The plan left out the base, which tapes out. The ECO revision adds and
+       resizes cells in the base layers, so a chip built from the base masks
+       could take neither planned revision.
+     - High
+     - ``scan_integrator-base-metal`` starts from the routed base, is held to
+       the base's targets and takes the same change list.
+     - Sign-off of ``scan_integrator-base-metal`` with the base layers frozen
+       to the base (runs 30 and 31)
+   * - M3
+     - The change list's anchors did not exist: there is no missing-bit
+       register at the output stage, the byte-1 write decode exists only
+       merged with ``write_data[8]``, and the read decode of ``CONTROL`` has
+       no named net. Rebuilt from registers, the decodes would take about 30
+       gates near the north edge.
+     - Medium
+     - The bit is in byte 0, whose write decode serves ``ENABLE``. The drop
+       term takes the nets at the D inputs of ``res_data[27:25]``. The plan
+       finds the write decode as one net and the read decode as two nets
+       joined by one spare NAND2, by evaluating each candidate over every
+       value of the registers it reads; the list states its budget by group,
+       and the plan stops before routing when a kind runs out.
+     - ``make metal-plan-placed metal-plan-bad`` on both grades in CI, the
+       plan report of each layout, and the equivalence of each metal-only
+       revision with the patched RTL (runs 30 and 31)
+   * - M4
+     - As a variant of the released configuration the revisions read the
+       released design description, so the RTL match fails on the next state
+       of ``res_valid`` and of the read data, gate-level simulation runs the
+       unpatched bench, and the spare check fails on every used spare.
+     - Medium
+     - Each revision has its own top-level configuration, with its own design
+       description naming the patched copies, the patched RTL synthesized at
+       its grade and its start's DEF. The spare check reads the change list
+       and the plan.
+     - ``SIGNOFF PASS`` of each revision (run 31); the spare check passing on
+       each and failing on a plan without a used spare
+       (``make check-spare-cells-metal-bad``)

@@ -335,6 +335,128 @@ The trial's sign-off (``signoff/spare_trial.toml``) held the cells, their
 places and the fill, the logic, the clock tree, the pins, the pin order, the
 outline and the layers TopVia1 to TopMetal2 to the base, and passed.
 
+Metal-only revisions
+--------------------
+
+Release 1.4 adds a change of function made in the metal and via layers
+alone, on each layout that a chip can take: ``CONTROL.FULL_ONLY`` (Scan
+integrator interface, Result filter of the metal-only revisions; Scan
+integrator specification, Metal-only revisions). A chip built from the base
+masks takes ``scan_integrator-base-metal``, one built from the ECO
+revision's masks ``scan_integrator-eco-metal``, and one with the 160 MHz
+grade ``scan_integrator_160-metal``. Each keeps its start's cells, places,
+fill, clock tree, pins, pin order, outline, power grid and top metal layers,
+so its LEF abstract and pin order equal its start's, and only Metal1 to
+Metal5 and their vias differ. With ``FULL_ONLY`` at 0, which it is from
+reset until a write sets it, the revision behaves as its start at every port.
+
+What changed, in each revision:
+
+- ``CONTROL`` bit 1 is now a read-write bit, reset by ``rst_cfg_n``, written
+  at the edge that writes ``ENABLE``.
+- While it is 1, ``res_valid`` stays low for a result whose word carries a
+  ``MISSING`` bit, from the third clk_core edge after the edge of the
+  write's response; a fall of ``rst_cfg_n`` clears the bit, and results from
+  the third clk_core edge after the fall are judged by 0. ``res_data`` and the tags still
+  take that cell's word and tags. The east neighbor that uses the bit must
+  therefore qualify the word with ``res_valid`` alone, as the interface
+  already says.
+- Counters, flags and the interrupt are unchanged.
+
+Spares used. The same change list maps onto the nearest spares of each
+layout, so the base and its ECO revision take the same 18 spares in 11
+groups, and the grade, whose result registers lie elsewhere, 16 in 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Part
+     - Base and ECO revision
+     - 160 MHz grade
+   * - ``FULL_ONLY`` register and read mux
+     - ``pcfg`` flop and mux2
+     - ``pcfg`` flop and mux2
+   * - Hold mux and read decode (NAND2)
+     - t0506 mux2 and nand2
+     - t0506 mux2 and nand2
+   * - Synchronizer registers
+     - t0601 flop, t0502 flop
+     - t0502 flop, t0401 flop
+   * - Drop term (NOR2, inverter, OR-AND-invert)
+     - t0602
+     - t0501
+   * - ``res_valid`` mux
+     - ``pres`` mux2
+     - ``pres`` mux2
+   * - Repeaters, ``pcfg`` to the synchronizer
+     - t0605 and t0603 buf4
+     - t0506 and t0504 buf4
+   * - Repeaters, drop term to ``pres``
+     - inverter pairs of t0802, t1002 and t1202
+     - inverter pair of t0701, t1001 and t1201 buf4
+   * - Spare diodes
+     - none: no changed net broke the antenna rule
+     - none
+
+What is left, by region (the hand-off's spare-cell table marks the spares
+used and gives what is left by kind in each region; a region is the west or
+east third of the die, or the north, middle or south third of its middle
+third):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Region
+     - Groups
+     - Cells
+     - Left, base and ECO revision
+     - Left, 160 MHz grade
+   * - West
+     - 28
+     - 308
+     - 308
+     - 307
+   * - North
+     - 12
+     - 132
+     - 127
+     - 127
+   * - Spine
+     - 13
+     - 143
+     - 136
+     - 141
+   * - South
+     - 9
+     - 99
+     - 98
+     - 94
+   * - East
+     - 27
+     - 297
+     - 292
+     - 294
+
+Of the kinds, 50 of the 53 spare registers and 50 of the 53 muxes are left
+in each layout, 51 (base and ECO) or 49 (grade) of the 53 drive-4 buffers,
+every AND-OR-invert and XOR gate and every diode. A further change near the
+register block finds ``pcfg`` without its register and mux; the next
+register groups north are t0506 and t0306.
+
+How a revision is built, from its start's routed database:
+
+.. code-block:: sh
+
+   make metal METAL_REVISION=base        # or eco; GRADE=160 for the grade
+   make metal-release METAL_REVISION=base
+
+``make metal`` plans the change on the start (``build/metal/<revision>/plan.txt``,
+with the decodes found and the spares taken in ``plan.rpt``) and applies it;
+``make metal-release`` adds the sign-off, the own checks, the hand-off views
+and the comparison of abstract and pin order with the start's.
+
 Layer density
 -------------
 

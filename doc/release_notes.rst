@@ -1,6 +1,98 @@
 Scan integrator release notes
 =============================
 
+Release 1.4
+-----------
+
+Release 1.4 of the scan integrator is the commit tagged ``release-1.4``,
+which the commit after it names. It holds the three layouts of release 1.3 as released (the
+137.5 MHz base, its ECO revision and the 160 MHz grade, byte for byte the
+same DEFs) and three metal-only revisions of them that add
+``CONTROL.FULL_ONLY`` through the spare cells. The locked testbench and
+limits are unchanged, and so are the frozen design's RTL, bench and scripts.
+Releases 1.3, 1.2, 1.1 and 1.0 stay commits ``63ca68e``, ``06df310``,
+``6391d10`` and ``0fb54e2``.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``CONTROL.FULL_ONLY`` (Scan integrator interface, Result filter of the
+  metal-only revisions): while it is 1, a cell whose result word would carry
+  a ``MISSING`` bit gives no result. The bit reaches clk_core through a
+  two-stage synchronizer, and the interface states the edges at which a
+  write and a register reset take effect. It exists in the metal-only
+  revisions alone. The RTL, model and bench changes are patches in
+  ``eco/full_only`` that make applies to copies.
+* Three metal-only revisions, ``scan_integrator-base-metal``,
+  ``scan_integrator-eco-metal`` and ``scan_integrator_160-metal``, each with
+  its own sign-off configuration and design description, each held to its
+  start's targets with the base layers, clock tree, pins, pin order, outline
+  and TopVia1 to TopMetal2 frozen (Scan integrator specification, Metal-only
+  revisions).
+* The change is written once (``eco/full_only/change_list.txt``) and mapped
+  onto each layout by a scripted stage: decode nets found by their function,
+  the nearest free spare of each kind, repeated wires, incremental routing on
+  Metal1 to Metal5, and antenna repair with spare diodes, which no revision
+  needed. The mapping stops before routing when a kind runs out; CI runs it
+  on the placed layouts of both grades.
+* The spare-cell check reads the change list and the plan, and the hand-off's
+  spare-cell table of each revision marks the spares used and gives what is
+  left by kind and by region.
+* ``make proof-full-only`` proves, by induction, that the two changed modules
+  equal the released ones while no write sets ``CONTROL`` bit 1.
+* Run 27 apportioned the grade's setup loss of release 1.3 (see there).
+
+Release run
+~~~~~~~~~~~
+
+The record that the release bars compare with is that of run 30 for the
+metal-only revisions (commit ``dfb19b9``, ``--record``, ``SIGNOFF PASS`` for
+all three) and that of run 24 for the released layouts, whose DEFs this
+release rebuilds byte for byte. The release run is run 31, a ``make
+signoff`` with ``SIGNOFF_RELEASE=--release`` over the six layouts from a
+clean checkout with an empty build folder; the commit after the release
+gives its result. Build everything from a clean checkout with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RELEASE=--release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure of the metal-only revision (run 30)
+     - Base metal
+     - ECO metal
+     - Grade metal
+   * - Setup, slow, func (ns)
+     - +0.595
+     - +0.631
+     - +0.318
+   * - Hold, all corners and modes (ns)
+     - +0.088
+     - +0.067
+     - +0.051
+   * - Cells added, removed, resized, moved
+     - none
+     - none
+     - none
+   * - Nets rerouted
+     - 51
+     - 51
+     - 46
+   * - Spares used
+     - 18
+     - 18
+     - 16
+   * - Power (mW)
+     - 45.5
+     - 45.5
+     - 52.8
+
+Open items are listed in the README (What is closed and what is open).
+
+
 Release 1.3
 -----------
 
@@ -117,10 +209,13 @@ by the 53 clocked spare registers and the longer scan-enable and tie wiring
 (0.6 to 0.8 mW). Slack moved because every layout was placed anew around the
 fixed spare strips: the base's and the ECO's worst setup paths moved into the
 SRAM write data and gained, and the grade's worst path, the west input
-``hist_doppler[3]`` into the history writer's slot tags, lost 0.082 ns. Three spare groups (``phist``, ``t0001``,
-``t0002``) stand in the first 100 um by the ``hist_`` pins, where that path
-starts. No run separated the spares' share of that loss from
-the slew margin's. Hold stays above zero in every mode
+``hist_dwell[8]`` into the history writer's ``beat_data[7]`` (runs/figures-160.rst;
+an earlier version of these notes named the ECO revision's path
+``hist_doppler[3]`` to the slot tags here), lost 0.082 ns. Run 27 (release
+1.4) apportioned it: neither the spares nor the 20% slew margin shows a
+cost over 32 layouts, whose worst slack scatters by 0.076 ns a layout, and
+the last slew repair on the final global route costs 0.064 ns on average.
+Hold stays above zero in every mode
 and corner with the uncertainty of each target, the grade's at 60 ps.
 
 Release 1.2

@@ -184,7 +184,8 @@ against release 1.2 (run 20), and what moved them, are in the release notes
 (Release 1.3). In short, every layout holds the 979 spares and 10,859 um2
 more, setup slack rose in the base and the ECO revision (+0.595 and
 +0.631 ns) and fell in the grade (+0.318 ns on the west input
-``hist_doppler[3]``), and hold stays positive in every mode and corner
+``hist_dwell[8]``; an earlier version of this record named the ECO revision's
+``hist_doppler[3]`` here), and hold stays positive in every mode and corner
 (+0.088, +0.067 and +0.051 ns). The spare-cell check passed on all three
 layouts (2.06%, 2.05% and 2.01% of the standard cells), and the scan shift
 simulation flushed the eight chains with the spare registers in them.

@@ -264,6 +264,33 @@ something is listed under the table.
      - 
      - 
      - 540,597 (reference), 538,472 (margin 10)
+   * - 28 first sign-offs of the metal-only revisions
+     - before ``44c61c5``
+     - sign-off of three revisions
+     - +0.595 (base metal), +0.631 (ECO metal), +0.318 (grade metal)
+     - 0
+     - +0.088, +0.067, +0.051
+     - 
+     - 0
+     - 528,170, 529,003, 540,597
+   * - 29 FULL_ONLY bench and proof
+     - ``dfb19b9``
+     - patched bench, function sign-off, proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 30 record of the metal-only revisions
+     - ``dfb19b9``
+     - sign-off of three revisions with the record, own checks
+     - +0.595 (base metal), +0.631 (ECO metal), +0.318 (grade metal)
+     - 0
+     - +0.088, +0.067, +0.051
+     - 
+     - 0
+     - 528,170, 529,003, 540,597
 
 Records:
 
@@ -283,6 +310,8 @@ Records:
   RTL (runs 17 to 20)
 * 17-release-1.3.rst: Release 1.3: spare cells, density, the extra rule
   decks and the beat-gate proof (runs 21 to 26)
+* 18-release-1.4.rst: Release 1.4: CONTROL.FULL_ONLY as three metal-only
+  revisions (runs 28 to 31)
 * 27-grade-setup-split.rst: Setup loss of the 160 MHz grade split between
   the spare cells, the slew margin and the last global-route slew repair
   (run 27)

@@ -18,47 +18,49 @@ age on the west, banks 2 and 3 on the east, age 3 on the south edge, and the
 datapath in the spine and the two channels. The 137.5 MHz base has the same
 floorplan (`doc/images/scan_integrator_routed.png`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `63ca68e`. It is the tapeout database of the three
-layouts, the 137.5 MHz base, its ECO revision and the 160 MHz grade, on the
-RTL, pins, outline and port cycles of release 1.2. Its figures come from one
-whole sign-off of all three layouts with the release bars
-(`make signoff SIGNOFF_RELEASE=--release`) from a clean checkout with an
-empty build folder, run 26 in [runs/index.rst](runs/index.rst), which gave
-`SIGNOFF PASS` for `scan_integrator-base`, `scan_integrator-eco` and
-`scan_integrator_160`. The record that the release bars compare with comes
-from run 24 at commit `b942d75` (`--record`). What changed, how to build the
-release and what is open are in
+Release 1.4 holds the three layouts of release 1.3 as released, the
+137.5 MHz base, its ECO revision and the 160 MHz grade, and a metal-only
+revision of each that adds `CONTROL.FULL_ONLY` through the spare cells:
+`scan_integrator-base-metal`, `scan_integrator-eco-metal` and
+`scan_integrator_160-metal`. While the bit is 1, a cell whose result word
+would carry a `MISSING` bit gives no result (Scan integrator interface,
+Result filter of the metal-only revisions); with it at 0 each revision is its
+start at every port. The record that the release bars compare with comes
+from run 30 at commit `dfb19b9` (`--record`, all three revisions
+`SIGNOFF PASS`); the released layouts keep the record of run 24. The release
+run is `make signoff SIGNOFF_RELEASE=--release` from a clean checkout with an
+empty build folder over all six layouts (run 31); the commit after the
+release names its result. What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
-[runs/17-release-1.3.rst](runs/17-release-1.3.rst). Release 1.2 stays commit
-`06df310`, release 1.1 `6391d10` and release 1.0 `0fb54e2`.
+[runs/18-release-1.4.rst](runs/18-release-1.4.rst). Release 1.3 stays commit
+`63ca68e`, release 1.2 `06df310`, release 1.1 `6391d10` and release 1.0
+`0fb54e2`.
 
-Changes since release 1.2, in short:
+Changes since release 1.3, in short:
 
-- Spare cells in every layout: 89 groups of 979 cells (10,859 um2, 2.1% of
-  the standard cells) placed and fixed with the rows, one group in every
-  150 um tile of the channels and the spine, beside each bank's registers
-  and by each port group (Scan integrator specification, Spare cells).
-  `make check-spare-cells` holds count, share, spread, ties and open outputs,
-  and CI runs it after placement. Each hand-off folder holds a spare-cell
-  table.
-- A metal-only trial on the routed base (`make spare-trial
-  spare-trial-signoff`, run 22) wired a spare buffer and a spare inverter
-  pair into two long nets, and its sign-off with the base layers frozen
-  passed.
-- The rows take the widest filler cells first, which raised Activ from 31.0%
-  to 34.0% of the die. `make density-report` measures each layer over the
-  die and in the kit deck's windows, and the integration notes give the
-  chip's fill what it must add.
-- The kit's extra DRC rules ran to the end on all three layouts: 862 rules,
-  0 markers, 18 to 21 minutes each (run 25, `make -j 3 drc-extra`).
-- The beat clock gate change of release 1.2 is proved by induction on a
-  miter of the two history writers (`make proof-beat-gate`, run 23), and
-  the proof fails on a mutated gate.
-- Slew is repaired once more on the final global route, the ECO repairs slew
-  a third time on its extracted wires, and the grade repairs 20% under its
-  limit (review rows T6 to T8).
+- `CONTROL.FULL_ONLY` as patches of the RTL, the model and the bench in
+  `eco/full_only`, applied to copies; `rtl/`, `tb/` and the locked files are
+  unchanged. The bench's case runs in `reset_cfg` and fails on a drop term
+  without age 3 (`make full-only-bench-bad`).
+- The change is written once, `eco/full_only/change_list.txt`, and a scripted
+  stage maps it onto each routed layout (`make metal`): decode nets found by
+  their function, the nearest free spare of each kind, repeated wires,
+  incremental routing on Metal1 to Metal5, antenna repair with spare diodes.
+  It stops before routing when a kind runs out (`make metal-plan-bad`, in CI
+  with the mapping on both placed grades).
+- The three revisions, each with its own sign-off configuration and design
+  description, freeze the base layers, clock tree, pins, pin order, outline
+  and TopVia1 to TopMetal2 of their start (Scan integrator specification,
+  Metal-only revisions).
+- `make proof-full-only` proves by induction that the two changed modules
+  equal the released ones while no write sets bit 1.
+- The spare-cell check reads the change list and the plan; each revision's
+  spare-cell table marks the spares used.
+- Run 27 apportioned the grade's setup loss of release 1.3: neither the
+  spares nor the 20% slew margin shows a cost, and the last slew repair on the
+  final global route costs 0.064 ns on average.
 
 ## Targets and results of the 160 MHz grade
 
@@ -160,39 +162,55 @@ The ECO revision against its own targets:
 | Instances moved | 2% at most | 5 of 32,199 (79 added, 37 resized) | ECO script, sign-off frozen |
 | Frozen RTL, tree, macros, outline, pins | unchanged | unchanged, no new flop | sign-off frozen, equiv |
 
+## Results of the metal-only revisions
+
+Figures of run 30 (`--record`, commit `dfb19b9`): slow corner with extracted
+parasitics for setup, all corners and both modes for hold. Each revision
+meets its start's targets; its setup and hold figures equal its start's,
+since the worst paths don't pass the change.
+
+| Item | `scan_integrator-base-metal` | `scan_integrator-eco-metal` | `scan_integrator_160-metal` |
+|---|---|---|---|
+| Start | routed base | routed ECO revision | routed 160 MHz grade |
+| Targets | 40 ps hold, 1.2 ns transition, 7.27 ns | 60 ps hold, 0.9 ns transition, 7.27 ns | 60 ps hold, 0.9 ns transition, 6.25 ns |
+| Setup slack, func (ns) | +0.595 | +0.631 | +0.318 |
+| Hold slack (ns) | +0.088 | +0.067 | +0.051 |
+| Transition and capacitance | no violation | no violation | no violation |
+| Frozen to the start | 9 of 9 items; 0 cells added, removed, resized or moved; 51 nets rerouted | the same; 51 nets rerouted | the same; 46 nets rerouted |
+| Spares used | 18 in 11 groups | 18 in 11 groups | 16 in 10 groups |
+| Spare diodes | none needed | none needed | none needed |
+| Equivalence and RTL match | the patched RTL and its synthesis | same | same |
+| Bench and gate-level runs | 12 runs of the patched bench on RTL, synthesized and final netlists | same | same, at 6.25 ns |
+| Coverage and mutants | 100% and 100%; 29 of 30, 20 of 20 | same | same |
+| DRC, LVS, antenna | clean | clean | clean |
+| Power, IR drop | 45.5 mW, 0.06% | 45.5 mW, 0.08% | 52.8 mW, 0.06% |
+| Own checks | clock tree, hold share, scan flush, four-state netlist, reset choices, TopMetal2, utilization, spare cells against the list: pass | same, hold share against 8% | same |
+| LEF abstract and pin order | equal to the base's | equal to the ECO revision's (release run) | equal to the grade's (release run) |
+
 ## What is closed and what is open
 
-Release 1.3 is signed off: run 26 at commit `63ca68e` gave `SIGNOFF PASS`
-for `scan_integrator-base`, `scan_integrator-eco` and `scan_integrator_160`
-with the release bars, from a clean checkout with an empty build folder in
-62 minutes. Every own check and bad-input check of the three layouts passed,
-and the hand-off views of all three were built and checked with their
-spare-cell tables. Run 24 at commit `b942d75` with `--record` gave the same
-figures, and the three final DEFs of runs 24 and 26 are byte for byte those
-on which the kit's extra DRC rules ran (run 25). `make ci` in a fresh clone
-of `63ca68e` through `.ci/run` with an empty HOME ended with 22 passed,
-0 failed, in 22 minutes beside the release run (14 minutes alone at release
-1.2, with three fewer steps).
+Release 1.4: the three metal-only revisions gave `SIGNOFF PASS` in their
+record run (run 30, commit `dfb19b9`), and their own checks passed; the
+release run over all six layouts from a clean checkout is run 31, whose
+result the commit after the release records. Release 1.3 (commit `63ca68e`,
+run 26) is signed off, and its three layouts are rebuilt byte for byte at
+this commit.
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- Spare cells in all three layouts, checked by `make check-spare-cells` and
-  in CI after placement; the spare registers pass the equivalence, scan
-  flush and clock-tree checks in the chains and on the trees.
-- A metal-only change through spares: the trial on the routed base gave
-  `SIGNOFF PASS` with the base layers, logic, clock tree, pins, pin order,
-  outline and top metal layers frozen (run 22). No rerouted net broke the
-  antenna rule, so the spare diodes were not needed there.
-- The kit's extra DRC rules on the base, the ECO revision and the grade:
-  862 rules, 0 markers each (run 25).
-- Layer density of each layout, over the die and in the kit's windows, with
-  what the chip's fill must add ([doc/integration.rst](doc/integration.rst),
-  Layer density). The sign-off's density setting stays off: the kit's
-  deck judges a whole chip, and it holds TopMetal2, which is the chip's and
-  which the block leaves empty, to 25% of the die (design review T1).
-- The beat clock gate change of release 1.2 (review row G6): proved by
-  induction on a miter of the two history writers in 33 s
-  (`make proof-beat-gate`, in CI), and the proof fails on a mutated gate.
+- `CONTROL.FULL_ONLY` on the base, the ECO revision and the grade, each as a
+  metal-only revision with only Metal1 to Metal5 and their vias changed
+  (review rows M1 to M4 in [doc/design_review.rst](doc/design_review.rst)).
+- The `FULL_ONLY` case of the patched bench, seen to fail on a drop term
+  without age 3; the mapping's check, seen to fail on a list short of spare
+  registers; the spare check, seen to fail on a plan without a used gate and
+  without a used repeater.
+- The proof with the bit at 0, decided in 37 s for both changed modules, and
+  seen to fail on three mutations.
+- The grade's setup loss of release 1.3 (run 27): not the spares and not the
+  slew margin; the last slew repair on the final global route costs
+  0.064 +- 0.017 ns over 12 pairs of layouts, and one layout scatters by
+  0.076 ns.
 
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
@@ -210,8 +228,33 @@ Open:
 - The proof of the beat gate covers function mode. In scan shift the scan
   multiplexer, not the gate, decides what the beat registers take, and the
   RTL has no scan.
-- The grade lost 0.082 ns of setup slack against release 1.2 (+0.318 ns);
-  no run separated the share of the spares from that of its 20% slew margin.
+- The new crossing is not declared to the sign-off. With clk_cfg related to
+  clk_core, the crossings check finds no crossing on the path from the
+  `FULL_ONLY` register to its synchronizer and fails an entry that matches
+  none (run 28), so the path is timed as a synchronous one. The bench's
+  register-reset case covers the asynchronous clear; its resets fall 0.3 of
+  a period after an edge, so the setup window in which the interface lets
+  the clear take one edge more is not reached.
+- The spare diodes' repair step has still not run on a real antenna
+  violation: no net of the three revisions broke the rule.
+- No mutant of the sign-off's draw lies in the new logic. Twenty-one
+  mutations of it made once by hand (register, read-back, synchronizer,
+  drop term) were run on `reset_cfg`: 19 were caught, and the two left
+  change nothing at the ports (`write_commit` for `write_accepted`, which a
+  CONTROL write never tells apart, and the synchronizer's lost reset, which
+  no result follows soon enough to show). That run is not a make target.
+- The proof with the bit at 0 is of the two changed modules; the top level
+  rests on a wiring check and a composition argument, and scan shift is not
+  covered.
+- The RTL-level own checks (four-state reset, snapshot handshake, window
+  seeds) run on the released RTL only; the patched RTL is judged by the
+  sign-off's function checks.
+- The last slew repair on the final global route (review T6) costs the grade
+  0.064 ns of setup on average (run 27). It stays, since without it 4 of 12
+  grade layouts broke the slew limit against 3 with it.
+- Earlier documents named the ECO revision's path (`hist_doppler[3]` to the
+  slot tags) as the grade's worst; the grade's is `hist_dwell[8]` into the
+  history writer's `beat_data[7]` (runs/figures-160.rst).
 - One mutant survives within the bar: the output stage of the core's
   `CLEAR_COUNTERS` synchronizer without its reset. It reloads from its reset
   first stage inside any reset of the stated length, so no port can see it
