@@ -106,3 +106,11 @@ metal-release: metal
 	$(MAKE) --no-print-directory handoff check-handoff HANDOFF_REVISION=$(METAL_VARIANT)
 	$(MAKE) --no-print-directory compare-metal-views
 	$(MAKE) --no-print-directory density-report DENSITY_GDS=$(METAL_RESULTS)/6_final.gds DENSITY_NAME=$(METAL_VARIANT)
+
+# Picture of the revision for the documents: the changed nets' wires and the spares used
+.PHONY: doc-image-metal
+doc-image-metal: metal
+	python3 scripts/report/metal_image.py $(METAL_RESULTS)/6_final.def $(METAL_DIR)/plan.txt $(METAL_DIR)/picture.svg \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+	  --title "$(METAL_NAME): CONTROL.FULL_ONLY through the spare cells"
+	convert -font DejaVu-Sans $(METAL_DIR)/picture.svg doc/images/$(METAL_NAME).png

@@ -164,6 +164,19 @@ The ECO revision against its own targets:
 
 ## Results of the metal-only revisions
 
+![The change of scan_integrator-base-metal](doc/images/scan_integrator-base-metal.png)
+
+The picture shows the wires of the nets that the change of
+`scan_integrator-base-metal` routed again and the spares it used (red),
+over the die, the SRAMs and the spares left (grey), drawn from the routed
+DEF of run 30 and its plan by `make doc-image-metal`
+(`scripts/report/metal_image.py`). From the top: the register block with the
+`FULL_ONLY` register, its hold and read muxes and the read decode's NAND2,
+the wire down the spine with two spare buffers, the synchronizer and the drop
+term beside the result word's registers, and the wire with three inverter
+pairs to the `res_valid` mux by the east pins. The grade's picture is
+`doc/images/scan_integrator_160-metal.png`.
+
 Figures of run 30 (`--record`, commit `dfb19b9`): slow corner with extracted
 parasitics for setup, all corners and both modes for hold. Each revision
 meets its start's targets; its setup and hold figures equal its start's,
