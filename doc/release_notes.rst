@@ -4,8 +4,8 @@ Scan integrator release notes
 Release 1.4
 -----------
 
-Release 1.4 of the scan integrator is the commit tagged ``release-1.4``,
-which the commit after it names. It holds the three layouts of release 1.3 as released (the
+Release 1.4 of the scan integrator is commit ``f1c44c6`` of the repository
+(local tag ``release-1.4``). It holds the three layouts of release 1.3 as released (the
 137.5 MHz base, its ECO revision and the 160 MHz grade, byte for byte the
 same DEFs) and three metal-only revisions of them that add
 ``CONTROL.FULL_ONLY`` through the spare cells. The locked testbench and
@@ -49,9 +49,13 @@ The record that the release bars compare with is that of run 30 for the
 metal-only revisions (commit ``dfb19b9``, ``--record``, ``SIGNOFF PASS`` for
 all three) and that of run 24 for the released layouts, whose DEFs this
 release rebuilds byte for byte. The release run is run 31, a ``make
-signoff`` with ``SIGNOFF_RELEASE=--release`` over the six layouts from a
-clean checkout with an empty build folder; the commit after the release
-gives its result. Build everything from a clean checkout with:
+signoff`` with ``SIGNOFF_RELEASE=--release`` over the six layouts at commit
+``f1c44c6`` from a clean checkout with an empty build folder. It gave
+``SIGNOFF PASS`` for all six in 132 minutes of wall time on 15 cores, with
+every own check and bad-input check passing and the hand-off views of all
+six built and checked; its DEFs equal those of runs 24 and 30. The commits
+after it change only documents, records and a picture. Build everything
+from a clean checkout with:
 
 .. code-block:: sh
 

@@ -154,6 +154,49 @@ its LEF abstract and pin order equal the base's (``make compare-metal-views``).
 Run 31: release run
 -------------------
 
-``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout of the
-release commit with an empty build folder, over the six layouts. Its result
-is recorded in the commit after the release.
+``make signoff SIGNOFF_RELEASE=--release`` in a clean clone of commit
+``f1c44c6`` with an empty build folder, over the six layouts, from 07:34 to
+09:46 (132 minutes on 15 cores), beside the CI run below for its first 27
+minutes.
+
+::
+
+  SIGNOFF PASS scan_integrator-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator-eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator-base-metal: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator-eco-metal: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator_160: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS scan_integrator_160-metal: 31 passed; not applicable: rebuilt, levels, faults
+  metal-own-checks: PASS on base_metal
+  metal-own-checks: PASS on eco_metal
+  metal-own-checks: PASS on grade_metal
+  compare-metal-views: PASS, base_metal has the abstract and pin order of base
+  compare-metal-views: PASS, eco_metal has the abstract and pin order of eco
+  compare-metal-views: PASS, grade_metal has the abstract and pin order of base
+  check-spare-cells-metal-bad: PASS, the plan without spare_t0602_nor2 (gate missing_none_12) was rejected
+  check-spare-cells-metal-bad: PASS, the plan without spare_t1002_inva (repeater keep_result_r2_n) was rejected
+  full-only-bench-bad: PASS, run test=reset_cfg,seed=7 failed on the broken drop term
+  proof-full-only: PASS, wiring checked, both modules proved and both covers reached
+  proof-full-only-bad: PASS, the mutated copies were rejected, the proofs with counterexamples
+  signoff: PASS with GRADE=137 160
+
+The own checks and bad-input checks of the released layouts passed as in
+release 1.3, and the hand-off views of all six layouts passed their check.
+The figures equal run 30's for the revisions and run 24's for the released
+layouts. The six DEFs (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+   * - Base, ECO revision, grade
+     - ``118c4ecd...``, ``560af5f9...``, ``c0ac5071...`` (runs 24 to 26)
+   * - Base metal, ECO metal, grade metal
+     - ``06831e97...``, ``5d4e6280...``, ``7b858dcf...`` (run 30)
+
+CI: ``.ci/run`` in a fresh clone of ``f1c44c6`` with an empty HOME, at a
+lower priority beside the release run: 27 passed, 0 failed, in 27 minutes
+(release 1.3: 22 steps in 22 minutes). The five new steps are the patched
+design and bench (213 s), the patched copies (2 s), the mapping on both
+placed grades with its bad case (7 s each), and the ``FULL_ONLY`` proof.

@@ -291,6 +291,15 @@ something is listed under the table.
      - 
      - 0
      - 528,170, 529,003, 540,597
+   * - 31 release 1.4, clean checkout, release bars
+     - ``f1c44c6``
+     - sign-off of all six layouts, hand-off views, density
+     - +0.595, +0.631, +0.318 (released); the same for the revisions
+     - 0
+     - +0.088, +0.067, +0.051 (released); the same for the revisions
+     - 
+     - 0
+     - 528,170, 529,003, 540,597; the same for the revisions
 
 Records:
 

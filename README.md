@@ -12,7 +12,7 @@ cycles.
 
 ![Routed layout of the 160 MHz grade](doc/images/scan_integrator_160_routed.png)
 
-The picture shows the routed 160 MHz grade of release 1.3 (run 24, made as
+The picture shows the routed 160 MHz grade of release 1.3, unchanged in release 1.4 (run 24, made as
 `make doc-image GRADE=160` does, from the routed DEF): banks 0 and 1 of each
 age on the west, banks 2 and 3 on the east, age 3 on the south edge, and the
 datapath in the spine and the two channels. The 137.5 MHz base has the same
@@ -27,12 +27,13 @@ revision of each that adds `CONTROL.FULL_ONLY` through the spare cells:
 `scan_integrator_160-metal`. While the bit is 1, a cell whose result word
 would carry a `MISSING` bit gives no result (Scan integrator interface,
 Result filter of the metal-only revisions); with it at 0 each revision is its
-start at every port. The record that the release bars compare with comes
-from run 30 at commit `dfb19b9` (`--record`, all three revisions
-`SIGNOFF PASS`); the released layouts keep the record of run 24. The release
-run is `make signoff SIGNOFF_RELEASE=--release` from a clean checkout with an
-empty build folder over all six layouts (run 31); the commit after the
-release names its result. What changed and what is open are in
+start at every port. Release 1.4 is commit `f1c44c6` (local tag `release-1.4`). Its release run,
+`make signoff SIGNOFF_RELEASE=--release` from a clean checkout with an empty
+build folder (run 31), gave `SIGNOFF PASS` for all six layouts in 132
+minutes on 15 cores, with every own check and bad-input check passing. The
+record that the release bars compare with comes from run 30 at commit
+`dfb19b9` (`--record`) for the three revisions, and from run 24 for the
+released layouts, whose DEFs this release rebuilds byte for byte. What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
 [runs/18-release-1.4.rst](runs/18-release-1.4.rst). Release 1.3 stays commit
 `63ca68e`, release 1.2 `06df310`, release 1.1 `6391d10` and release 1.0
@@ -65,7 +66,7 @@ Changes since release 1.3, in short:
 ## Targets and results of the 160 MHz grade
 
 Figures are from the sign-off of release 1.3 (runs 24 and 26, commits
-`b942d75` and `63ca68e`) at the slow corner (1.08 V, 125 C) with extracted
+`b942d75` and `63ca68e`; release 1.4's run 31 gave the same on the same DEFs) at the slow corner (1.08 V, 125 C) with extracted
 parasitics and 5% derates, unless the row says otherwise. "Sign-off" names a
 check of the `signoff` command, "own" one of the project's scripts in
 `scripts/signoff/`, and "figures" the per-interface tables in
@@ -177,7 +178,8 @@ term beside the result word's registers, and the wire with three inverter
 pairs to the `res_valid` mux by the east pins. The grade's picture is
 `doc/images/scan_integrator_160-metal.png`.
 
-Figures of run 30 (`--record`, commit `dfb19b9`): slow corner with extracted
+Figures of run 30 (`--record`, commit `dfb19b9`), which the release run 31
+(commit `f1c44c6`) repeated on the same DEFs: slow corner with extracted
 parasitics for setup, all corners and both modes for hold. Each revision
 meets its start's targets; its setup and hold figures equal its start's,
 since the worst paths don't pass the change.
@@ -198,16 +200,21 @@ since the worst paths don't pass the change.
 | DRC, LVS, antenna | clean | clean | clean |
 | Power, IR drop | 45.5 mW, 0.06% | 45.5 mW, 0.08% | 52.8 mW, 0.06% |
 | Own checks | clock tree, hold share, scan flush, four-state netlist, reset choices, TopMetal2, utilization, spare cells against the list: pass | same, hold share against 8% | same |
-| LEF abstract and pin order | equal to the base's | equal to the ECO revision's (release run) | equal to the grade's (release run) |
+| LEF abstract and pin order | equal to the base's | equal to the ECO revision's | equal to the grade's |
 
 ## What is closed and what is open
 
-Release 1.4: the three metal-only revisions gave `SIGNOFF PASS` in their
-record run (run 30, commit `dfb19b9`), and their own checks passed; the
-release run over all six layouts from a clean checkout is run 31, whose
-result the commit after the release records. Release 1.3 (commit `63ca68e`,
-run 26) is signed off, and its three layouts are rebuilt byte for byte at
-this commit.
+Release 1.4 is signed off: run 31 at commit `f1c44c6` gave `SIGNOFF PASS`
+with the release bars for `scan_integrator-base`, `scan_integrator-eco`,
+`scan_integrator_160`, `scan_integrator-base-metal`,
+`scan_integrator-eco-metal` and `scan_integrator_160-metal` (30 or 31 checks
+each), from a clean checkout with an empty build folder in 132 minutes.
+Every own check and bad-input check of the six layouts passed, and the
+hand-off views of all six were built and checked; each revision's LEF
+abstract and pin order equal its start's. Its six DEFs equal those of runs 24
+(released layouts) and 30 (revisions) byte for byte. `make ci` in a fresh
+clone of `f1c44c6` through `.ci/run` with an empty HOME ended with
+27 passed, 0 failed, in 27 minutes beside the release run.
 
 Closed in release 1.4:
 
