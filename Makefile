@@ -12,11 +12,20 @@ else ifeq ($(GRADE),160)
   GRADE_SUFFIX = _160
   GRADE_CONSTRAINTS = constraints/grade_160
   FLOW_SDC ?= $(CURDIR)/constraints/grade_160/layout.sdc
+else ifeq ($(GRADE),compact)
+  GRADE_SUFFIX = _compact
+  GRADE_CONSTRAINTS = constraints/compact
+  FLOW_SDC ?= $(CURDIR)/constraints/compact/layout.sdc
 else
-  $(error GRADE is '$(GRADE)', not 137 or 160)
+  $(error GRADE is '$(GRADE)', not 137, 160 or compact)
 endif
+# GRADE=compact builds the compact derivative: the 137.5 MHz block with CONTROL.FULL_ONLY in a narrower slot, from
+# the netlist of the base-metal revision, with its own layout settings in compact/flow (Scan integrator
+# specification, Compact floorplan). GRADE_160 and GRADE_COMPACT name the two for the rules below.
+GRADE_160 = $(filter 160,$(GRADE))
+GRADE_COMPACT = $(filter compact,$(GRADE))
 DESIGN_JSON = design$(GRADE_SUFFIX).json
-FLOW_CONFIG = $(CURDIR)/flow/config$(GRADE_SUFFIX).mk
+FLOW_CONFIG = $(if $(GRADE_COMPACT),$(CURDIR)/compact/flow/config.mk,$(CURDIR)/flow/config$(GRADE_SUFFIX).mk)
 FLOW_WORK ?= $(CURDIR)/build/orfs$(GRADE_SUFFIX)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/base
 
@@ -30,6 +39,8 @@ include formal/formal.mk
 include eco/full_only/full_only.mk
 include eco/full_only/bench.mk
 include eco/metal/metal.mk
+include compact/compact.mk
+-include compact/checks.mk
 
 .DEFAULT_GOAL := flow-place
 
@@ -37,15 +48,25 @@ include eco/metal/metal.mk
 # The flow's own synthesis is replaced by the netlist below, so its copies of
 # netlist and constraints are made here and never remade by the flow. A
 # change to the flow's settings or scripts starts the stages again.
-NETLIST ?= $(SYNTH_NETLIST)
+NETLIST ?= $(if $(GRADE_COMPACT),$(CURDIR)/build/synth_metal/scan_integrator.synth.v,$(SYNTH_NETLIST))
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=6 \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Redo the layout when the contents of the netlist, the constraints or the flow scripts change, not their dates
-# The 137.5 MHz block does not read the settings of the 160 MHz grade.
-FLOW_FILES = $(if $(GRADE_SUFFIX),$(wildcard flow/*),$(filter-out flow/config_160.mk,$(wildcard flow/*)))
+# The 137.5 MHz block does not read the settings of the 160 MHz grade, and neither reads the compact derivative's.
+FLOW_FILES = $(if $(GRADE_SUFFIX),$(wildcard flow/*),$(filter-out flow/config_160.mk,$(wildcard flow/*))) \
+  $(if $(GRADE_COMPACT),$(wildcard compact/flow/*) compact/base_edge_pins.txt)
+
+# The compact derivative's netlist is the base-metal revision's, built once at 137.5 MHz and shared
+ifneq ($(GRADE_COMPACT),)
+.PHONY: compact-netlist
+compact-netlist:
+	$(MAKE) --no-print-directory GRADE=137 synth-metal
+
+$(NETLIST): compact-netlist
+endif
 
 $(STAMP_DIR)/flow.sha: $(NETLIST) content-stamps
 	@bash scripts/content_stamp.sh $@ $(NETLIST) constraints/scan_integrator.sdc $(FLOW_SDC) $(FLOW_FILES)
@@ -53,7 +74,8 @@ $(STAMP_DIR)/flow.sha: $(NETLIST) content-stamps
 $(FLOW_RESULTS)/1_synth.odb: $(STAMP_DIR)/flow.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	$(if $(GRADE_SUFFIX),{ echo "set constraint_grade $(GRADE)"; cat constraints/scan_integrator.sdc; },cat $(FLOW_SDC)) \
+	$(if $(GRADE_COMPACT),{ cat constraints/scan_integrator.sdc; sed '/^source /d' $(FLOW_SDC); },$(if \
+	  $(GRADE_SUFFIX),{ echo "set constraint_grade $(GRADE)"; cat constraints/scan_integrator.sdc; },cat $(FLOW_SDC))) \
 	  > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
@@ -140,9 +162,10 @@ check-floorplan-cases:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off, from the netlist to GDS and the hand-off views: both revisions of the 137.5 MHz block, then the
-# 160 MHz grade. SIGNOFF_GRADES=137 or 160 takes one of them.
-SIGNOFF_GRADES ?= 137 160
+# Whole sign-off, from the netlist to GDS and the hand-off views: both revisions of the 137.5 MHz block, the
+# 160 MHz grade, each with its metal-only revision, then the compact derivative. SIGNOFF_GRADES=137, 160 or compact
+# takes one of them.
+SIGNOFF_GRADES ?= 137 160 compact
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

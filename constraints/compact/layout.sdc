@@ -1,0 +1,7 @@
+# Scan integrator compact derivative, layout constraints
+
+source [file join [file dirname [info script]] .. scan_integrator.sdc]
+
+# The ECO revision's bars from the start: hold uncertainty 60 ps and a transition limit of 0.9 ns
+set_clock_uncertainty -hold 0.06 [all_clocks]
+set_max_transition 0.9 [current_design]
