@@ -3,8 +3,9 @@
 report_default_goal := $(.DEFAULT_GOAL)
 
 REVISION ?= base
-# The revisions of the 137.5 MHz block, or the 160 MHz grade as REVISION=160
-SIGNOFF_RUN ?= build/signoff/$(if $(filter 160,$(REVISION)),scan_integrator_160,scan_integrator-$(REVISION))
+# The revisions of the 137.5 MHz block, the 160 MHz grade as REVISION=160 or the compact derivative as
+# REVISION=compact
+SIGNOFF_RUN ?= build/signoff/$(if $(filter 160 compact,$(REVISION)),scan_integrator_$(REVISION),scan_integrator-$(REVISION))
 FIGURES_DIR = $(CURDIR)/build/figures/$(REVISION)
 FIGURES_TABLES = runs/figures-$(REVISION).rst
 FIGURES_RUNS = func-slow func-fast shift-slow shift-fast

@@ -27,7 +27,7 @@ proc require_file {path what} {
 
 # Pick the constraints of the revision
 set project [file normalize [file join [file dirname [info script]] .. ..]]
-set constraint_folders {base constraints eco eco 160 constraints/grade_160}
+set constraint_folders {base constraints eco eco 160 constraints/grade_160 compact constraints/compact}
 if {![dict exists $constraint_folders $revision]} {
   fail "unknown revision $revision"
 }

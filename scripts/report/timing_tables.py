@@ -165,6 +165,8 @@ def main():
 
     if arguments.revision == "160":
         title = "Timing figures of the 160 MHz grade"
+    elif arguments.revision == "compact":
+        title = "Timing figures of the compact derivative"
     else:
         title = f"Timing figures of the {'base' if arguments.revision == 'base' else arguments.revision.upper()} revision"
     logs_folder = os.path.relpath(os.path.abspath(arguments.logs), root)
