@@ -40,7 +40,7 @@ include eco/full_only/full_only.mk
 include eco/full_only/bench.mk
 include eco/metal/metal.mk
 include compact/compact.mk
--include compact/checks.mk
+include compact/checks.mk
 
 .DEFAULT_GOAL := flow-place
 
