@@ -3,11 +3,44 @@
 xcheck_default_goal := $(.DEFAULT_GOAL)
 
 POPPY ?= poppy
-XCHECK_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset
-XCHECK_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/x_reset_bad
+
+# RTL under check
+# released is the frozen RTL of design.json. full_only is the CONTROL.FULL_ONLY copy in build/full_only, read through
+# the metal-only revision's design description with its patched bench, with results in folders of their own. The
+# compact derivative is built from the patched RTL, so it takes full_only unless told otherwise.
+RTL_SOURCE ?= $(if $(filter compact,$(GRADE)),full_only,released)
+ifeq ($(RTL_SOURCE),released)
+  XCHECK_DESIGN = design.json
+  XCHECK_CLOCK_DESIGN = $(DESIGN_JSON)
+  XCHECK_SOURCE_PREFIX =
+  XCHECK_SOURCES =
+  XCHECK_OUT = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)
+  XCHECK_ON =
+  WINDOW_SIGNOFF = signoff/scan_integrator$(GRADE_SUFFIX).toml
+else ifeq ($(RTL_SOURCE),full_only)
+  XCHECK_DESIGN = design$(if $(filter 160,$(GRADE)),_160)_metal.json
+  XCHECK_CLOCK_DESIGN = $(XCHECK_DESIGN)
+  XCHECK_SOURCE_PREFIX = build/full_only/
+  XCHECK_SOURCES = full-only-sources
+  XCHECK_OUT = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only
+  XCHECK_ON = , on the FULL_ONLY RTL
+  WINDOW_SIGNOFF = signoff/scan_integrator$(if $(filter 160,$(GRADE)),_160-metal,-base-metal).toml
+else
+  $(error RTL_SOURCE is '$(RTL_SOURCE)', not released or full_only)
+endif
+
+XCHECK_DIR = $(XCHECK_OUT)/x_reset
+XCHECK_BAD_DIR = $(XCHECK_OUT)/x_reset_bad
 XCHECK_BENCH = $(CURDIR)/scripts/signoff/x_after_reset_tb.sv
 XCHECK_BAD_PATCH = $(CURDIR)/tests/cases/x_reset_bvalid_unreset.patch
-XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(XCHECK_DESIGN)'))['files']))")
+
+# The bad inputs patch a copy of the source folder's rtl, so every file must lie in it
+XCHECK_RTL_COPY = $(patsubst $(XCHECK_SOURCE_PREFIX)%,%,$(XCHECK_RTL))
+XCHECK_RTL_OUTSIDE = $(filter-out $(XCHECK_SOURCE_PREFIX)rtl/%,$(XCHECK_RTL))
+ifneq ($(XCHECK_RTL_OUTSIDE),)
+  $(error $(XCHECK_DESIGN) names RTL outside $(XCHECK_SOURCE_PREFIX)rtl: $(XCHECK_RTL_OUTSIDE))
+endif
 
 # The kit's cell and SRAM models, read as libraries
 XCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,26 +62,26 @@ define xcheck_run
 endef
 
 .PHONY: check-x-reset check-x-reset-bad
-check-x-reset:
+check-x-reset: $(XCHECK_SOURCES)
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	$(call xcheck_run,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),,$(XCHECK_DIR),check-x-reset)
-	@echo "check-x-reset: PASS"
+	@echo "check-x-reset: PASS$(XCHECK_ON)"
 
 # The RTL with cfg_bvalid off the reset must fail
-check-x-reset-bad:
+check-x-reset-bad: $(XCHECK_SOURCES)
 	rm -rf $(XCHECK_BAD_DIR)
 	mkdir -p $(XCHECK_BAD_DIR)
-	cp -r rtl $(XCHECK_BAD_DIR)/rtl
+	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(XCHECK_BAD_DIR)/rtl
 	patch -p1 -d $(XCHECK_BAD_DIR) < $(XCHECK_BAD_PATCH)
-	@if ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/,$(XCHECK_RTL)),,$(XCHECK_BAD_DIR),check-x-reset-bad) ) \
+	@if ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/,$(XCHECK_RTL_COPY)),,$(XCHECK_BAD_DIR),check-x-reset-bad) ) \
 	    > $(XCHECK_BAD_DIR)/check.log 2>&1; then \
 	  cat $(XCHECK_BAD_DIR)/check.log; \
 	  echo "check-x-reset-bad: FAIL, the RTL without the cfg_bvalid reset passed"; exit 1; \
 	fi
 	@grep -m 3 "cfg_bvalid is x" $(XCHECK_BAD_DIR)/sim.log
 	@grep -m 1 "^x_after_reset: FAIL\|FAIL, [0-9]* unknown" $(XCHECK_BAD_DIR)/sim.log
-	@echo "check-x-reset-bad: PASS, the RTL without the cfg_bvalid reset was rejected"
+	@echo "check-x-reset-bad: PASS, the RTL without the cfg_bvalid reset was rejected$(XCHECK_ON)"
 
 # Routed netlist of the revision whose results hold FINAL_NETLIST, with a folder for each revision
 # The cells run in zero delay with their specify blocks off (-nospecify). Poppy passed a scan flush of the routed
@@ -98,16 +131,16 @@ check-x-reset-netlist-bad:
 	@echo "check-x-reset-netlist-bad: PASS, the routed netlist without the cfg_bvalid reset was rejected"
 
 # Snapshot handshake checkers bound into the RTL, on the bench runs and at the clock of the grade's design file
-HANDSHAKE_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/snapshot_handshake
-HANDSHAKE_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/snapshot_handshake_bad
+HANDSHAKE_DIR = $(XCHECK_OUT)/snapshot_handshake
+HANDSHAKE_BAD_DIR = $(XCHECK_OUT)/snapshot_handshake_bad
 HANDSHAKE_CHECKER = $(CURDIR)/scripts/signoff/snapshot_handshake_check.sv
-bench_field = $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['$(1)'])")
+bench_field = $(shell python3 -c "import json; print(json.load(open('$(XCHECK_DESIGN)'))['bench']['$(1)'])")
 HANDSHAKE_TOP := $(call bench_field,top)
 HANDSHAKE_TIMESCALE := $(call bench_field,timescale)
-HANDSHAKE_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-HANDSHAKE_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
+HANDSHAKE_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(XCHECK_DESIGN)'))['bench']['files']))")
+HANDSHAKE_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(XCHECK_CLOCK_DESIGN)'))['clocks'][0]['period_ns'])")
 HANDSHAKE_ALL_RUNS := $(shell python3 -c \
-  "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('design.json'))['bench']['plusargs']))")
+  "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(XCHECK_DESIGN)'))['bench']['plusargs']))")
 
 # Every run of the bench, the window run included
 HANDSHAKE_RUNS = $(HANDSHAKE_ALL_RUNS)
@@ -116,7 +149,7 @@ HANDSHAKE_RUNS = $(HANDSHAKE_ALL_RUNS)
 # A run passes with exit 0, the bench's PASS line, no checker error, and rounds and copies counted on both sides.
 define handshake_runs
 	cd $(2) && failed=""; total_rounds=0; total_copies=0; \
-	if [ -z "$(strip $(HANDSHAKE_RUNS))" ]; then echo "$(3): FAIL, no bench runs read from design.json"; exit 1; fi; \
+	if [ -z "$(strip $(HANDSHAKE_RUNS))" ]; then echo "$(3): FAIL, no bench runs read from $(XCHECK_DESIGN)"; exit 1; fi; \
 	for run in $(HANDSHAKE_RUNS); do \
 	  plusargs=$$(echo $$run | tr , ' '); \
 	  log=$$(echo $$run | tr -d + | tr ,= __).log; \
@@ -145,11 +178,11 @@ define handshake_runs
 	done; \
 	if [ -n "$$failed" ]; then echo "$(3): FAIL in$$failed"; exit 1; fi; \
 	echo "$(3): PASS, $(words $(HANDSHAKE_RUNS)) runs, $$total_rounds rounds in core_control and" \
-	  "$$total_copies copies in config_registers checked"
+	  "$$total_copies copies in config_registers checked$(XCHECK_ON)"
 endef
 
 .PHONY: check-snapshot-handshake check-snapshot-handshake-bad
-check-snapshot-handshake:
+check-snapshot-handshake: $(XCHECK_SOURCES)
 	rm -rf $(HANDSHAKE_DIR)
 	mkdir -p $(HANDSHAKE_DIR)
 	@$(call handshake_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(HANDSHAKE_DIR),check-snapshot-handshake)
@@ -158,9 +191,9 @@ check-snapshot-handshake:
 define handshake_bad
 	rm -rf $(HANDSHAKE_BAD_DIR)/$(1)
 	mkdir -p $(HANDSHAKE_BAD_DIR)/$(1)
-	cp -r rtl $(HANDSHAKE_BAD_DIR)/$(1)/rtl
+	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(HANDSHAKE_BAD_DIR)/$(1)/rtl
 	patch -p1 -d $(HANDSHAKE_BAD_DIR)/$(1) < tests/cases/$(1).patch
-	@if ( $(call handshake_runs,$(addprefix $(HANDSHAKE_BAD_DIR)/$(1)/,$(XCHECK_RTL)),$(HANDSHAKE_BAD_DIR)/$(1),$@) ) \
+	@if ( $(call handshake_runs,$(addprefix $(HANDSHAKE_BAD_DIR)/$(1)/,$(XCHECK_RTL_COPY)),$(HANDSHAKE_BAD_DIR)/$(1),$@) ) \
 	    > $(HANDSHAKE_BAD_DIR)/$(1)/check.log 2>&1; then \
 	  cat $(HANDSHAKE_BAD_DIR)/$(1)/check.log; \
 	  echo "check-snapshot-handshake-bad: FAIL, $(1).patch passed"; exit 1; \
@@ -168,39 +201,40 @@ define handshake_bad
 	@cd $(HANDSHAKE_BAD_DIR)/$(1) && sed -n '/snapshot_handshake: $(2)/{p;q}' test_*.log
 	@cd $(HANDSHAKE_BAD_DIR)/$(1) && grep -c "snapshot_handshake: $(2)" test_*.log
 	@grep "^check-snapshot-handshake-bad: FAIL in" $(HANDSHAKE_BAD_DIR)/$(1)/check.log
-	@echo "check-snapshot-handshake-bad: PASS, $(1).patch was rejected"
+	@echo "check-snapshot-handshake-bad: PASS, $(1).patch was rejected$(XCHECK_ON)"
 endef
 
 # A core that loads the snapshot while the request is high, a register block that copies on the unsynchronized
 # acknowledge, and one that never requests, so that nothing is checked, must each fail
-check-snapshot-handshake-bad:
+check-snapshot-handshake-bad: $(XCHECK_SOURCES)
 	$(call handshake_bad,snapshot_core_load_while_requested,snapshot changed at a clk_core edge at which the acknowledge did not rise)
 	$(call handshake_bad,snapshot_register_copy_unsynchronized,snapshot copied at a clk_cfg edge other than the third)
 	$(call handshake_bad,snapshot_request_never_raised,config_registers saw no copy)
 
 
 # The window run across seeds, on Poppy and in Verilator
-# Each simulator runs the window run of design.json at simulator seeds 1 to 10 with its bench seed, and at bench
-# seeds 1 to 10 with simulator seed 1. Verilator runs the bench binary that the sign-off command builds for its
-# bench check, run here with --only design,bench into a folder of its own. Every run must print BENCH PASS and no
-# BENCH FAIL.
+# Each simulator runs the window run of the design description at simulator seeds 1 to 10 with its bench seed, and
+# at bench seeds 1 to 10 with simulator seed 1. Verilator runs the bench binary that the sign-off command builds for
+# its bench check, run here with --only design,bench into a folder of its own. Every run must print BENCH PASS and
+# no BENCH FAIL.
 WINDOW_SEEDS = 1 2 3 4 5 6 7 8 9 10
-WINDOW_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/window_seeds
-WINDOW_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)/window_seeds_bad
-WINDOW_RUN := $(shell python3 -c "import json; print(next(run for run in json.load(open('design.json'))['bench']['plusargs'] if run.startswith('+test=window ')))")
+WINDOW_DIR = $(XCHECK_OUT)/window_seeds
+WINDOW_BAD_DIR = $(XCHECK_OUT)/window_seeds_bad
+WINDOW_RUN := $(shell python3 -c "import json; print(next(run for run in json.load(open('$(XCHECK_DESIGN)'))['bench']['plusargs'] if run.startswith('+test=window ')))")
 WINDOW_BENCH_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(WINDOW_RUN)))
 WINDOW_BINARY = $(WINDOW_DIR)/verilator/bench/obj/bench
 WINDOW_PAIRS = $(sort $(foreach s,$(WINDOW_SEEDS),$(s):$(WINDOW_BENCH_SEED) 1:$(s)))
+WINDOW_JOBS ?= 8
 
-# Run the window run on Poppy for every pair of seeds, on the sources $(1), logs in $(2), eight at a time
+# Run the window run on Poppy for every pair of seeds, on the sources $(1), logs in $(2), WINDOW_JOBS at a time
 define window_poppy_runs
-	@[ -n "$(WINDOW_BENCH_SEED)" ] || { echo "check-window-seeds: FAIL, no window run in design.json"; exit 1; }
+	@[ -n "$(WINDOW_BENCH_SEED)" ] || { echo "check-window-seeds: FAIL, no window run in $(XCHECK_DESIGN)"; exit 1; }
 	@mkdir -p $(2) && cd $(2) && for pair in $(WINDOW_PAIRS); do \
 	  ( $(POPPY) sim -DFUNCTIONAL --timescale $(HANDSHAKE_TIMESCALE) $(1) \
 	      $(addprefix $(CURDIR)/,$(HANDSHAKE_BENCH)) $(XCHECK_MODELS) --top $(HANDSHAKE_TOP) --seed $${pair%:*} \
 	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
 	      > sim$${pair%:*}_bench$${pair#*:}.log 2>&1 ) & \
-	  while [ $$(jobs -r | wc -l) -ge 8 ]; do sleep 1; done; \
+	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
 endef
 
@@ -216,39 +250,71 @@ define window_judge
 	if [ $$runs -ne $(2) ]; then echo "$(3): FAIL, $$runs logs, not $(2)"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "$(3): FAIL in$$failed"; exit 1; fi; \
 	echo "$(3): PASS, window run at simulator seeds 1 to 10 (bench seed $(WINDOW_BENCH_SEED)) and bench seeds 1" \
-	  "to 10 (simulator seed 1), $$runs runs"
+	  "to 10 (simulator seed 1), $$runs runs$(XCHECK_ON)"
 endef
 
 .PHONY: check-window-seeds check-window-seeds-bad
 check-window-seeds: SHELL = /bin/bash
-check-window-seeds:
+check-window-seeds: $(XCHECK_SOURCES)
 	rm -rf $(WINDOW_DIR)
 	mkdir -p $(WINDOW_DIR)/verilator-runs
-	signoff run signoff/scan_integrator$(GRADE_SUFFIX).toml --only design,bench -j 8 --out $(WINDOW_DIR)/verilator \
+	signoff run $(WINDOW_SIGNOFF) --only design,bench -j $(WINDOW_JOBS) --out $(WINDOW_DIR)/verilator \
 	  > $(WINDOW_DIR)/verilator.log 2>&1 || { tail -5 $(WINDOW_DIR)/verilator.log; exit 1; }
 	@[ -x $(WINDOW_BINARY) ] || { echo "check-window-seeds: FAIL, no bench binary at $(WINDOW_BINARY)"; exit 1; }
 	$(call window_poppy_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(WINDOW_DIR)/poppy)
 	@for pair in $(WINDOW_PAIRS); do \
 	  $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
 	    > $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log 2>&1 & \
-	  while [ $$(jobs -r | wc -l) -ge 8 ]; do sleep 1; done; \
+	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
 	$(call window_judge,$(WINDOW_DIR)/poppy $(WINDOW_DIR)/verilator-runs,$(words $(WINDOW_PAIRS) $(WINDOW_PAIRS)),check-window-seeds)
 
 # The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy
 check-window-seeds-bad: SHELL = /bin/bash
-check-window-seeds-bad:
+check-window-seeds-bad: $(XCHECK_SOURCES)
 	rm -rf $(WINDOW_BAD_DIR)
 	mkdir -p $(WINDOW_BAD_DIR)
-	cp -r rtl $(WINDOW_BAD_DIR)/rtl
+	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(WINDOW_BAD_DIR)/rtl
 	patch -p1 -d $(WINDOW_BAD_DIR) < tests/cases/window_start_after_clear_edge.patch
-	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/,$(XCHECK_RTL)),$(WINDOW_BAD_DIR)/poppy)
+	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/,$(XCHECK_RTL_COPY)),$(WINDOW_BAD_DIR)/poppy)
 	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/poppy,$(words $(WINDOW_PAIRS)),check-window-seeds-bad) ) \
 	    > $(WINDOW_BAD_DIR)/check.log 2>&1; then \
 	  cat $(WINDOW_BAD_DIR)/check.log; echo "check-window-seeds-bad: FAIL, the late start passed"; exit 1; \
 	fi
 	@grep -m 3 "ERROR" $(WINDOW_BAD_DIR)/check.log
 	@echo "check-window-seeds-bad: PASS, the late start failed in $$(grep -o 'poppy/[^ ]*\.log' \
-	  $(WINDOW_BAD_DIR)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs"
+	  $(WINDOW_BAD_DIR)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs$(XCHECK_ON)"
+
+# The three RTL checks and their bad inputs on the FULL_ONLY RTL, each to its end, failing if one failed
+# A check passes when make exits 0 and its own log holds its PASS line.
+RTL_CHECKS = check-x-reset check-snapshot-handshake check-window-seeds
+RTL_CHECKS_FULL_ONLY_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/rtl_checks
+
+.PHONY: rtl-checks-full-only
+rtl-checks-full-only: SHELL = /bin/bash
+rtl-checks-full-only:
+	@rm -rf $(RTL_CHECKS_FULL_ONLY_DIR)
+	@mkdir -p $(RTL_CHECKS_FULL_ONLY_DIR)
+	@failed=""; \
+	for check in $(foreach check,$(RTL_CHECKS),$(check) $(check)-bad); do \
+	  echo "== $$check"; \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_SOURCE=full_only $$check 2>&1 \
+	    | tee $(RTL_CHECKS_FULL_ONLY_DIR)/$$check.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  if [ $$status -eq 0 ] && grep -q "^$$check: PASS" $(RTL_CHECKS_FULL_ONLY_DIR)/$$check.log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed="$$failed $$check"; \
+	  fi; \
+	  printf '%-30s %s %5d s  make exit %d\n' $$check $$verdict $$seconds $$status \
+	    >> $(RTL_CHECKS_FULL_ONLY_DIR)/verdicts.txt; \
+	done; \
+	echo "== verdicts, logs in $(RTL_CHECKS_FULL_ONLY_DIR)"; \
+	cat $(RTL_CHECKS_FULL_ONLY_DIR)/verdicts.txt; \
+	if [ -n "$$failed" ]; then echo "rtl-checks-full-only: FAIL:$$failed"; exit 1; fi; \
+	echo "rtl-checks-full-only: PASS, $(words $(RTL_CHECKS)) checks passed on the FULL_ONLY RTL and rejected their" \
+	  "bad inputs"
 
 .DEFAULT_GOAL := $(xcheck_default_goal)
