@@ -84,7 +84,8 @@ $(FLOW_RESULTS)/1_constraints.ok: $(FLOW_RESULTS)/1_synth.odb
 	touch $@
 
 # Stages, each restarting from the database that the one before saved
-.PHONY: flow-floorplan flow-macros flow-pdn flow-scan flow-global-place flow-place flow-cts flow-route flow-final \
+.PHONY: flow-floorplan flow-macros flow-pdn flow-scan flow-global-place flow-place flow-cts flow-global-route flow-route \
+  flow-final \
   flow-clean
 flow-floorplan: $(FLOW_RESULTS)/1_constraints.ok
 	$(FLOW) $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -106,6 +107,9 @@ flow-place: $(FLOW_RESULTS)/1_constraints.ok
 
 flow-cts: $(FLOW_RESULTS)/1_constraints.ok
 	$(FLOW) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+
+flow-global-route: $(FLOW_RESULTS)/1_constraints.ok
+	$(FLOW) $(FLOW_RESULTS)/5_1_grt.odb
 
 flow-route: $(FLOW_RESULTS)/1_constraints.ok
 	$(FLOW) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc

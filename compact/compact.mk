@@ -44,6 +44,7 @@ signoff-compact: flow-final flow-image-routed compact-start
 	signoff run signoff/scan_integrator_compact.toml -j 12 --out build/signoff/scan_integrator_compact \
 	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory compact-checks compact-checks-bad
+	$(MAKE) --no-print-directory rtl-checks-full-only
 	$(MAKE) --no-print-directory check-floorplan-compact check-floorplan-compact-bad \
 	  COMPACT_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def COMPACT_BASE_DEF=$(COMPACT_START_DEF)
 	$(MAKE) --no-print-directory timing-figures REVISION=compact
