@@ -183,8 +183,32 @@ signoff:
 	  echo "== sign-off with GRADE=$$grade"; \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-$$grade || failed="$$failed $$grade"; \
 	done; \
+	if [ "$(SIGNOFF_GRADES)" = "137 160 compact" ]; then \
+	  $(MAKE) --no-print-directory compare-released-defs compare-released-defs-bad || failed="$$failed released-defs"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL with GRADE=$$failed"; exit 1; fi; \
 	echo "signoff: PASS with GRADE=$(SIGNOFF_GRADES)"
+
+# The six layouts of release 1.4 must come out byte for byte as released: no file that they read may change
+RELEASED_DEFS = runs/release-1.4-defs.sha256
+
+.PHONY: compare-released-defs compare-released-defs-bad
+compare-released-defs:
+	sha256sum --check --strict $(RELEASED_DEFS)
+	@echo "compare-released-defs: PASS, the six DEFs equal release 1.4's"
+
+# A list with one DEF's hash changed must fail
+compare-released-defs-bad:
+	@mkdir -p build/released_defs_bad
+	sed '1s/^118c4ecd/118c4ecc/' $(RELEASED_DEFS) > build/released_defs_bad/defs.sha256
+	@if cmp -s $(RELEASED_DEFS) build/released_defs_bad/defs.sha256; then \
+	  echo "compare-released-defs-bad: FAIL, the edit changed nothing"; exit 1; \
+	fi
+	@if sha256sum --check --strict build/released_defs_bad/defs.sha256 > build/released_defs_bad/check.log 2>&1; then \
+	  echo "compare-released-defs-bad: FAIL, the changed hash passed"; exit 1; \
+	fi
+	@grep "base/6_final.def: FAILED" build/released_defs_bad/check.log
+	@echo "compare-released-defs-bad: PASS, the changed hash was rejected"
 
 signoff-137: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)

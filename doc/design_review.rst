@@ -532,3 +532,110 @@ the spare cells, before the change list was written.
      - ``SIGNOFF PASS`` of each revision (run 31); the spare check passing on
        each and failing on a plan without a used spare
        (``make check-spare-cells-metal-bad``)
+
+Review of the compact derivative
+--------------------------------
+
+The rows come from the review of the plan for ``scan_integrator_compact``,
+the block in the next chip's narrower slot, and from the review of the power
+figure that applies to it (P1, P2 and P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The released pin script centres ``cell_*`` on the north channel and
+       ``hist_*`` and ``res_*`` on the south channel of the west macro block,
+       and stops unless it finds exactly two channels, so any new macro
+       arrangement moves or loses the west and east pins; the SRAM register
+       and spare scripts take only MX as pins up.
+     - High
+     - The compact has a pin script of its own (``compact/flow/pins.tcl``)
+       that places the west and east pins from a table written from the
+       base's routed DEF, and a macro script of its own. It uses only R0 and
+       MX, for which the released SRAM register and spare scripts put the
+       registers and the strip on the pin side, and its macro script stops on
+       any other orientation. No SRAM row reaches the west or east edge.
+     - ``make check-floorplan-compact`` on the placed compact in CI and on the
+       routed one against the released base DEF in the sign-off (runs 34 and
+       35); ``make check-floorplan-compact-bad``, which rejects a west pin
+       moved one track and an SRAM moved onto the ``cell_*`` band;
+       ``make compare-compact-views compare-compact-views-bad`` on the LEF
+   * - C2
+     - The base's layout stamp covers every file in ``flow/`` but the
+       grade's settings, so replacing ``macros.tcl`` or ``pins.tcl``, or
+       adding files there, reruns the released layouts with changed scripts.
+     - High
+     - The compact's settings and scripts are in ``compact/flow``, which only
+       ``GRADE=compact`` reads; ``flow/``, ``rtl/`` and the released
+       constraints are unchanged. The compact's constraints in
+       ``constraints/compact`` read the released ones.
+     - The release run's DEF comparison: the six released DEFs equal release
+       1.4's SHA-256 (run 35)
+   * - C3
+     - Channel capacity was counted on all four routing layers, but only
+       Metal2 and Metal4 run vertically; a 150 um spine holds about 420
+       vertical tracks against some 217 crossing nets plus the spine's own
+       logic.
+     - High
+     - Capacity per direction at the flow's layer adjustments, with Metal5
+       alone over the SRAMs, against the base's net counts
+       (``scripts/report/compact_channels.py``; Scan integrator
+       specification, Compact derivative). Three columns of SRAMs between
+       two logic columns of 410 and 180 um, chosen at placement and global
+       route over a single column and an east passage.
+     - Run 32 (four arrangements at placement and global route); run 33 (19
+       tracks over at global route, 0 routing violations)
+   * - C4
+     - CI took 27 minutes in release 1.4 against a 20-minute aim, and a copy
+       of the grade's leg would add about 8.
+     - Medium
+     - The compact's design and bench are the base-metal revision's and run
+       once; a check holds the two design descriptions equal but for the flow.
+       Flows that need no later stage stop at global placement, and
+       independent legs run side by side on pinned threads.
+     - CI's time in the release notes
+   * - C5
+     - The first form of the plan gave 305 um of the row to a new neighbor
+       yet kept both neighbors abutting, so one side's ports would cross
+       305 um of wire outside the block.
+     - Medium
+     - The neighbors move with the block's edges and abut as before, so the
+       port budgets stay the block's.
+     - Scan integrator specification, Compact derivative; the compact's
+       limits keep the block's port budgets
+   * - P1
+     - The power figure charges an idle register's clock pin twice (the
+       cell Liberty's state-dependent groups and its default group) and
+       prices an SRAM's read enable and memory enable, one net, as
+       independent signals.
+     - High
+     - Both confirmed by reading the cell and SRAM Liberty, the activity and
+       the per-instance power report of run 31; the write enables are priced
+       the same way. The integration notes give the limits, the charged and
+       repriced terms, and no corrected total.
+     - Scan integrator integration notes, Power figure: modelling limits
+   * - P2
+     - The ``FULL_ONLY`` patch edits the lines that a derivative would
+       change, and its make step fails on any reject; the bench can't set
+       parameters.
+     - High
+     - The compact changes no RTL: it is built from copies, the released RTL
+       with the ``FULL_ONLY`` patch, and its netlist is the base-metal
+       revision's. The RTL-level own checks run on those copies
+       (``make rtl-checks-full-only``).
+     - Sign-off of ``scan_integrator_compact`` with equivalence and RTL match
+       against the patched RTL and the patched bench (runs 34 and 35)
+   * - P5
+     - CI took 27 minutes against a 20-minute aim; a derivative's flow
+       through placement adds about 8.
+     - Medium
+     - The compact's CI leg shares the patched synthesis and places once,
+       beside the other flows.
+     - CI's time in the release notes

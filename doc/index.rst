@@ -9,6 +9,7 @@ in IHP SG13G2.
    :maxdepth: 2
 
    spec
+   compact_channels
    interface
    integration
    release_notes

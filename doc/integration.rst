@@ -290,7 +290,195 @@ measured from its TopMetal1 pins with ideal supplies on them, is 0.06%
 (0.8 mV) at 45.5 mW in the workload of its testbench, in the sign-off of
 release 1.3 (run 24, see the release notes). Drops add through a hierarchy, so the
 drop of your grid down to the block's pins must stay within 1.92% of the
-supply, less any margin that you keep.
+supply, less any margin that you keep. The power figures of these notes
+carry the modelling limits of the next section.
+
+Power figure: modelling limits
+------------------------------
+
+The block's power figure is 45.5 mW at 137.5 MHz and 52.8 mW for the
+160 MHz grade. It is the sum of the sign-off's per-instance power report in
+release 1.4's release run (run 31), at the typical corner (1.20 V, 25 C) and
+with the activity of the testbench workload. The report prices every cell
+from its Liberty internal-power groups. Where a pin has several groups with
+``when`` conditions, each group is weighted by the probability of its
+condition, computed from the annotated duty of each pin on its own. Two
+consequences of that weighting were confirmed for the base layout and then
+recomputed for the 160 MHz grade. They pull the figure in opposite
+directions by similar amounts.
+
+For the base layout, the following were read: the per-instance report
+(``power/instances.tsv``) and the script that wrote it, the activity
+annotation (``activity/activity.tcl``), the cell Liberty that the run read,
+the run's copy of the SRAM Liberty (``power/macro0.lib``), the routed netlist
+and the clock-pin slews of the typical-corner timing facts
+(``timing/func/typ_1p20V_25C/sta.tsv``). The cell Liberty is the typical
+1.20 V, 25 C file in the flow platform, revision 0.1.3. The kit's own
+revision 0.1.4 has the same internal-power groups on the flip-flop's clock
+pin. The run's SRAM Liberty differs from the kit's typical file only in two
+``timing_type`` lines. Liberty internal energies are in pJ per transition.
+The report averages the rise and fall energies of a group and multiplies
+them by the pin's transition density.
+
+Register clock pins
+~~~~~~~~~~~~~~~~~~~
+
+Every register is a scan flip-flop (``sg13g2_sdfrbpq_1`` or ``_2``, 4,341 in
+all). Its CLK pin carries seven internal-power groups with a ``when``
+condition and one default group without. For a register that holds its
+data, the weights of the seven conditions add up to one. The default group is meant for the states that no condition
+covers, but the report adds it at full weight on top of the others. A
+register whose data never moves is therefore charged for two clock pins.
+
+In the workload, ``u_core_control.clear_done[0]`` never toggles D, Q, SCD or
+SCE. RESET_B is high for 0.997035 of the time (``activity.tcl`` lines
+91113-91118). The clock toggles at 275.103 M transitions/s, and the slews at
+the pin are 77.365 ps rising and 62.460 ps falling (``sta.tsv`` line 32802).
+With these numbers the groups of ``sg13g2_sdfrbpq_1`` in
+``sg13g2_stdcell_typ_1p20V_25C.lib`` (cell at line 30304, CLK at line 30698)
+give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 14 20
+
+   * - CLK group (Liberty lines)
+     - Energy, mean of rise and fall
+     - Weight
+     - Power
+     - Note
+   * - ``(!D * RESET_B * !SCE * !Q)`` (30811-30825)
+     - 10.520 fJ
+     - 0.997035
+     - 2.8855 uW
+     - the register's state
+   * - ``(!RESET_B * !Q)`` (30796-30810)
+     - 10.008 fJ
+     - 0.002965
+     - 0.0082 uW
+     - in reset
+   * - default, no ``when`` (30826-30839)
+     - 10.699 fJ
+     - 1
+     - 2.9433 uW
+     - no uncovered state occurs
+   * - Sum
+     -
+     -
+     - 5.8369 uW
+     -
+
+The report charges this instance 5.836945 uW of internal power
+(``instances.tsv`` line 115963), which equals the sum to seven digits. The
+conditional groups alone give 2.894 uW. The match is not a coincidence of
+this one register. Each of the 683 registers whose D, Q, SCD and SCE never
+toggle is charged exactly the same sum. Over all 4,341 registers the clock
+pins are charged 11.75 mW. With the default group weighted only by the
+probability of the states that no condition covers, they come to 6.98 mW.
+D, SCD and SCE of the same flip-flops also pair a default group with
+conditional ones. They were not repriced because the run's reports hold no
+slews for those pins.
+
+SRAM enables
+~~~~~~~~~~~~
+
+Every SRAM reads through port B and writes through port A. B_MEN and B_REN
+are on one net, and so are A_MEN and A_WEN. B_WEN and A_REN are held low. In
+one macro of each layout, B_REN is taken from a hold buffer on the B_MEN net
+(``hold13644`` for ``g_age[1].g_bank[0]`` in the base layout), which leaves
+it the same signal. The SRAM Liberty prices each clock edge by the state of
+the enables (``macro0.lib``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 16
+
+   * - Condition (Liberty lines)
+     - Rise energy
+     - Fall energy
+   * - ``B_MEN & !B_WEN & B_REN``, read (2030-2038)
+     - 14.1920 pJ
+     - 0
+   * - ``!B_MEN & !B_WEN & B_REN`` (2039-2047)
+     - 0.2984 pJ
+     - 0
+   * - ``A_MEN & A_WEN & !A_REN``, write (651-659)
+     - 18.4562 pJ
+     - 0
+   * - ``!A_MEN & A_WEN & !A_REN`` (642-650)
+     - 0.4920 pJ
+     - 0
+
+The report weights each condition by the product of the pins' duties, as if
+the two enables were independent. For ``g_age[0].g_bank[0]``, B_MEN and
+B_REN both have a duty of 0.801212 (``activity.tcl`` lines 107612-107613),
+and A_MEN and A_WEN both have 0.069579 (lines 107506 and 107508):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Condition
+     - Weight in the report
+     - Weight for one net
+   * - read
+     - 0.641941
+     - 0.801212
+   * - ``!B_MEN & B_REN``
+     - 0.159271
+     - 0
+   * - write
+     - 0.004841
+     - 0.069579
+   * - ``!A_MEN & A_WEN``
+     - 0.064738
+     - 0
+
+With the report's weights, these groups and the small pin groups reproduce
+the macro's internal power in the report (1.2824 mW, ``instances.tsv`` line
+118985). The same holds for all twelve macros. With the weights for one net,
+the macro comes to 1.7467 mW. Reads are underpriced by a fifth and writes by
+a factor of about 14.
+
+Effect on the figure
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Run 31
+     - 137.5 MHz
+     - 160 MHz
+   * - Release figure, sum of the per-instance report
+     - 45.50 mW
+     - 52.78 mW
+   * - Register clock pins, as charged
+     - 11.75 mW
+     - 13.65 mW
+   * - Register clock pins, default group for uncovered states only
+     - 6.98 mW
+     - 8.11 mW
+   * - Twelve SRAMs, internal, as charged
+     - 14.62 mW
+     - 17.01 mW
+   * - Twelve SRAMs, internal, enables as one signal
+     - 20.47 mW
+     - 23.81 mW
+
+The repriced rows were recomputed by hand from the Liberty tables, the run's
+activity annotation and its clock-pin slews. Each layout's charged rows were
+reproduced exactly first. No corrected total is given, because the
+flip-flops' D, SCD and SCE pins have not been repriced.
+
+Treat 45.5 mW and 52.8 mW as typical-corner estimates for the testbench
+workload only. They are not bounds. The two errors nearly cancel in this
+workload, but the SRAM term grows with the read and write duty and the
+register term grows with the number of clocked registers, so the balance
+will be different in your traffic. A power target, or a supply or thermal
+budget that must hold, needs a figure that prices both correctly. That means
+the SRAM enables treated as one signal, and each register's default group
+charged only for the states that its conditions leave out.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -1258,3 +1258,268 @@ a register or a port cycle:
   registers load only a written beat. The port compare that decides a write
   then goes to register data inputs instead of the gate's enable, whose
   clock arrives about 0.9 ns before the registers'.
+
+Compact derivative
+------------------
+
+``scan_integrator_compact`` is the 137.5 MHz block, with ``CONTROL.FULL_ONLY``
+(Metal-only revisions), laid out again for the next chip's slot of 1,870.08 by
+1,099.98 um, 304.80 um narrower than the base. The neighbors move with the
+block's edges and abut it on the west and east at the same heights as before,
+so the west and east pins, the port budgets and the port cycles stay those of
+the block. Its netlist is the base-metal revision's: the released RTL with the
+``FULL_ONLY`` patch, synthesized once at 137.5 MHz. It is held from the start
+to the ECO revision's bars: 60 ps of hold uncertainty and 0.9 ns of maximum
+transition (``constraints/compact``), hold buffers within 8% of the cell area.
+Its layout settings are files of its own in ``compact/flow``, which include
+the block's settings and override the outline, the macro placement and the
+pins, so that no file that a released layout reads changes.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Die
+     - 1,870.08 by 1,099.98 um
+   * - Core, 3,854 sites of 0.48 um by 285 rows of 3.78 um, with the base's
+       margins of 10.08 um at the sides and 11.34 um at top and bottom
+     - 1,849.92 by 1,077.30 um, 1,992,919 um2
+   * - SRAMs, 12 x 419.95 x 136.97 um
+     - 690,247 um2
+   * - Standard cells with the spares, the base's sign-off run
+     - 528,170 um2
+   * - Utilization, cells and SRAMs over the core
+     - 61.1%, against 52.5% in the base
+
+The same cells fill about 40% of the core outside the SRAMs and their halos,
+against about 34% in the base. The routed compact's own figures, with and
+without the spares, are in the run record Compact floorplan.
+
+Arrangement
+~~~~~~~~~~~
+
+The base's macro rows, two SRAMs side by side on each side, would leave a
+spine of 170 um, and every net that joins the two channels would cross it.
+The SRAMs therefore stand in three abutted columns of four, one column for
+each age, between a west logic column of 410 um and an east logic column of
+180 um. Rows hold banks: bank 0 on the south edge of the core with its pins
+up, banks 1 and 2 back to back in the middle with their pins down and up and
+one row of 3.78 um between them, as in the base, and bank 3 on the north edge
+with its pins down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 24 12 12 12
+
+   * - Row
+     - y (um)
+     - Orientation
+     - Pins face
+     - Age 1, x (um)
+     - Age 2, x (um)
+     - Age 3, x (um)
+   * - Bank 3
+     - 951.67
+     - R0
+     - north channel
+     - 420.15
+     - 840.10
+     - 1,260.05
+   * - Bank 2
+     - 552.77
+     - MX
+     - north channel
+     - 420.15
+     - 840.10
+     - 1,260.05
+   * - Bank 1
+     - 412.02
+     - R0
+     - south channel
+     - 420.15
+     - 840.10
+     - 1,260.05
+   * - Bank 0
+     - 11.34
+     - MX
+     - south channel
+     - 420.15
+     - 840.10
+     - 1,260.05
+
+The south channel runs from y 148.31 to 412.02 um (263.71 um) and the north
+channel from 689.74 to 951.67 um (261.93 um). The west logic column spans x
+10.08 to 420.15 um and the east one x 1,680.00 to 1,860.00 um. The halos are
+the base's, 10 um in x and 5 um in y. Only R0 and MX are used, the two
+orientations for which the block's SRAM register and spare scripts place the
+registers and the spare strip on the pin side; the compact's macro script
+stops on any other.
+
+.. code-block:: text
+
+       north: cfg_, clocks, resets, test (over the west logic column)
+      +-----------+---------------------------------------+----------+
+      |           |  [a1 b3]  [a2 b3]  [a3 b3]  R0        |          |
+   cell_  west    |  north channel: banks 2 and 3         |   east   |
+      |   logic   |  [a1 b2]  [a2 b2]  [a3 b2]  MX        |   logic  |
+      |   column  |  [a1 b1]  [a2 b1]  [a3 b1]  R0        |   column |
+   hist_  410 um  |  south channel: banks 0 and 1         |   180 um res_
+      |           |  [a1 b0]  [a2 b0]  [a3 b0]  MX        |          |
+      +-----------+---------------------------------------+----------+
+       south: no pins
+
+The arrangement follows the data flow from west to east, as the base's does.
+The ``cell_*`` and ``hist_*`` pins enter the front end in the west logic
+column: cell ingress, the read scheduler, the history writer, core control
+and the configuration registers under the north pins. The front end drives
+the write port of every bank and the read address and enables of port B, so
+these nets leave the west column into the west mouth of each channel. Each
+bank's read data (16 bits) enters its read data register beside the pins and
+runs east to the back end, the crossbar, decay slots, lane sums and compare
+tree, whose results leave on ``res_*`` at the east edge. Nothing crosses an
+SRAM vertically, so the two channels meet only in the two logic columns, and
+logic that combines banks of both channels, the crossbar and the decay slots
+above all, must sit at a column or carry its nets through one. No SRAM row
+reaches the west or the east edge, so every pin band faces a logic column.
+
+Why not one logic column: with all of the 590 um west of the SRAMs and the
+columns flush with the east edge, the placer drew the back end east towards
+the ``res_*`` pins into the far ends of both channels, and joined them along
+the 10 um margin at the east edge, where the trial global route of the
+placement overflowed by 692 vertical tracks (run record Compact floorplan).
+The east logic column gives those joins a way across.
+
+Channel capacity
+~~~~~~~~~~~~~~~~
+
+Capacity is counted per direction from the routing layers of that direction
+at the flow's global routing adjustments (``flow/routing_layers.tcl``). A
+horizontal track counts 0.50 on Metal3 and 0.85 on Metal5 at 0.42 um pitch,
+3.21 tracks per um; a vertical track counts 0.50 on Metal2 and 0.85 on
+Metal4 at 0.48 um pitch, 2.81 tracks per um. Over an SRAM only Metal5 is
+free, less the Metal5 supply straps (about 57 of the 327 tracks over an SRAM
+row), and no vertical track crosses one. Demand is counted in nets from the
+base's routed DEF (SHA-256 ``118c4ecd``): each SRAM has 52 signal nets, 26 of
+port A, 10 of read address and enables and 16 of read data, and the base has
+216 nets with a pin in each of its two channels. A channel mouth is a
+vertical cut where a channel opens into a logic column; a logic column cut is
+a horizontal cut across the column between the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 14 11 11
+
+   * - Cut
+     - Capacity (tracks)
+     - Metal5 over SRAMs
+     - Demand (nets)
+     - Ratio
+     - Ratio with Metal5
+   * - South channel, west mouth
+     - 846
+     - 461
+     - 217 + 91 ``hist_*``
+     - 0.36
+     - 0.24
+   * - South channel, east mouth
+     - 846
+     - 461
+     - 96 + 58 ``res_*``
+     - 0.18
+     - 0.12
+   * - North channel, west mouth
+     - 841
+     - 457
+     - 216 + 42 ``cell_*``
+     - 0.31
+     - 0.20
+   * - North channel, east mouth
+     - 841
+     - 457
+     - 96
+     - 0.11
+     - 0.07
+   * - West logic column
+     - 1,154
+     -
+     - 216
+     - 0.19
+     -
+   * - East logic column
+     - 506
+     -
+     - 216
+     - 0.43
+     -
+   * - Base spine between its channels
+     - 1,336
+     -
+     - 216
+     - 0.16
+     -
+
+The model counts nets, not wires: the wiring of the cells that sit inside a
+channel or a column is what the layer adjustments keep room for. In the base,
+routed wires cross the mouths with 2.30 nets for every modelled net and the
+spine with 2.25. Scaled by these, the tightest cut is the east logic column,
+about 0.96 were every join of the channels to cross it, against 0.42 for the
+west column; the tightest mouth is the south channel's west mouth, at 0.54.
+The east column is therefore held to the joins of the back end, and its
+width was chosen at placement and global route (run record Compact
+floorplan). The full table, with every mouth of the base, is Compact channel
+capacity, which ``scripts/report/compact_channels.py`` generates from the two
+DEFs.
+
+Pins
+~~~~
+
+Every west and east pin keeps the layer (Metal3), the size and the height that
+it has in the base's routed DEF, and an east pin keeps its distance from the
+east edge: ``cell_*`` at 892 to 961 um, ``hist_*`` at 239 to 390 um and
+``res_*`` at 267 to 363 um from the bottom edge. They are placed from a table
+that ``compact/edge_pins.py`` writes from the released base DEF, whose SHA-256
+it records, not by a channel rule. The north pins keep their layer (Metal2),
+order and pitch by the base's rule: the register interface, the two clocks at
+the center, then the resets and test ports, centred over the logic column that
+holds the register interface. In the base that is the spine, whose centre is
+the core's; here it is the west logic column, centred at x 210.11 um. The
+compact's pin order equals the base's, and the floorplan check holds the west
+and east shapes to the base's DEF.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's (``flow/pdn.tcl``): Metal1 rails on every row,
+TopMetal1 straps of 3.2 um at a pitch of 75.6 um up the die, which are the
+block's supply pins, and Metal5 straps of 2 um across each SRAM's Metal4
+supply pins, a VDD and VSS pair every 30 um, joined to TopMetal1. The
+narrower die has 24 VDD and 25 VSS straps on TopMetal1 instead of 28 and 29. TopMetal2
+stays free.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins sit over the west logic column, so the tree's root is at the
+front end and its leaves reach across the channels to the east column, about
+1,700 um. The tree is the block's: leaves of at most eight sinks, and the
+SRAM clock pins hung on an earlier point of the tree to run 0.35 ns ahead of
+the ``clk_core`` registers (SRAM timing), within 0.03 ns. Placed in the
+flow, the SRAM clock pins came 0.282 to 0.375 ns early at the slow corner,
+with 0.168 ns of register skew and at most 1.357 ns of insertion delay, within
+the 0.6 ns and 3.0 ns limits; the sign-off figures are in Compact floorplan.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups are the block's (``flow/spares.tcl``): one in every 150 um
+tile of the core that is a quarter or more free of macros and halos, which
+here means every tile of the two logic columns and the two channels,
+alternating logic and register groups; one beside each bank's read registers;
+and one by each port group. The compact has 92 groups and 1,012 spare cells
+(11,177 um2), against 89 groups and 979 cells in the base: the base's wide
+macro blocks leave more tiles less than a quarter free.
