@@ -287,6 +287,27 @@ check-window-seeds-bad: $(XCHECK_SOURCES)
 
 # The three RTL checks and their bad inputs on the FULL_ONLY RTL, each to its end, failing if one failed
 # A check passes when make exits 0 and its own log holds its PASS line.
+# The FULL_ONLY RTL with CONTROL.FULL_ONLY off the register reset must fail: the bench reads CONTROL before its
+# first write
+XCHECK_FULL_ONLY_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/x_reset_full_only_bad
+XCHECK_FULL_ONLY_BAD_PATCH = $(CURDIR)/tests/cases/x_reset_full_only_unreset.patch
+
+.PHONY: check-x-reset-full-only-bad
+check-x-reset-full-only-bad: full-only-sources
+	rm -rf $(XCHECK_FULL_ONLY_BAD_DIR)
+	mkdir -p $(XCHECK_FULL_ONLY_BAD_DIR)
+	cp -r build/full_only/rtl $(XCHECK_FULL_ONLY_BAD_DIR)/rtl
+	patch -p1 -d $(XCHECK_FULL_ONLY_BAD_DIR) < $(XCHECK_FULL_ONLY_BAD_PATCH)
+	@if ( $(call xcheck_run,$(addprefix $(XCHECK_FULL_ONLY_BAD_DIR)/,$(patsubst build/full_only/%,%,$(shell \
+	    python3 -c "import json; print(' '.join(json.load(open('design_metal.json'))['files']))"))),,$(XCHECK_FULL_ONLY_BAD_DIR),$@) ) \
+	    > $(XCHECK_FULL_ONLY_BAD_DIR)/check.log 2>&1; then \
+	  cat $(XCHECK_FULL_ONLY_BAD_DIR)/check.log; \
+	  echo "$@: FAIL, the RTL without the FULL_ONLY reset passed"; exit 1; \
+	fi
+	@grep -m 1 "CONTROL reads .* with unknown bits" $(XCHECK_FULL_ONLY_BAD_DIR)/sim.log
+	@grep -m 1 "^x_after_reset: FAIL\|FAIL, [0-9]* unknown" $(XCHECK_FULL_ONLY_BAD_DIR)/sim.log
+	@echo "$@: PASS, the FULL_ONLY RTL without the FULL_ONLY reset was rejected"
+
 RTL_CHECKS = check-x-reset check-snapshot-handshake check-window-seeds
 RTL_CHECKS_FULL_ONLY_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/rtl_checks
 
@@ -296,7 +317,7 @@ rtl-checks-full-only:
 	@rm -rf $(RTL_CHECKS_FULL_ONLY_DIR)
 	@mkdir -p $(RTL_CHECKS_FULL_ONLY_DIR)
 	@failed=""; \
-	for check in $(foreach check,$(RTL_CHECKS),$(check) $(check)-bad); do \
+	for check in $(foreach check,$(RTL_CHECKS),$(check) $(check)-bad) check-x-reset-full-only-bad; do \
 	  echo "== $$check"; \
 	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_SOURCE=full_only $$check 2>&1 \

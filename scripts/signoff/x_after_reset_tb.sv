@@ -224,8 +224,17 @@ module x_after_reset_tb;
     phase = "after release";
     $display("x_after_reset: resets released, running %0d clk_core cycles", RUN_CYCLES);
 
-    // Enable the block part way, so that the ready outputs also move
+    // Read CONTROL before any write: every bit comes from a reset, so none may be unknown
     core_cycles(ENABLE_CYCLE);
+    phase = "control read";
+    register_read(12'h000, status);
+    $display("x_after_reset: CONTROL reads %h before the first write", status);
+    if ($isunknown(status)) begin
+      $display("x_after_reset: CONTROL reads %h before the first write, with unknown bits", status);
+      faults++;
+    end
+
+    // Enable the block part way, so that the ready outputs also move
     phase = "enable";
     register_write(12'h000, 32'h0000_0031);
     register_read(12'h004, status);
