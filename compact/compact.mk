@@ -43,7 +43,7 @@ compact-checks compact-checks-bad:
 signoff-compact: flow-final flow-image-routed compact-start
 	signoff run signoff/scan_integrator_compact.toml -j 12 --out build/signoff/scan_integrator_compact \
 	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
-	$(MAKE) --no-print-directory compact-checks compact-checks-bad
+	$(MAKE) --no-print-directory compact-checks compact-checks-bad check-spare-cells-compact-bad
 	$(MAKE) --no-print-directory rtl-checks-full-only
 	$(MAKE) --no-print-directory check-floorplan-compact check-floorplan-compact-bad \
 	  COMPACT_LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def COMPACT_BASE_DEF=$(COMPACT_START_DEF)
@@ -62,6 +62,27 @@ COMPACT_SIZE_UM = 1870.08 1099.98
 compact_views = $(PYTHON) scripts/compare_derivative_views.py --size $(COMPACT_SIZE_UM) \
   $(BASE_HANDOFF)/scan_integrator.lef $(1) $(BASE_HANDOFF)/scan_integrator.pin_order.txt \
   $(HANDOFF_DIR)/scan_integrator.pin_order.txt
+
+# The spare check on two bad copies of the routed compact: the logic group of a tile that the flow's sampled rule
+# keeps, at the top of the north channel, taken out; and a spare register's scan data through one inverter
+COMPACT_SPARE_BAD_DIR = $(CURDIR)/build/owncheck_compact/spare_cells_bad
+compact_spare_case = \
+	sed -f tests/cases/$(1).sed $(FINAL_DEF) > $(COMPACT_SPARE_BAD_DIR)/$(1).def; \
+	if cmp -s $(FINAL_DEF) $(COMPACT_SPARE_BAD_DIR)/$(1).def; then \
+	  echo "check-spare-cells-compact-bad: FAIL, $(1).sed changed nothing"; exit 1; \
+	fi; \
+	if LAYOUT_DEF=$(COMPACT_SPARE_BAD_DIR)/$(1).def $(spare_check) > $(COMPACT_SPARE_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "check-spare-cells-compact-bad: FAIL, $(1).sed passed"; exit 1; \
+	fi; \
+	grep "$(2)" $(COMPACT_SPARE_BAD_DIR)/$(1).log && echo "check-spare-cells-compact-bad: $(1).sed rejected"
+
+.PHONY: check-spare-cells-compact-bad
+check-spare-cells-compact-bad:
+	$(if $(GRADE_COMPACT),,$(error $@ is a target of GRADE=compact))
+	@mkdir -p $(COMPACT_SPARE_BAD_DIR)
+	@$(call compact_spare_case,compact_spare_missing_edge_tile,FAIL count: tile group t0406 (logic) missing)
+	@$(call compact_spare_case,compact_spare_inverted_scan,FAIL outputs: spare_t1100_flop/Q reaches .*inverted)
+	@echo "check-spare-cells-compact-bad: PASS, both copies were rejected"
 
 .PHONY: compare-compact-views compare-compact-views-bad
 compare-compact-views:

@@ -109,35 +109,6 @@ proc net_driver {net} {
   return ""
 }
 
-# Exact area of the union of boxes within a clip box
-proc covered_area {boxes clip} {
-  lassign $clip clip_left clip_bottom clip_right clip_top
-  set xs [list $clip_left $clip_right]
-  set ys [list $clip_bottom $clip_top]
-  foreach box $boxes {
-    lassign $box left bottom right top
-    lappend xs [expr {min(max($left, $clip_left), $clip_right)}] [expr {min(max($right, $clip_left), $clip_right)}]
-    lappend ys [expr {min(max($bottom, $clip_bottom), $clip_top)}] [expr {min(max($top, $clip_bottom), $clip_top)}]
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set area 0.0
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-      foreach box $boxes {
-        lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-          set area [expr {$area + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
-          break
-        }
-      }
-    }
-  }
-  return $area
-}
-
 # Collect the spare cells by group and kind
 set spares {}
 set spare_cells {}
@@ -399,6 +370,37 @@ foreach macro $macros {
   dict set srams a[expr {$age + 1}]b$bank [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $edge]
 }
 
+# Free share of a tile as the layout flow measures it: points on a 10 um grid over the whole tile, a point free
+# when it lies in the core and outside every macro with its halo. An exact area gives another answer for a tile
+# near a quarter, such as the compact's row of tiles across the top of its north channel (23.6% by area, 4 of 15
+# sample rows free).
+proc free_samples {boxes tile_box tile core_right core_top} {
+  lassign $tile_box left bottom
+  set step [ord::microns_to_dbu 10]
+  set samples 0
+  set free 0
+  for {set x [expr {$left + $step / 2}]} {$x < $left + $tile} {incr x $step} {
+    for {set y [expr {$bottom + $step / 2}]} {$y < $bottom + $tile} {incr y $step} {
+      incr samples
+      if {$x >= $core_right || $y >= $core_top} {
+        continue
+      }
+      set inside 0
+      foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        if {$x >= $box_left && $x < $box_right && $y >= $box_bottom && $y < $box_top} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr free
+      }
+    }
+  }
+  return [list $free $samples]
+}
+
 # Expected groups: tiles a quarter or more free of macros and halos, one per SRAM, one per port prefix
 set core [$block getCoreArea]
 set columns [expr {([$core xMax] - [$core xMin] + $tile - 1) / $tile}]
@@ -410,9 +412,8 @@ for {set row 0} {$row < $rows} {incr row} {
     set bottom [expr {[$core yMin] + $row * $tile}]
     set right [expr {min($left + $tile, [$core xMax])}]
     set top [expr {min($bottom + $tile, [$core yMax])}]
-    set covered [covered_area $keepouts [list $left $bottom $right $top]]
-    set free [expr {double($right - $left) * ($top - $bottom) - $covered}]
-    if {4.0 * $free >= double($tile) * $tile} {
+    lassign [free_samples $keepouts [list $left $bottom] $tile [$core xMax] [$core yMax]] free samples
+    if {4 * $free >= $samples} {
       set type [expr {($row + $column) % 2 ? "register" : "logic"}]
       dict set expected [format t%02d%02d $column $row] [list tile $type [list $left $bottom $right $top]]
     }
@@ -688,26 +689,33 @@ puts "  $tied_pins tied inputs checked"
 
 # Loads of a register output that are no scan input
 # A scan output may pass buffers, hold buffers included, on its way to a scan input or a scan-out port.
-proc scan_path_problems {net start depth} {
+# Loads of a spare register's output that are not scan inputs, through the buffers and inverter pairs that repair
+# puts on a long scan connection; a scan input reached through an odd number of inverters is a problem too
+proc scan_path_problems {net start depth {inverted 0}} {
   set problems {}
   foreach bterm [$net getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      lappend problems "port [$bterm getName]"
+    if {![string match scan_out* [$bterm getName]] || $inverted} {
+      lappend problems "port [$bterm getName][expr {$inverted ? ", inverted" : ""}]"
     }
   }
   foreach load [net_loads $net $start] {
     set inst [$load getInst]
     set pin [[$load getMTerm] getName]
     if {$pin eq "SCD"} {
+      if {$inverted} {
+        lappend problems "[pin_name $load], inverted"
+      }
       continue
     }
     set outputs [signal_pins $inst output]
-    if {[is_buffer $inst] && [llength $outputs] == 1 && $depth < 16} {
+    set inverter [is_inverter $inst]
+    if {([is_buffer $inst] || $inverter) && [llength $outputs] == 1 && $depth < 16} {
       set next [[lindex $outputs 0] getNet]
       if {$next eq "NULL"} {
         lappend problems "[pin_name $load], a buffer that drives nothing"
       } else {
-        lappend problems {*}[scan_path_problems $next [lindex $outputs 0] [expr {$depth + 1}]]
+        lappend problems {*}[scan_path_problems $next [lindex $outputs 0] [expr {$depth + 1}] \
+          [expr {$inverted ^ $inverter}]]
       }
       continue
     }
