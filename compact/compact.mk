@@ -15,6 +15,7 @@ COMPACT_OWN_CHECKS = check-x-reset-netlist check-clock-tree check-hold-share che
 # Its netlist is the base-metal revision's; its clock tree is judged with the 137.5 MHz constraints, as the ECO
 # revision's is; its utilization is set by the slot, 61.1% of the core.
 ifneq ($(GRADE_COMPACT),)
+SYNTH_NETLIST = $(COMPACT_METAL_NETLIST)
 RESET_CHOICES_NETLISTS = $(COMPACT_METAL_NETLIST) $(FINAL_NETLIST)
 UTILIZATION_TARGET_PCT = 61.1
 clock_tree_variables = CONSTRAINT_GRADE=137 INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT_NS) \
