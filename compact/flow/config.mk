@@ -2,7 +2,7 @@
 #
 # The compact derivative takes every setting of the 137.5 MHz block and overrides only the outline, the macro
 # arrangement and the pins, in files of its own, so that no file that a released layout reads changes (Scan
-# integrator specification, Compact floorplan).
+# integrator specification, Compact derivative).
 
 COMPACT_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include $(COMPACT_FLOW_DIR)/../../flow/config.mk

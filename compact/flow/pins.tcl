@@ -3,8 +3,9 @@
 # West and east pins keep the layer, size and height of the routed 137.5 MHz base, read from the table that
 # compact/edge_pins.py wrote from its DEF; an east pin keeps its distance from the east edge. North pins keep
 # the base's rule: the register interface, the clocks and then the resets and test ports, in bus order on
-# Metal2, centred over the logic column that holds the register interface. In the base that is the spine, whose
-# centre is the core's; here it is the west logic column (Scan integrator specification, Compact floorplan).
+# Metal2 at the base's pitches, over the logic column that holds the register interface. In the base that is the
+# spine, whose centre is the core's; here it is the west logic column (Scan integrator specification, Compact
+# derivative).
 
 source $::env(FLOW_DIR)/checks.tcl
 
@@ -81,19 +82,29 @@ foreach inst [$block getInsts] {
   }
 }
 set column_center [expr {([ord::dbu_to_microns [$core xMin]] + $column_right) / 2}]
-puts [format "North pins centred on the west logic column at %.2f um" $column_center]
 
-# North: the register interface, then the clocks at the center, then resets and test, as in the base
+# North: the register interface, then the clocks, then resets and test, spaced as in the base
+# The register interface has 107 pins and the test group 20, so with the clocks at the column's centre, as the
+# base has them at the spine's, the first register pins would fall off the die's west corner. The whole row is
+# centred on the column instead, which puts the clocks 83.5 um east of its centre.
 set vertical_pitch 1.92
 set north_west [bus_order cfg_*]
 set clocks [concat [bus_order clk_cfg] [bus_order clk_core]]
 set north_east [concat [bus_order rst_*] [bus_order test_mode] [bus_order scan_en] \
   [bus_order scan_in*] [bus_order scan_out*]]
+set clock_x [expr {$column_center - ([llength $north_east] - [llength $north_west]) * $vertical_pitch / 2}]
+set first_x [expr {$clock_x - ([llength $north_west] + 3) * $vertical_pitch}]
+set last_x [expr {$clock_x + ([llength $north_east] + 3) * $vertical_pitch}]
+if {$first_x < [ord::dbu_to_microns [$core xMin]] || $last_x > $column_right} {
+  error [format "north pins from %.2f to %.2f um do not fit over the west logic column" $first_x $last_x]
+}
+puts [format "North pins from %.2f to %.2f um, centred on the west logic column at %.2f um, clocks at %.2f um" \
+  $first_x $last_x $column_center $clock_x]
 place_north_group $north_west Metal2 \
-  [expr {$column_center - ([llength $north_west] + 7) * $vertical_pitch / 2}] $vertical_pitch
-place_north_group $clocks Metal2 $column_center [expr {4 * $vertical_pitch}]
+  [expr {$clock_x - ([llength $north_west] + 7) * $vertical_pitch / 2}] $vertical_pitch
+place_north_group $clocks Metal2 $clock_x [expr {4 * $vertical_pitch}]
 place_north_group $north_east Metal2 \
-  [expr {$column_center + ([llength $north_east] + 7) * $vertical_pitch / 2}] $vertical_pitch
+  [expr {$clock_x + ([llength $north_east] + 7) * $vertical_pitch / 2}] $vertical_pitch
 
 check_pins_placed
 check_macros_legal
