@@ -12,6 +12,8 @@ if {$mode ni {func shift}} {
 set insertion_limit [require_variable INSERTION_LIMIT_NS]
 set skew_limit [require_variable SKEW_LIMIT_NS]
 set sram_slew_limit [require_variable SRAM_SLEW_LIMIT_NS]
+set sram_advance [require_variable SRAM_ADVANCE_NS]
+set sram_advance_tolerance [require_variable SRAM_ADVANCE_TOLERANCE_NS]
 
 # Read the corner's timing views
 set views [dict create \
@@ -250,6 +252,17 @@ puts [format "SRAM clock advance: %.3f ns (%d clk_core registers at %.3f ns mean
   [expr {$register_mean - $sram_mean}] [llength [dict get $registers clk_core]] $register_mean \
   [llength [dict get $srams clk_core]] $sram_mean]
 puts [format "SRAM clock pins: spread %.3f ns, from %.3f to %.3f ns" $sram_spread $sram_earliest $sram_latest]
+
+# The plan sets the advance at the slow corner (Scan integrator specification, SRAM timing)
+if {$corner eq "slow"} {
+  set advance [expr {$register_mean - $sram_mean}]
+  puts [format "SRAM clock advance planned: %.3f ns within %.3f at the slow corner" $sram_advance \
+    $sram_advance_tolerance]
+  if {abs($advance - $sram_advance) > $sram_advance_tolerance} {
+    lappend failures [format "SRAM clock advance %.3f ns, not within %.3f of %.3f" $advance $sram_advance_tolerance \
+      $sram_advance]
+  }
+}
 
 # Slew at every pin of both trees
 set worst {}

@@ -17,6 +17,9 @@ OWN_OPENROAD = openroad -exit -no_splash -threads 3
 CLOCK_INSERTION_LIMIT_NS = 3.0
 CLOCK_SKEW_LIMIT_NS = 0.6
 SRAM_CLOCK_SLEW_LIMIT_NS = 0.5
+# The SRAM clock pins 0.35 ns ahead of the clk_core registers' mean, within 0.1 ns, at the slow corner
+SRAM_CLOCK_ADVANCE_NS = 0.35
+SRAM_CLOCK_ADVANCE_TOLERANCE_NS = 0.1
 # The 160 MHz grade takes the ECO revision's share from the start
 HOLD_SHARE_LIMIT_PCT ?= $(if $(GRADE_SUFFIX),8,6)
 HOLD_BUFFER_PATTERNS ?= hold*
@@ -67,7 +70,8 @@ check-reset-choices-bad:
 # The router's SPEF is read where the flow wrote one, and the routed wires are extracted again where it did not.
 CLOCK_TREE_RUNS = func-slow func-fast shift-slow shift-fast
 clock_tree_variables = CONSTRAINT_GRADE=$(GRADE) INSERTION_LIMIT_NS=$(CLOCK_INSERTION_LIMIT_NS) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
-  SRAM_SLEW_LIMIT_NS=$(SRAM_CLOCK_SLEW_LIMIT_NS) LAYOUT_SPEF=$(wildcard $(FINAL_SPEF))
+  SRAM_SLEW_LIMIT_NS=$(SRAM_CLOCK_SLEW_LIMIT_NS) SRAM_ADVANCE_NS=$(SRAM_CLOCK_ADVANCE_NS) \
+  SRAM_ADVANCE_TOLERANCE_NS=$(SRAM_CLOCK_ADVANCE_TOLERANCE_NS) LAYOUT_SPEF=$(wildcard $(FINAL_SPEF))
 
 check-clock-tree:
 	@mkdir -p $(OWN_DIR)/clock_tree
