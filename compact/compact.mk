@@ -67,7 +67,8 @@ compact_views = $(PYTHON) scripts/compare_derivative_views.py --size $(COMPACT_S
   $(HANDOFF_DIR)/scan_integrator.pin_order.txt
 
 # The spare check on two bad copies of the routed compact: the logic group of a tile that the flow's sampled rule
-# keeps, at the top of the north channel, taken out; and a spare register's scan data through one inverter
+# keeps, at the top of the north channel, taken out; and a spare register's scan data through an inverter that
+# tests/cases/spare_inverted_scan.tcl puts in
 COMPACT_SPARE_BAD_DIR = $(CURDIR)/build/owncheck_compact/spare_cells_bad
 compact_spare_case = \
 	sed -f tests/cases/$(1).sed $(FINAL_DEF) > $(COMPACT_SPARE_BAD_DIR)/$(1).def; \
@@ -84,7 +85,14 @@ check-spare-cells-compact-bad:
 	$(if $(GRADE_COMPACT),,$(error $@ is a target of GRADE=compact))
 	@mkdir -p $(COMPACT_SPARE_BAD_DIR)
 	@$(call compact_spare_case,compact_spare_missing_edge_tile,FAIL count: tile group t0406 (logic) missing)
-	@$(call compact_spare_case,compact_spare_inverted_scan,FAIL outputs: spare_t1100_flop/Q reaches .*inverted)
+	LAYOUT_DEF=$(FINAL_DEF) EDITED_DEF=$(COMPACT_SPARE_BAD_DIR)/inverted_scan.def \
+	  $(OWN_OPENROAD) tests/cases/spare_inverted_scan.tcl 2>&1 | $(OWN_QUIET)
+	@if LAYOUT_DEF=$(COMPACT_SPARE_BAD_DIR)/inverted_scan.def $(spare_check) \
+	    > $(COMPACT_SPARE_BAD_DIR)/inverted_scan.log 2>&1; then \
+	  echo "check-spare-cells-compact-bad: FAIL, the inverted scan connection passed"; exit 1; \
+	fi
+	@grep "FAIL outputs: spare_.*_flop/Q reaches .*, inverted" $(COMPACT_SPARE_BAD_DIR)/inverted_scan.log
+	@echo "check-spare-cells-compact-bad: the inverted scan connection was rejected"
 	@echo "check-spare-cells-compact-bad: PASS, both copies were rejected"
 
 .PHONY: compare-compact-views compare-compact-views-bad
