@@ -3,7 +3,8 @@
 
 The derivative keeps every west and east pin of the base, with its layer and shape, at the same height, and an
 east pin at the same distance from the east edge; its north pins keep their layer, size and order along a
-narrower edge. Obstructions and antenna data follow the layout inside and are not compared.
+narrower edge, and its supply pins the base's layers. Obstructions, antenna data and the number of supply
+straps follow the layout inside and the outline, and are not compared.
 """
 
 import argparse
@@ -67,7 +68,14 @@ def compare_lef(base_path, derived_path, want):
     counts = {"west": 0, "east": 0, "north": 0}
     north = {"base": [], "derived": []}
     moved = []
-    for pin in sorted(set(base_pins) & set(pins)):
+    supplies = sorted(pin for pin in set(base_pins) & set(pins)
+                      if any(line in ("USE POWER ;", "USE GROUND ;") for line in base_pins[pin]))
+    for pin in supplies:
+        base_layers = sorted({line for line in base_pins[pin] if line.startswith("LAYER ")})
+        layers = sorted({line for line in pins[pin] if line.startswith("LAYER ")})
+        if layers != base_layers:
+            faults.append(f"supply pin {pin} is on {layers}, the base's on {base_layers}")
+    for pin in sorted(set(base_pins) & set(pins) - set(supplies)):
         base_layer, base_rect, base_other = port(base_pins[pin], pin, base_path)
         layer, rect, other = port(pins[pin], pin, derived_path)
         base_edge = edge(base_rect, *base_size)
@@ -107,7 +115,7 @@ def compare_lef(base_path, derived_path, want):
                       f"has {base_order[first]}")
     print(f"compare_derivative_views: LEF outline {derived_size[0]} x {derived_size[1]} um; equal to the base: "
           f"{counts['west']} west, {counts['east']} east (shifted {shift:.2f} um), {counts['north']} north pins "
-          f"in the base's order")
+          f"in the base's order; supply pins {', '.join(supplies)} on the base's layers")
 
 
 def read_order(path):
