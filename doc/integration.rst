@@ -928,3 +928,138 @@ cycles.
 The repository's README gives the sign-off status and the measured figures
 of each revision and of the 160 MHz grade, and the release notes the figures of
 releases 1.0 to 1.3.
+
+Compact derivative
+------------------
+
+``scan_integrator_compact`` is the block for the next chip's slot: the
+137.5 MHz block with ``CONTROL.FULL_ONLY`` (Metal-only revisions) in an
+outline of 1,870.08 by 1,099.98 um, 304.80 um narrower than the base and as
+high. It has the same ports, twelve SRAMs, 13 cycles of latency, port budgets
+and port cycles; with ``FULL_ONLY`` at 0 every port cycle is that of release
+1.1. Its netlist is the base-metal revision's, laid out on a floorplan of its
+own (Scan integrator specification, Compact derivative), and it is held to
+the ECO revision's bars: 60 ps of hold uncertainty and 0.9 ns of transition.
+Take every view of the compact from its own folder: ``make handoff
+GRADE=compact`` writes them to ``build/handoff_compact/base/`` with the block's
+file names, and ``make check-handoff GRADE=compact`` checks them.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline. The west and east neighbors move with the block's edges and
+  abut it as before.
+* The north pins. They keep their layer (Metal2), order and pitch, but sit
+  over the compact's west logic column instead of the middle of the die: the
+  register interface, the clocks and then the resets and test ports, from
+  x 82.56 to 337.92 um, with ``clk_cfg`` and ``clk_core`` at 291.84 and
+  299.52 um (the base: 875.52 to 1,130.88 um). Take their positions from the
+  compact's LEF or pin-order file.
+* The supply straps. TopMetal1 carries 24 VDD and 25 VSS straps of 3.2 um at a
+  pitch of 75.6 um, from x 20.0 um, against 28 and 29 in the base.
+
+What stays, and how it is shown
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - How it is shown
+   * - West and east pins
+     - Placed from the base's routed DEF. ``make check-floorplan-compact``
+       finds every one with the base's layer, shape and height, and an east
+       pin at the base's distance from the east edge, in the routed compact
+       against the released base DEF (SHA-256 ``118c4ecd``);
+       ``scripts/compare_derivative_views.py`` finds the same in the LEF
+       abstract (``make compare-compact-views GRADE=compact``)
+   * - Pin order
+     - The compact's sign-off holds every pin's edge and order to the base
+       DEF (``[frozen]`` ``pin_order`` in
+       ``signoff/scan_integrator_compact.toml``), and the pin-order files
+       agree in edge, order, layer and direction, and in position on the west
+       and east edges
+   * - Port budgets and cycles
+     - The locked limits of the compact hold the block's port budgets; the
+       patched bench passes on the RTL, the synthesized and the final netlist
+       with 13 cycles for every cell and 34.38 M cells/s
+   * - Macros
+     - The sign-off goal on the area of the twelve SRAMs
+
+The clock latency that the compact's Liberty views carry, in ns, as ``make
+check-handoff GRADE=compact`` prints it (run 34):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - clk_core min
+     - clk_core max
+     - clk_cfg min
+     - clk_cfg max
+   * - slow
+     - 0.918 to 1.117
+     - 1.421 to 1.620
+     - 1.276 to 1.547
+     - 1.340 to 1.611
+   * - typical
+     - 0.622 to 0.757
+     - 0.961 to 1.097
+     - 0.784 to 0.983
+     - 0.850 to 1.048
+   * - fast
+     - 0.450 to 0.547
+     - 0.695 to 0.792
+     - 0.502 to 0.644
+     - 0.567 to 0.709
+
+The clock pins sit over the west logic column, so the tree runs about 1.6 mm
+to its farthest registers; insertion is 1.321 ns at most in function mode at
+the slow corner (base 1.248 ns), with 0.154 ns of clk_core register skew.
+With the kit's standard-cell Liberty (revision 0.1.4), as the hand-off check
+reads it, the compact's worst slack is +0.618 ns setup at the slow corner in
+function mode and +0.028 ns hold at the fast corner in scan shift (+0.042 ns
+in function mode), against +0.874 and +0.091 ns with the platform's copy
+that the sign-off reads (run 34).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The compact's power figure is 46.0 mW at 137.5 MHz in the workload of its
+testbench at the typical corner (run 34), against 45.5 mW for the base: its
+longer wires take more repair and hold buffers, about 21,000 um2 of cells
+more (549,108 um2 and 34,234 placed cells against 528,170 um2 and 32,187). The figure carries the modelling limits of Power figure: modelling
+limits, which apply to it as to the base: a register's clock pin is charged
+twice when its data holds, and the SRAM enables are priced as independent
+signals. No corrected figure is given. The static drop from the TopMetal1
+pins with ideal supplies is 0.06% (0.68 mV on VDD, 0.64 mV on VSS), so your
+grid keeps 1.92% of the supply.
+
+Density
+~~~~~~~
+
+The compact, measured as the other layouts are (``make density-report``,
+run 34), draws Activ on 35.09% of its die, above the kit's global 35%,
+where the base draws 34.02%: its rows and SRAMs cover more of a smaller die.
+Every 800 um Activ window is met (34.88% at worst), and GatPoly is at
+22.57%. The metals stay under their minimums before your fill, as on the
+other layouts: Metal1 27.92%, Metal2 18.03%, Metal3 22.12%, Metal4 19.68%,
+Metal5 11.14% and TopMetal1 8.22% of the die, with 8, 4, 7 and 8 of the 8
+windows under 25% on Metal2 to Metal5; by the estimate of the report, fill
+can lift each layer and each window over its minimum. The full table is
+``build/density/compact/density.rst``.
+
+Runs
+~~~~
+
+* Run 32: the arrangements judged at placement and global route (run record
+  Compact floorplan).
+* Run 33: the first layout to GDS and its first sign-off.
+* Run 34: the sign-off with ``--record``, the own checks, the per-interface
+  figures (``runs/figures-compact.rst``), the hand-off views and their
+  checks, and the density report, on the layout of run 33.
+* Run 35: the kit's extra DRC rules on that layout, 862 rules, 0 markers.
+* The release run of release 1.5 repeats all of it from a clean checkout
+  (release notes).

@@ -1,6 +1,139 @@
 Scan integrator release notes
 =============================
 
+Release 1.5
+-----------
+
+Release 1.5 of the scan integrator is the commit of the repository that the
+local tag ``release-1.5`` names. It adds ``scan_integrator_compact``, the block
+with ``CONTROL.FULL_ONLY`` laid out again for the next chip's slot of
+1,870.08 by 1,099.98 um, and holds the six layouts of release 1.4 as released:
+the release run rebuilds their DEFs byte for byte and compares them with the
+SHA-256 that release 1.4 recorded (``runs/release-1.4-defs.sha256``). The
+RTL, the locked testbench and model, the released constraints and every file
+in ``flow/`` are unchanged; the lock adds the compact's limits and the
+``FULL_ONLY`` bench and model patches of release 1.4. Release 1.4 stays
+commit ``f1c44c6``, and releases 1.3 to 1.0 stay ``63ca68e``, ``06df310``,
+``6391d10`` and ``0fb54e2``.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The compact derivative (Scan integrator specification, Compact
+  derivative): the base-metal revision's netlist in an outline 304.80 um
+  narrower, three columns of four SRAMs between a west logic column of
+  410 um for the front end and an east one of 180 um for the back end, the
+  west and east pins where the base has them, and the north pins in the
+  base's order over the west logic column. Its settings and scripts are in
+  ``compact/flow`` and its constraints, the ECO revision's bars, in
+  ``constraints/compact``; ``GRADE=compact`` builds and checks it.
+* Four arrangements were judged at placement and global route before the
+  first detailed route (run 32, run record Compact floorplan): a single logic
+  column overflowed by 556 tracks at global route and lost 0.705 ns, since
+  the placer drew the back end east and joined the two channels along the
+  east margin.
+* Channel capacity per direction at the flow's layer adjustments, against
+  the base's net counts (``scripts/report/compact_channels.py``, generated
+  table Compact channel capacity).
+* The floorplan and pin check of the compact (``make
+  check-floorplan-compact``) holds its west and east pin shapes to the
+  released base DEF, its north pins to the base's order and layer, and every
+  SRAM with its halo off the pin bands; its bad twin moves one pin a track
+  and one SRAM onto a band. ``scripts/compare_derivative_views.py`` holds
+  the compact's LEF and pin order to the base's.
+* ``make signoff`` covers seven layouts and compares the six released DEFs
+  with release 1.4's SHA-256 (``make compare-released-defs``, with a bad
+  twin).
+* The RTL-level own checks (four-state reset, snapshot handshake, window
+  seeds) also run on the ``FULL_ONLY`` RTL (``make rtl-checks-full-only``).
+  The four-state bench now reads ``CONTROL`` before its first write, and
+  ``check-x-reset-full-only-bad`` sees the ``FULL_ONLY`` register without its
+  reset rejected.
+* The spare check measures a tile's free share on the flow's sample grid,
+  and follows inverter pairs on a spare register's scan connection; the
+  compact showed both (``check-spare-cells-compact-bad``).
+* CI runs in three lanes side by side on pinned threads and adds the
+  compact's flow through detailed placement, its floorplan and pin check,
+  its early sign-off and a check that its design description is the
+  base-metal revision's but for the flow: 31 steps, 894 s on a copy of the
+  work tree beside other runs, against 27 steps and 27 minutes in release
+  1.4.
+* The integration notes state the modelling limits of the power figure,
+  confirmed from the cell and SRAM Liberty and run 31's power report (review
+  row P1), and gain a section on the compact derivative.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Figures of run 34 (``--record``, commit ``438be89``), slow corner with
+extracted parasitics for setup, all corners and both modes for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - ``scan_integrator_compact``
+   * - Setup slack, func (ns)
+     - 0 or better at 7.27 ns, 0.22 ns uncertainty
+     - +0.874
+   * - Hold slack (ns)
+     - 0 or better, 60 ps uncertainty
+     - +0.091 (shift, fast)
+   * - Transition
+     - 0.9 ns
+     - 0.762 ns worst
+   * - Hold buffers
+     - 8% of cell area
+     - 2.90%
+   * - Clock skew, insertion
+     - 0.6 ns, 3.0 ns
+     - 0.154 ns, 1.321 ns
+   * - SRAM clock advance
+     - 0.35 ns within 0.1 ns
+     - 0.318 ns
+   * - Static IR drop
+     - 2%
+     - 0.06% at 46.0 mW
+   * - Latency, throughput
+     - 13 cycles, 34.3 M cells/s
+     - 13 cycles, 34.38 M cells/s
+   * - Cells
+     - 62,000 at most
+     - 24,842 synthesized, 34,234 placed
+   * - Die
+     - 1,870.08 x 1,099.98 um
+     - 1,870.08 x 1,099.98 um
+   * - Utilization
+     - 61.1% with the base's cells
+     - 62.2% with the spare cells, 61.6% without
+   * - West and east pins, pin order
+     - the base's
+     - equal to the released base DEF; LEF and pin order as the base's
+   * - Coverage and mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 29 of 30, 20 of 20
+   * - DRC, LVS, extra DRC rules
+     - clean
+     - 0 markers, LVS clean; 862 extra rules, 0 markers (run 35)
+   * - Density
+     - given to the chip
+     - Activ 35.09% of the die; metals before fill as the other layouts
+
+Release run
+~~~~~~~~~~~
+
+The release run is named here once it has ended: a ``make signoff`` with
+``SIGNOFF_RELEASE=--release`` over the seven layouts at the release commit,
+from a clean checkout with an empty build folder. Build everything from a
+clean checkout with:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_RELEASE=--release
+
+
 Release 1.4
 -----------
 

@@ -1297,8 +1297,9 @@ Outline and utilization
      - 61.1%, against 52.5% in the base
 
 The same cells fill about 40% of the core outside the SRAMs and their halos,
-against about 34% in the base. The routed compact's own figures, with and
-without the spares, are in the run record Compact floorplan.
+against about 34% in the base. The routed compact of run 34, with its own
+repair and tree buffers, fills 62.2% of the core with the spare cells and
+61.6% without them (``check-utilization``).
 
 Arrangement
 ~~~~~~~~~~~
@@ -1484,12 +1485,15 @@ east edge: ``cell_*`` at 892 to 961 um, ``hist_*`` at 239 to 390 um and
 ``res_*`` at 267 to 363 um from the bottom edge. They are placed from a table
 that ``compact/edge_pins.py`` writes from the released base DEF, whose SHA-256
 it records, not by a channel rule. The north pins keep their layer (Metal2),
-order and pitch by the base's rule: the register interface, the two clocks at
-the center, then the resets and test ports, centred over the logic column that
-holds the register interface. In the base that is the spine, whose centre is
-the core's; here it is the west logic column, centred at x 210.11 um. The
-compact's pin order equals the base's, and the floorplan check holds the west
-and east shapes to the base's DEF.
+order and pitches by the base's rule: the register interface, the two clocks,
+then the resets and test ports, over the logic column that holds the register
+interface. In the base that is the spine, with the clocks at its centre, which
+is the core's. Here it is the west logic column; with the clocks at its
+centre the register interface's 107 pins would run off the die's west corner,
+so the whole row is centred on the column instead: from x 82.56 to 337.92 um,
+with ``clk_cfg`` and ``clk_core`` at 291.84 and 299.52 um. The compact's pin
+order equals the base's, and the floorplan check holds the west and east
+shapes to the base's DEF.
 
 Power grid
 ~~~~~~~~~~
@@ -1507,11 +1511,12 @@ Clock tree
 The clock pins sit over the west logic column, so the tree's root is at the
 front end and its leaves reach across the channels to the east column, about
 1,700 um. The tree is the block's: leaves of at most eight sinks, and the
-SRAM clock pins hung on an earlier point of the tree to run 0.35 ns ahead of
-the ``clk_core`` registers (SRAM timing), within 0.03 ns. Placed in the
-flow, the SRAM clock pins came 0.282 to 0.375 ns early at the slow corner,
-with 0.168 ns of register skew and at most 1.357 ns of insertion delay, within
-the 0.6 ns and 3.0 ns limits; the sign-off figures are in Compact floorplan.
+SRAM clock pins hung on an earlier point of the tree, aimed at 0.35 ns ahead
+of the ``clk_core`` registers (SRAM timing). In the flow's tree of run 34 the
+SRAM clock pins came 0.222 to 0.378 ns early at the slow corner, with
+0.113 ns of register skew and at most 1.342 ns of insertion delay, within the
+0.6 ns and 3.0 ns limits. The own check's figures on the routed layout are in
+the README and the run record Compact floorplan.
 
 Spare groups
 ~~~~~~~~~~~~

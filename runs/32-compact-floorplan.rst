@@ -134,28 +134,28 @@ in 32d the trial route's tightest gcells lie at the west column's mouth of
 the south channel (99%), not in the east column.
 
 Where the units sit in 32d, routed (``scripts/report/unit_regions.tcl`` on
-run 33's ``6_final.def``, standard-cell area in um2; "unnamed" holds the
+run 34's ``6_final.def``, standard-cell area in um2; "unnamed" holds the
 flattened logic and the repair and tree buffers, whose names carry no unit):
 
 ::
 
   unit                       west      south      north       east      total
   spares                     2996       2740       3669       1773      11177
-  u_cell_ingress             7648      14321          0          0      21969
-  u_config_registers        33398          0      30217          0      63615
-  u_core_control            32734         64      30192          0      62989
-  u_crossbar                    0       8245       4249        127      12621
-  u_decay_integrate          1314      16411       4238      17973      39937
-  u_history_writer          26505        191          0          0      26695
-  u_read_scheduler           2854       4850      10255          0      17959
-  u_track_select               64       1923          0       9932      11919
-  u_window_buffers            261      15742      15731          0      31734
-  unnamed                   75735      77979      58538      23852     236104
+  u_cell_ingress             7406      14591          0          0      21998
+  u_config_registers        33051          0      30622          0      63673
+  u_core_control            32173         64      30669          0      62905
+  u_crossbar                    0       8319       3828        593      12741
+  u_decay_integrate          1306      19251       3910      15459      39926
+  u_history_writer          26479        254          0          0      26733
+  u_read_scheduler           3035       4612      10366          0      18013
+  u_track_select                0       2199          0       9763      11962
+  u_window_buffers            279      15646      15785         22      31732
+  unnamed                   83034      77459      63172      24329     247994
 
 The configuration registers and core control fill the west column and the
 west end of the north channel, under the north pins; the history writer and
 cell ingress the west column and the south channel beside the ``hist_*``
-pins; track select and half of the decay slots the east column.
+pins; track select and two fifths of the decay slots the east column.
 
 Run 33: the first full layout
 -----------------------------
@@ -173,5 +173,29 @@ most.
 The first sign-off of that layout (``signoff run
 signoff/scan_integrator_compact.toml -j 8``) passed every check but
 ``record``, which fails until ``runs/signoff.csv`` holds the level's figures:
-setup +0.694 ns, hold +0.069 ns, 536,970 um2 of cells, 46.6 mW. The record
-run and the figures of the release are in the release run record.
+setup +0.694 ns, hold +0.069 ns, 536,970 um2 of cells, 46.6 mW.
+
+Run 34: north pins, and the record
+-----------------------------------
+
+In run 33 the north pins followed the base's rule to the letter, with the
+clocks at the centre of the logic column as the base has them at the centre
+of its spine. The 107 pins of the register interface then ran off the die's
+west corner, and the pin placer pushed the first four together at 0.48 to
+3.84 um. Run 34 (commit ``438be89``) centres the whole row on the column at
+the base's pitches: from 82.56 to 337.92 um, clocks at 291.84 and
+299.52 um. The layout was built again to GDS in 96 s: global route ended with
+22 tracks over on 22 edges, all with free tracks, at +0.759 ns; detailed
+routing with 0 violations; the flow's final report with +0.933 ns setup and
++0.096 ns fast hold. The tree put the SRAM clock pins 0.222 to 0.378 ns ahead
+of the registers at the slow corner, with 0.113 ns of skew and 1.342 ns of
+insertion at most.
+
+``make GRADE=compact signoff-compact SIGNOFF_FLAGS=--record`` then ran the
+sign-off with ``--record``, which wrote the compact's rows of
+``runs/signoff.csv``, the own checks and their bad inputs, the RTL-level own
+checks on the ``FULL_ONLY`` RTL, the floorplan and pin check against the
+released base DEF, the per-interface figures (``runs/figures-compact.rst``),
+the hand-off views with their checks, the comparison of the views with the
+base's, and the density report. Run 35 ran the kit's extra DRC rules on the
+same layout. Their figures are in the README and the release notes.

@@ -111,3 +111,19 @@ scan_integrator_160-metal,setup_slack_ns,0.317545
 scan_integrator_160-metal,synth_cells,25002
 scan_integrator_160-metal,timed_endpoints,19308
 scan_integrator_160-metal,wire_length_um,2.21951e+06
+scan_integrator_compact,bench_latency_cycles,13
+scan_integrator_compact,bench_mcells_per_s,34.38
+scan_integrator_compact,cell_area_um2,549108
+scan_integrator_compact,core_area_um2,1.99292e+06
+scan_integrator_compact,die_area_um2,2.05705e+06
+scan_integrator_compact,excepted_endpoints,2614
+scan_integrator_compact,exceptions,10
+scan_integrator_compact,hold_slack_ns,0.091054
+scan_integrator_compact,max_delays_ns,7.27
+scan_integrator_compact,multicycles,3
+scan_integrator_compact,period_ns,7.27
+scan_integrator_compact,power_mw,46.0472
+scan_integrator_compact,setup_slack_ns,0.873559
+scan_integrator_compact,synth_cells,24842
+scan_integrator_compact,timed_endpoints,19316
+scan_integrator_compact,wire_length_um,2.29778e+06

@@ -6,62 +6,112 @@ adds the decayed power of the same Doppler bin in the three previous scans
 along each of 16 velocity hypotheses, and passes the largest track sum and its
 hypothesis east to the CFAR and plot extractor, 13 cycles after the cell came
 in from the west. It is one hard block in IHP SG13G2 at 137.5 MHz, with
-twelve two-port 256x16 SRAMs as window buffers and about 31,000 placed cells,
-and it comes in a 160 MHz speed grade with the same pins, outline and port
-cycles.
+twelve two-port 256x16 SRAMs as window buffers and about 31,000 placed cells.
+It comes in a 160 MHz speed grade with the same pins, outline and port
+cycles, and as a compact derivative, `scan_integrator_compact`, for a slot
+305 um narrower.
 
-![Routed layout of the 160 MHz grade](doc/images/scan_integrator_160_routed.png)
+![Routed layout of the compact derivative](doc/images/scan_integrator_compact_routed.png)
 
-The picture shows the routed 160 MHz grade of release 1.3, unchanged in release 1.4 (run 24, made as
-`make doc-image GRADE=160` does, from the routed DEF): banks 0 and 1 of each
-age on the west, banks 2 and 3 on the east, age 3 on the south edge, and the
-datapath in the spine and the two channels. The 137.5 MHz base has the same
-floorplan (`doc/images/scan_integrator_routed.png`).
+The picture shows the routed compact derivative of release 1.5 (run 34, made
+as `make doc-image GRADE=compact` does, from the routed DEF): three columns of
+SRAMs, age 1 to age 3 from the west, bank 0 on the south edge and bank 3 on
+the north edge, between the front end's logic column on the west and the back
+end's on the east, with the two channels between the bank rows. The 137.5 MHz
+base and the 160 MHz grade have the floorplan of
+`doc/images/scan_integrator_routed.png`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 holds the three layouts of release 1.3 as released, the
-137.5 MHz base, its ECO revision and the 160 MHz grade, and a metal-only
-revision of each that adds `CONTROL.FULL_ONLY` through the spare cells:
-`scan_integrator-base-metal`, `scan_integrator-eco-metal` and
-`scan_integrator_160-metal`. While the bit is 1, a cell whose result word
-would carry a `MISSING` bit gives no result (Scan integrator interface,
-Result filter of the metal-only revisions); with it at 0 each revision is its
-start at every port. Release 1.4 is commit `f1c44c6` (local tag `release-1.4`). Its release run,
-`make signoff SIGNOFF_RELEASE=--release` from a clean checkout with an empty
-build folder (run 31), gave `SIGNOFF PASS` for all six layouts in 132
-minutes on 15 cores, with every own check and bad-input check passing. The
-record that the release bars compare with comes from run 30 at commit
-`dfb19b9` (`--record`) for the three revisions, and from run 24 for the
-released layouts, whose DEFs this release rebuilds byte for byte. What changed and what is open are in
+Release 1.5 adds `scan_integrator_compact`: the 137.5 MHz block with
+`CONTROL.FULL_ONLY`, as the metal-only revisions carry it, laid out again for
+the next chip's slot of 1,870.08 x 1,099.98 um, with the base's west and east
+pins, its pin order, its port budgets and every port cycle (Scan integrator
+specification, Compact derivative). The six layouts of release 1.4 stay as
+released: `rtl/`, the released constraints and every file in `flow/` are
+unchanged, and `make signoff` compares their DEFs with the SHA-256 that release
+1.4 recorded. The compact's record is that of run 34 (`--record`, commit
+`438be89`); the release run of the release commit is named in the release
+notes. What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
-[runs/18-release-1.4.rst](runs/18-release-1.4.rst). Release 1.3 stays commit
-`63ca68e`, release 1.2 `06df310`, release 1.1 `6391d10` and release 1.0
-`0fb54e2`.
+[runs/32-compact-floorplan.rst](runs/32-compact-floorplan.rst). Release 1.4
+stays commit `f1c44c6`, release 1.3 `63ca68e`, release 1.2 `06df310`, release
+1.1 `6391d10` and release 1.0 `0fb54e2`.
 
-Changes since release 1.3, in short:
+Changes since release 1.4, in short:
 
-- `CONTROL.FULL_ONLY` as patches of the RTL, the model and the bench in
-  `eco/full_only`, applied to copies; `rtl/`, `tb/` and the locked files are
-  unchanged. The bench's case runs in `reset_cfg` and fails on a drop term
-  without age 3 (`make full-only-bench-bad`).
-- The change is written once, `eco/full_only/change_list.txt`, and a scripted
-  stage maps it onto each routed layout (`make metal`): decode nets found by
-  their function, the nearest free spare of each kind, repeated wires,
-  incremental routing on Metal1 to Metal5, antenna repair with spare diodes.
-  It stops before routing when a kind runs out (`make metal-plan-bad`, in CI
-  with the mapping on both placed grades).
-- The three revisions, each with its own sign-off configuration and design
-  description, freeze the base layers, clock tree, pins, pin order, outline
-  and TopVia1 to TopMetal2 of their start (Scan integrator specification,
-  Metal-only revisions).
-- `make proof-full-only` proves by induction that the two changed modules
-  equal the released ones while no write sets bit 1.
-- The spare-cell check reads the change list and the plan; each revision's
-  spare-cell table marks the spares used.
-- Run 27 apportioned the grade's setup loss of release 1.3: neither the
-  spares nor the 20% slew margin shows a cost, and the last slew repair on the
-  final global route costs 0.064 ns on average.
+- The compact derivative: three columns of four SRAMs between a west logic
+  column of 410 um for the front end and an east one of 180 um for the back
+  end, chosen at placement and global route over a single logic column, which
+  overflowed by 556 tracks and lost 0.705 ns (run 32). Its settings are in
+  `compact/flow` and its constraints in `constraints/compact`; `GRADE=compact`
+  builds and checks it.
+- Channel capacity per direction at the flow's layer adjustments, against the
+  base's net counts (`scripts/report/compact_channels.py`,
+  [doc/compact_channels.rst](doc/compact_channels.rst)).
+- The compact's floorplan and pin check against the released base DEF, with
+  a moved pin and an SRAM on a pin band as bad inputs; its LEF and pin order
+  against the base's.
+- `make signoff` covers seven layouts and holds the six released DEFs to
+  release 1.4's SHA-256.
+- The RTL-level own checks also run on the `FULL_ONLY` RTL, and the
+  four-state bench now reads `CONTROL` before its first write.
+- The spare check judges tiles on the flow's sample grid and follows inverter
+  pairs on a spare register's scan path.
+- CI in three lanes side by side on pinned threads, with the compact's flow,
+  pin check and early sign-off added: 31 steps, about 15 minutes beside
+  other runs, against 27 steps and 27 minutes in release 1.4.
+- The integration notes state the power figure's modelling limits, read from
+  the Liberty and the power report (review row P1).
+
+## Targets and results of the compact derivative
+
+Figures are from the sign-off of run 34 (`--record`, commit `438be89`) at the
+slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
+the row says otherwise. "Sign-off" names a check of the `signoff` command,
+"own" one of the project's scripts and "figures" the per-interface tables in
+[runs/figures-compact.rst](runs/figures-compact.rst), which time the sign-off
+run's layout and parasitics with the compact's constraints and match the
+sign-off's worst slack to within 2 ps.
+
+| Item | Target | Measured | By |
+|---|---|---|---|
+| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.874 ns (func), +3.301 ns (shift) | sign-off slack |
+| clk_cfg | 68.75 MHz, divided from the same source, edge-aligned | met in the same runs | sign-off slack |
+| Scan shift | 25 MHz (40 ns) | met, and 8 chains flushed | sign-off slack, own check-scan-shift |
+| Hold uncertainty | 60 ps in both modes | worst hold slack +0.091 ns over both modes and all corners (shift, fast) | sign-off slack |
+| Max transition | 0.9 ns | no violation; worst 0.762 ns | sign-off electrical |
+| Hold buffers, share of cell area | 8% | 2.90% | own check-hold-share |
+| Clock skew, registers | 0.6 ns | clk_core 0.154 ns, clk_cfg 0.047 ns (slow); 0.081 and 0.032 ns fast | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.321 ns (func), 1.374 ns (shift) | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early, by plan | 0.318 ns early at slow (0.128 ns fast), within 0.1 ns of the plan | own check-clock-tree |
+| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.348 ns worst tree pin, 0.198 ns at the SRAM clock pins | own check-clock-tree |
+| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.874 ns slow, hold +0.114 ns fast | figures |
+| West output delay (`hist_ready`) | 3.3 ns | setup +3.001 ns slow, hold +0.202 ns fast | figures |
+| East output delay (`res_*`) | 3.3 ns | setup +1.528 ns slow, hold +0.134 ns fast | figures |
+| AXI4-Lite input and output delay (clk_cfg) | 7.3 ns | inputs +5.422 / +0.109 ns, outputs +5.696 / +0.148 ns (setup slow / hold fast) | figures |
+| Static IR drop per rail | 2% | 0.06% (0.68 mV) at 46.0 mW | sign-off ir |
+| Latency | 13 cycles | 13 cycles for every cell | sign-off goals |
+| Throughput | 34.3 M cells/s at least | 34.38 M cells/s in the workload run | sign-off goals |
+| Cells | 62,000 at most | 24,842 synthesized; 34,234 placed, of which 1,012 spare cells | sign-off size, placement |
+| Die | 1,870.08 x 1,099.98 um exactly | 1,870.08 x 1,099.98 um (2,057,051 um2) | sign-off goals |
+| Utilization | 61.1% with the base's cells | 62.2% of 1,849.92 x 1,077.30 um with the spare cells, 61.6% without | own check-utilization |
+| Macros | twelve 256x16 two-port SRAMs | 690,247 um2 of macros | sign-off goals |
+| West and east pins | the base's layer, size and position | all 133 west and 58 east pins as in the released base DEF, exact in DEF units; no SRAM on a pin band | own check-floorplan-compact |
+| North pins and pin order | the base's order and layer | 129 north pins in the base's order on Metal2; every pin's edge and order as the base DEF's | sign-off frozen pin_order, own check-floorplan-compact |
+| LEF abstract | new outline, base's west and east pins | 1,870.08 x 1,099.98 um; west and east pins equal the base's, east ones shifted by the outline; pin order as the base's | own compare-compact-views |
+| Behavior | every port cycle as release 1.1 with `FULL_ONLY` at 0 | the patched bench passes on RTL, synthesized and final netlists, 12 runs each | sign-off bench, gatesim |
+| Equivalence | the patched RTL | final netlist equal to the base-metal synthesis and to the patched RTL | sign-off equiv, rtl |
+| Coverage and mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
+| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (run 35, on the layout of run 34) | sign-off drc with `-D decks=extra` |
+| TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
+| Control outputs after reset | known | known in every cycle, routed netlist; CONTROL known before its first write | own check-x-reset-netlist |
+| Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and the routed netlist | own check-reset-choices |
+| RTL-level own checks | on the RTL that the layout is built from | four-state reset, snapshot handshake and window seeds pass on the `FULL_ONLY` RTL, each bad input rejected | own rtl-checks-full-only |
+| Spare cells | a group in every 150 um tile of the channels and columns, by each bank and port group | 1,012 cells in 92 groups (67 tiles, 12 banks, 5 port groups), 11,177 um2 (2.04%), ties and open outputs checked | own check-spare-cells |
+| Layer density | given to the chip | Activ 35.09% of the die (the kit's 35% met), every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
+| Power | reported | 46.0 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
 
 ## Targets and results of the 160 MHz grade
 
@@ -204,39 +254,51 @@ since the worst paths don't pass the change.
 
 ## What is closed and what is open
 
-Release 1.4 is signed off: run 31 at commit `f1c44c6` gave `SIGNOFF PASS`
-with the release bars for `scan_integrator-base`, `scan_integrator-eco`,
-`scan_integrator_160`, `scan_integrator-base-metal`,
-`scan_integrator-eco-metal` and `scan_integrator_160-metal` (30 or 31 checks
-each), from a clean checkout with an empty build folder in 132 minutes.
-Every own check and bad-input check of the six layouts passed, and the
-hand-off views of all six were built and checked; each revision's LEF
-abstract and pin order equal its start's. Its six DEFs equal those of runs 24
-(released layouts) and 30 (revisions) byte for byte. `make ci` in a fresh
-clone of `f1c44c6` through `.ci/run` with an empty HOME ended with
-27 passed, 0 failed, in 27 minutes beside the release run.
+Release 1.5 is signed off when one clean-checkout release run of its commit
+gives `SIGNOFF PASS` for the compact and the six released layouts, with
+their DEFs equal to release 1.4's; the release notes name that run. Run 34
+gave `SIGNOFF PASS` for `scan_integrator_compact` (30 checks, `--record`),
+with every own check and bad-input check passing, the hand-off views built
+and checked, and the views equal to the base's where they must be.
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- `CONTROL.FULL_ONLY` on the base, the ECO revision and the grade, each as a
-  metal-only revision with only Metal1 to Metal5 and their vias changed
-  (review rows M1 to M4 in [doc/design_review.rst](doc/design_review.rst)).
-- The `FULL_ONLY` case of the patched bench, seen to fail on a drop term
-  without age 3; the mapping's check, seen to fail on a list short of spare
-  registers; the spare check, seen to fail on a plan without a used gate and
-  without a used repeater.
-- The proof with the bit at 0, decided in 37 s for both changed modules, and
-  seen to fail on three mutations.
-- The grade's setup loss of release 1.3 (run 27): not the spares and not the
-  slew margin; the last slew repair on the final global route costs
-  0.064 +- 0.017 ns over 12 pairs of layouts, and one layout scatters by
-  0.076 ns.
+- `scan_integrator_compact` at its targets in the 1,870.08 x 1,099.98 um slot,
+  on the first arrangement with two logic columns (review rows C1 to C5 in
+  [doc/design_review.rst](doc/design_review.rst)); no third floorplan was
+  needed.
+- The RTL-level own checks on the `FULL_ONLY` RTL (open in release 1.4), with
+  the four-state bench now seeing `CONTROL` before its first write.
+- The power figure's modelling limits, read from the Liberty and run 31's
+  power report and stated in the integration notes (review row P1).
+- The SRAM clock advance is now a bar of the clock tree check (0.35 ns within
+  0.1 ns at the slow corner); before, the check printed it and judged slew,
+  skew and insertion only.
+- CI back under its 20-minute aim (review rows C4 and P5).
 
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
 
 Open:
 
+- The compact's SRAM register and spare strips use the released scripts,
+  which take MX as pins up and every other orientation as pins down. That
+  holds for the R0 and MX rows that the compact uses, and its macro script
+  stops on any other orientation; the scripts have no compact copies.
+- The compact's power figure, 46.0 mW, carries the modelling limits of the
+  integration notes: idle registers' clock pins charged twice, and the SRAM
+  enables priced as independent signals; the write enables are underpriced
+  the same way. No corrected figure is given, since the flip-flops' D, SCD
+  and SCE pins were not repriced.
+- The channel model of the specification counts nets, not wires, and can't
+  say where the placer puts the logic that joins the channels; the single
+  logic column that it judged roomiest overflowed at placement (run 32).
+- `check-spare-cells-compact-bad` reads net and instance names of the routed
+  compact; a layout built differently would need new bad inputs, which the
+  `cmp` guard of each case reports.
+- The pin check's table was written from the released base DEF; with the
+  base rebuilt differently its SHA-256 check would fail, which is wanted, but
+  the table would need writing again.
 - Activ is 34.0% of the die in the base (34.1% in the grade) against the
   kit's global 35% for a chip. Fill around the block can add about 1.9
   points, and the rows and SRAMs, 95% of the die, are out of its reach. Every
@@ -248,15 +310,14 @@ Open:
 - The proof of the beat gate covers function mode. In scan shift the scan
   multiplexer, not the gate, decides what the beat registers take, and the
   RTL has no scan.
-- The new crossing is not declared to the sign-off. With clk_cfg related to
+- The new crossing is not declared to the sign-off, on the metal-only
+  revisions and on the compact. With clk_cfg related to
   clk_core, the crossings check finds no crossing on the path from the
   `FULL_ONLY` register to its synchronizer and fails an entry that matches
   none (run 28), so the path is timed as a synchronous one. The bench's
   register-reset case covers the asynchronous clear; its resets fall 0.3 of
   a period after an edge, so the setup window in which the interface lets
   the clear take one edge more is not reached.
-- The spare diodes' repair step has still not run on a real antenna
-  violation: no net of the three revisions broke the rule.
 - No mutant of the sign-off's draw lies in the new logic. Twenty-one
   mutations of it made once by hand (register, read-back, synchronizer,
   drop term) were run on `reset_cfg`: 19 were caught, and the two left
@@ -266,9 +327,6 @@ Open:
 - The proof with the bit at 0 is of the two changed modules; the top level
   rests on a wiring check and a composition argument, and scan shift is not
   covered.
-- The RTL-level own checks (four-state reset, snapshot handshake, window
-  seeds) run on the released RTL only; the patched RTL is judged by the
-  sign-off's function checks.
 - The last slew repair on the final global route (review T6) costs the grade
   0.064 ns of setup on average (run 27). It stays, since without it 4 of 12
   grade layouts broke the slew limit against 3 with it.
@@ -318,11 +376,17 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks, the schedule check, synthesis and the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, the floorplan, scan-chain, spare-cell and reset checks, the proof of the beat clock gate change, and the snapshot handshake assertion. It also holds synthesis to its listed warnings, checks the logic before resets and synchronizers, and runs the window run across seeds. For the 160 MHz grade it runs the lock and bench at its clocks, its flow through detailed placement, the equivalence of its placed netlist, its early sign-off and its floorplan, scan-chain and spare-cell checks. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, in three lanes side by side on pinned threads: the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
-| `make signoff` | For both revisions of the 137.5 MHz block and then the 160 MHz grade: the whole flow to GDS, the sign-off command on it, the project's own checks, the ECO and its sign-off, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports. `SIGNOFF_GRADES=137` or `160` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
+| `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each and the compact derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports; then the six released DEFs against release 1.4's SHA-256 (`make compare-released-defs`). `SIGNOFF_GRADES=137`, `160` or `compact` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
 | `GRADE=160` | Given to any target below, builds and checks the 160 MHz grade into folders of its own (`build/synth_160`, `build/orfs_160`, `build/handoff_160`, `build/owncheck_160`) |
+| `GRADE=compact` | Builds and checks the compact derivative into folders of its own (`build/orfs_compact`, `build/handoff_compact`, `build/owncheck_compact`), from the base-metal revision's netlist (`build/synth_metal`) |
+| `make signoff-compact GRADE=compact`, `compact-checks`, `compact-checks-bad` | The compact's sign-off, own checks and their bad inputs |
+| `make check-floorplan-compact`, `check-floorplan-compact-bad` | The compact's floorplan, and its pins against the base's table and, when present, the base's routed DEF |
+| `make compare-compact-views GRADE=compact` | The compact's LEF abstract and pin order against the base's |
+| `make rtl-checks-full-only` | The four-state reset check, the snapshot handshake and the window run across seeds on the `FULL_ONLY` RTL, with their bad inputs |
+| `make flow-global-route` | The layout flow through global route, for judging a floorplan |
 | `make grade-checks GRADE=160`, `grade-checks-bad` | The grade's own checks, and each of them on its bad input |
 | `make compare-grade-views GRADE=160` | The grade's LEF abstract and pin order against the 137.5 MHz base's |
 | `make grade-baseline` | Times the 137.5 MHz base layout at the grade's clocks and lists the failing endpoints by path class |
@@ -331,9 +395,9 @@ equivalence checker, and the versions in use, are listed in
 | `make check-spare-cells`, `check-spare-cells-placed`, `check-spare-cells-bad` | The spare cells of the routed or placed layout: count, area share, spread, ties and open outputs; and the check on two bad inputs |
 | `make density-report`, `density-report-bad` | Layer density of a layout's GDS against the kit's density rules, over the die and in its windows (`DENSITY_GDS`, `DENSITY_NAME`), into `build/density/` |
 | `make proof-beat-gate`, `proof-beat-gate-bad` | The sequential proof of the beat clock gate change on a miter of the two history writers, and the proof on a mutated gate, which must fail |
-| `make -j 3 drc-extra` | The kit's DRC with its extra rules on the three layouts, side by side with four jobs each: 862 rules, about 20 minutes each, into `build/drc_extra/` |
+| `make -j 3 drc-extra`, `make drc-extra-compact GRADE=compact` | The kit's DRC with its extra rules on the three released layouts, side by side with four jobs each, and on the compact: 862 rules, 15 to 20 minutes each, into `build/drc_extra/` |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and pin order under `build/handoff/base/`; with `HANDOFF_REVISION=eco` the ECO revision's under `build/handoff/eco/` |
-| `make timing-figures` | Slack of each interface, and the worst paths, from a sign-off run (`REVISION=base`, `eco` or `160`), into `runs/figures-REVISION.rst` |
+| `make timing-figures` | Slack of each interface, and the worst paths, from a sign-off run (`REVISION=base`, `eco`, `160` or `compact`), into `runs/figures-REVISION.rst` |
 | `make own-checks` | Clock skew, insertion and slew, hold-buffer share, utilization with and without the spare cells, the spare cells, no TopMetal2, scan flush, the four-state reset check on the RTL and the routed netlist, the snapshot handshake assertion, the window run across seeds and the logic before resets and synchronizers |
 | `make check-window-seeds` | The window run at simulator seeds 1 to 10 and bench seeds 1 to 10, on both simulators |
 
@@ -341,7 +405,9 @@ The build folder is `build/`. The routed databases are under
 `build/orfs/results/ihp-sg13g2/scan_integrator/` (`base/` and `eco/`) and, for
 the 160 MHz grade, `build/orfs_160/results/ihp-sg13g2/scan_integrator/base/`;
 the hand-off views under `build/handoff/base/`, `build/handoff/eco/` and
-`build/handoff_160/base/`.
+`build/handoff_160/base/`. The compact's are under
+`build/orfs_compact/results/ihp-sg13g2/scan_integrator/base/` and
+`build/handoff_compact/base/`.
 
 | Folder | Contents |
 |---|---|
@@ -350,7 +416,8 @@ the hand-off views under `build/handoff/base/`, `build/handoff/eco/` and
 | `spare_trial/` | The metal-only trial through spare cells |
 | `formal/` | The sequential proof of the beat clock gate change |
 | `tb/` | The self-checking testbench and its reference model |
-| `constraints/` | Constraints for modes `func` and `shift` and for the layout flow; the 160 MHz grade's in `constraints/grade_160/` |
+| `constraints/` | Constraints for modes `func` and `shift` and for the layout flow; the 160 MHz grade's in `constraints/grade_160/`, the compact's in `constraints/compact/` |
+| `compact/` | The compact derivative's layout settings, macro and pin scripts, the base's pin table and its make rules |
 | `flow/` | Flow settings and the floorplan, macro, pin, power-grid, scan, clock-tree and routing scripts |
 | `tools/` | Everything that names the implementation tools |
 | `scripts/` | The project's own checks |
