@@ -564,7 +564,7 @@ figure that applies to it (P1, P2 and P5).
        any other orientation. No SRAM row reaches the west or east edge.
      - ``make check-floorplan-compact`` on the placed compact in CI and on the
        routed one against the released base DEF in the sign-off (runs 34 and
-       35); ``make check-floorplan-compact-bad``, which rejects a west pin
+       36); ``make check-floorplan-compact-bad``, which rejects a west pin
        moved one track and an SRAM moved onto the ``cell_*`` band;
        ``make compare-compact-views compare-compact-views-bad`` on the LEF
    * - C2
@@ -577,7 +577,7 @@ figure that applies to it (P1, P2 and P5).
        constraints are unchanged. The compact's constraints in
        ``constraints/compact`` read the released ones.
      - The release run's DEF comparison: the six released DEFs equal release
-       1.4's SHA-256 (run 35)
+       1.4's SHA-256 (run 36)
    * - C3
      - Channel capacity was counted on all four routing layers, but only
        Metal2 and Metal4 run vertically; a 150 um spine holds about 420
@@ -590,8 +590,8 @@ figure that applies to it (P1, P2 and P5).
        specification, Compact derivative). Three columns of SRAMs between
        two logic columns of 410 and 180 um, chosen at placement and global
        route over a single column and an east passage.
-     - Run 32 (four arrangements at placement and global route); run 33 (19
-       tracks over at global route, 0 routing violations)
+     - Run 32 (four arrangements at placement and global route); runs 33 and
+       34 (19 and 22 tracks over at global route, 0 routing violations)
    * - C4
      - CI took 27 minutes in release 1.4 against a 20-minute aim, and a copy
        of the grade's leg would add about 8.
@@ -600,7 +600,8 @@ figure that applies to it (P1, P2 and P5).
        once; a check holds the two design descriptions equal but for the flow.
        Flows that need no later stage stop at global placement, and
        independent legs run side by side on pinned threads.
-     - CI's time in the release notes
+     - CI's time in the release notes: 835 s for 31 steps at the release
+       commit
    * - C5
      - The first form of the plan gave 305 um of the row to a new neighbor
        yet kept both neighbors abutting, so one side's ports would cross
@@ -631,7 +632,7 @@ figure that applies to it (P1, P2 and P5).
        revision's. The RTL-level own checks run on those copies
        (``make rtl-checks-full-only``).
      - Sign-off of ``scan_integrator_compact`` with equivalence and RTL match
-       against the patched RTL and the patched bench (runs 34 and 35)
+       against the patched RTL and the patched bench (runs 34 and 36)
    * - P5
      - CI took 27 minutes against a 20-minute aim; a derivative's flow
        through placement adds about 8.

@@ -4,8 +4,8 @@ Scan integrator release notes
 Release 1.5
 -----------
 
-Release 1.5 of the scan integrator is the commit of the repository that the
-local tag ``release-1.5`` names. It adds ``scan_integrator_compact``, the block
+Release 1.5 of the scan integrator is commit ``352f25b`` of the repository
+(local tag ``release-1.5``). It adds ``scan_integrator_compact``, the block
 with ``CONTROL.FULL_ONLY`` laid out again for the next chip's slot of
 1,870.08 by 1,099.98 um, and holds the six layouts of release 1.4 as released:
 the release run rebuilds their DEFs byte for byte and compares them with the
@@ -55,9 +55,12 @@ Changes since release 1.4
 * CI runs in three lanes side by side on pinned threads and adds the
   compact's flow through detailed placement, its floorplan and pin check,
   its early sign-off and a check that its design description is the
-  base-metal revision's but for the flow: 31 steps, 894 s on a copy of the
-  work tree beside other runs, against 27 steps and 27 minutes in release
-  1.4.
+  base-metal revision's but for the flow. ``.ci/run`` on a fresh clone of
+  the release commit with an empty HOME, beside the release run (load about
+  15 on 15 cores): 31 passed, 0 failed in 835 s (14 minutes), against 27
+  steps and 27 minutes in release 1.4. Its longest step is the equivalence
+  of the base's placed netlist with the RTL (514 s; the grade's takes 33 s),
+  which runs beside the sign-off's function checks of the base (592 s).
 * The integration notes state the modelling limits of the power figure,
   confirmed from the cell and SRAM Liberty and run 31's power report (review
   row P1), and gain a section on the compact derivative.
@@ -124,10 +127,22 @@ extracted parasitics for setup, all corners and both modes for hold.
 Release run
 ~~~~~~~~~~~
 
-The release run is named here once it has ended: a ``make signoff`` with
-``SIGNOFF_RELEASE=--release`` over the seven layouts at the release commit,
-from a clean checkout with an empty build folder. Build everything from a
-clean checkout with:
+The record that the release bars compare with is that of run 34 for the
+compact (commit ``438be89``, ``--record``, ``SIGNOFF PASS``), run 30 for the
+metal-only revisions and run 24 for the released layouts, whose DEFs this
+release rebuilds byte for byte. The release run is run 36, a ``make
+signoff`` with ``SIGNOFF_RELEASE=--release`` over the seven layouts at commit
+``352f25b`` from a clean checkout with an empty build folder. It gave
+``SIGNOFF PASS`` for all seven in 9,890 s (2 h 45 min) of wall time on 15
+cores, 14 minutes of it beside CI: ``scan_integrator-base`` with 30 checks,
+``-eco``, ``-base-metal``, ``-eco-metal``, ``scan_integrator_160``,
+``scan_integrator_160-metal`` and ``scan_integrator_compact`` with 31 each.
+Every own check and bad-input check passed, the hand-off views of all seven
+were built and checked, and ``make compare-released-defs`` found the six
+released DEFs equal to release 1.4's SHA-256. The compact's DEF equals run
+34's (SHA-256 ``869e022a...``), so run 35's extra rules hold for it, and its
+figures equal run 34's. The commits after ``352f25b`` change only documents
+and records. Build everything from a clean checkout with:
 
 .. code-block:: sh
 

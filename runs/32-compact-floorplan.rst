@@ -1,7 +1,7 @@
 Compact floorplan: arrangements judged at placement and global route
 ====================================================================
 
-Runs 32a to 32d and 33. The compact derivative (Scan integrator specification,
+Runs 32a to 32d, 33 to 36. The compact derivative (Scan integrator specification,
 Compact derivative) puts the twelve SRAMs in three abutted columns of four,
 which leaves 590 um of the core's width for logic. These runs decide where
 that logic goes. Every run builds the base-metal netlist at commit
@@ -198,4 +198,22 @@ checks on the ``FULL_ONLY`` RTL, the floorplan and pin check against the
 released base DEF, the per-interface figures (``runs/figures-compact.rst``),
 the hand-off views with their checks, the comparison of the views with the
 base's, and the density report. Run 35 ran the kit's extra DRC rules on the
-same layout. Their figures are in the README and the release notes.
+same layout: 862 rules, 0 markers, in 841 s with four jobs. Their figures
+are in the README and the release notes.
+
+Run 36: the release
+-------------------
+
+``make signoff SIGNOFF_RELEASE=--release`` at commit ``352f25b``, from a clean
+checkout with an empty build folder, built and signed off the seven layouts in
+9,890 s: ``SIGNOFF PASS`` for each, every own check and bad-input check
+passing, and the six released DEFs equal to release 1.4's SHA-256. The
+compact's DEF is run 34's byte for byte (SHA-256 ``869e022a...``), and its
+figures are run 34's:
+
+::
+
+  SIGNOFF PASS scan_integrator_compact: 31 passed; not applicable: rebuilt, levels, faults
+  figures: setup_slack_ns=0.87356 hold_slack_ns=0.091054 power_mw=46.047 cell_area_um2=5.4911e+05
+  compare-released-defs: PASS, the six DEFs equal release 1.4's
+  signoff: PASS with GRADE=137 160 compact

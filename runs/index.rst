@@ -336,6 +336,15 @@ something is listed under the table.
      - 
      - 0
      - 
+   * - 36 release 1.5, clean checkout, release bars
+     - ``352f25b``
+     - sign-off of all seven layouts, hand-off views, density, released DEFs compared
+     - +0.595, +0.631, +0.318, the same for the revisions; compact +0.874
+     - 0
+     - +0.088, +0.067, +0.051, the same for the revisions; compact +0.091
+     - 
+     - 0
+     - 528,170, 529,003, 540,597, the same for the revisions; compact 549,108
 
 Records:
 
@@ -358,7 +367,8 @@ Records:
 * 18-release-1.4.rst: Release 1.4: CONTROL.FULL_ONLY as three metal-only
   revisions (runs 28 to 31)
 * 32-compact-floorplan.rst: Compact floorplan: arrangements judged at
-  placement and global route, the first layout and the record (runs 32 to 35)
+  placement and global route, the first layout, the record and the release
+  (runs 32 to 36)
 * 27-grade-setup-split.rst: Setup loss of the 160 MHz grade split between
   the spare cells, the slew margin and the last global-route slew repair
   (run 27)

@@ -30,9 +30,13 @@ pins, its pin order, its port budgets and every port cycle (Scan integrator
 specification, Compact derivative). The six layouts of release 1.4 stay as
 released: `rtl/`, the released constraints and every file in `flow/` are
 unchanged, and `make signoff` compares their DEFs with the SHA-256 that release
-1.4 recorded. The compact's record is that of run 34 (`--record`, commit
-`438be89`); the release run of the release commit is named in the release
-notes. What changed and what is open are in
+1.4 recorded. Release 1.5 is commit `352f25b` (local tag `release-1.5`). Its
+release run, `make signoff SIGNOFF_RELEASE=--release` from a clean checkout
+with an empty build folder (run 36), gave `SIGNOFF PASS` for all seven
+layouts in 2 h 45 min on 15 cores, with every own check and bad-input check
+passing and the six released DEFs equal to release 1.4's. The compact's
+record comes from run 34 (`--record`, commit `438be89`), whose DEF the
+release run rebuilt byte for byte. What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
 [runs/32-compact-floorplan.rst](runs/32-compact-floorplan.rst). Release 1.4
 stays commit `f1c44c6`, release 1.3 `63ca68e`, release 1.2 `06df310`, release
@@ -59,14 +63,16 @@ Changes since release 1.4, in short:
 - The spare check judges tiles on the flow's sample grid and follows inverter
   pairs on a spare register's scan path.
 - CI in three lanes side by side on pinned threads, with the compact's flow,
-  pin check and early sign-off added: 31 steps, about 15 minutes beside
-  other runs, against 27 steps and 27 minutes in release 1.4.
+  pin check and early sign-off added: 31 steps in 835 s (14 minutes) from a
+  fresh clone of the release commit with an empty HOME, beside the release
+  run, against 27 steps and 27 minutes in release 1.4.
 - The integration notes state the power figure's modelling limits, read from
   the Liberty and the power report (review row P1).
 
 ## Targets and results of the compact derivative
 
-Figures are from the sign-off of run 34 (`--record`, commit `438be89`) at the
+Figures are from the sign-off of run 34 (`--record`, commit `438be89`), which
+the release run 36 (commit `352f25b`) repeated on the same DEF, at the
 slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
 the row says otherwise. "Sign-off" names a check of the `signoff` command,
 "own" one of the project's scripts and "figures" the per-interface tables in
@@ -254,12 +260,16 @@ since the worst paths don't pass the change.
 
 ## What is closed and what is open
 
-Release 1.5 is signed off when one clean-checkout release run of its commit
-gives `SIGNOFF PASS` for the compact and the six released layouts, with
-their DEFs equal to release 1.4's; the release notes name that run. Run 34
-gave `SIGNOFF PASS` for `scan_integrator_compact` (30 checks, `--record`),
-with every own check and bad-input check passing, the hand-off views built
-and checked, and the views equal to the base's where they must be.
+Release 1.5 is signed off: run 36 at commit `352f25b` gave `SIGNOFF PASS`
+with the release bars for `scan_integrator_compact` (31 checks) and the six
+layouts of release 1.4 (30 or 31 checks each), from a clean checkout with an
+empty build folder in 2 h 45 min. Every own check and bad-input check of the
+seven layouts passed, the hand-off views of all seven were built and checked,
+and the six released DEFs equal release 1.4's SHA-256. The compact's LEF
+abstract has the new outline, and its west and east pins and its pin order
+equal the base's. `make ci` in a fresh clone of `352f25b` through `.ci/run`
+with an empty HOME ended with 31 passed, 0 failed, in 835 s beside the
+release run.
 
 Closed in release 1.5:
 
@@ -290,6 +300,13 @@ Open:
   enables priced as independent signals; the write enables are underpriced
   the same way. No corrected figure is given, since the flip-flops' D, SCD
   and SCE pins were not repriced.
+- `compact/flow/macros.tcl` and `compact/flow/pins.tcl` repeat the SRAM
+  search and the bus-order procedure of `flow/macros.tcl` and `flow/pins.tcl`
+  (25 and 18 lines): sharing them would change files that the released
+  layouts read (review row C2).
+- CI's longest step is the equivalence of the base's placed netlist with its
+  RTL: 514 s in the CI run of the release commit, against 33 s for the
+  grade's; it was not looked into.
 - The channel model of the specification counts nets, not wires, and can't
   say where the placer puts the logic that joins the channels; the single
   logic column that it judged roomiest overflowed at placement (run 32).
