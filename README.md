@@ -310,9 +310,9 @@ Open:
 - The channel model of the specification counts nets, not wires, and can't
   say where the placer puts the logic that joins the channels; the single
   logic column that it judged roomiest overflowed at placement (run 32).
-- `check-spare-cells-compact-bad` reads net and instance names of the routed
-  compact; a layout built differently would need new bad inputs, which the
-  `cmp` guard of each case reports.
+- `check-spare-cells-compact-bad` takes out the group of tile t0406, which
+  the compact's floorplan names; another floorplan would need another tile,
+  which the `cmp` guard of the case reports.
 - The pin check's table was written from the released base DEF; with the
   base rebuilt differently its SHA-256 check would fail, which is wanted, but
   the table would need writing again.
