@@ -640,3 +640,80 @@ figure that applies to it (P1, P2 and P5).
      - The compact's CI leg shares the patched synthesis and places once,
        beside the other flows.
      - CI's time in the release notes
+
+Review of the deeper-memory derivative
+--------------------------------------
+
+The rows come from the review of the plan for ``scan_integrator_w128``, the
+block with a window of 128 range cells and the 512x16 SRAMs, hunting what
+would make it wrong in operation, at its limits and mode changes, or short
+of its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The history writer sizes the window at 16 rows in more places than
+       the ready rule. A cell at range 400 needs rows 86 to 114, complete
+       only when the next row lies 29 or more past row 86, so with the
+       released test every cell would read as missing all ages. With the
+       bound raised but the 4-bit row span kept, a span of 28 reads as 12,
+       and a row left incomplete by a dropped beat 13 to 28 rows on is read
+       with samples 32 rows old and no flag.
+     - High
+     - The change table and the window audit (Scan integrator
+       specification, Deeper-memory derivative) list every store, compare
+       and slice sized by the window: row slots and tag bits, completeness
+       window, ready rule, slot index, row span and beat row, each doubled.
+     - The derivative's bench cases of a dropped beat 13 to 28 rows past a
+       cell's first row and of reads at the window's far edge with
+       ``hist_ready`` at the 31-row rule, in the sign-off of
+       ``scan_integrator_w128``
+   * - W2
+     - The first die-area limit counted the core, not the die:
+       (1,061,779 + 540,000) / 0.52 = 3,080,344 um2 of core already exceeded
+       a die limit of 3,080,000 um2.
+     - High
+     - The cells are estimated without spares as the base counts
+       utilization, the outline is sized at RTL freeze from the routed
+       cells, and the die is held to 3,200,000 um2.
+     - ``check-utilization`` at RTL freeze and the sign-off's die-area goal
+   * - W3
+     - A larger SRAM clock advance takes slack from the block's worst path,
+       from ``group_valid_1`` through the odd-read select into ``A_DIN`` of
+       an age-2 bank (+0.595 ns in the base), and a wider spine lengthens
+       it; the first read-data budget took 6.45 ns where the table gives
+       6.51 ns at a 0.5 ns leaf slew.
+     - High
+     - SRAM clock pins driven to 0.2 ns of slew at the slow corner, where
+       the read-data budget is 0.00 ns before the advance; the advance held
+       at 0.35 ns within 0.1 ns, bounded below by the read-data path and
+       above by the write ports; the write-data path budgeted at the new
+       distances.
+     - Placed and routed timing of both paths in the run record
+       Deeper-memory floorplan, and ``check-clock-tree`` with the
+       derivative's advance and slew
+   * - W4
+     - Parameters in ``rtl/`` would edit files that every released layout
+       reads; the synthesis script and the flow's settings also name the
+       256x16 Liberty, LEF and macro.
+     - Note
+     - The derivative's RTL is a patch applied to copies after the
+       ``FULL_ONLY`` patch, with its own SRAM wrapper, and its synthesis
+       script, layout settings and constraints are files of its own.
+     - The release run's comparison of the seven released DEFs with their
+       recorded SHA-256
+   * - W5
+     - CI had no time budget for the derivative, which can't share the
+       base-metal revision's design and bench.
+     - Note
+     - The derivative's design and bench run, flow through placement,
+       equivalence run, early sign-off and floorplan check go into CI with
+       a budget for each lane, and CI stays within 20 minutes.
+     - CI's time in the release notes

@@ -744,3 +744,82 @@ after edge k.
 With ``FULL_ONLY`` at 0, as it is from reset until a write sets it, the
 metal-only revisions behave as release 1.3 at every port in every cycle.
 
+
+Deeper-memory derivative
+------------------------
+
+``scan_integrator_w128`` keeps every port, clock, mode, register, flag,
+counter and port cycle of the 137.5 MHz block with ``CONTROL.FULL_ONLY``
+(Result filter of the metal-only revisions), and doubles the window to 128
+range cells per age so that shifts of up to 56 range cells are accepted.
+Every rule of History stream, History window and Read schedule and enable
+check holds with the values of this table in place of the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Rule
+     - Block and its revisions
+     - ``scan_integrator_w128``
+   * - Row positions that the window keeps for each age, and the slot of
+       row p
+     - 16, slot ``p mod 16``
+     - 32, slot ``p mod 32``
+   * - A row p is complete for an age while W - p lies between 0 and
+     - 16
+     - 32
+   * - Rows that a cell at range r needs: ``lo`` to ``hi``
+     - ``max(0, (r - 24) div 4)`` to ``min(255, (r + 24) div 4)``, at most 13
+     - ``max(0, (r - 56) div 4)`` to ``min(255, (r + 56) div 4)``, at most 29
+   * - ``hist_ready`` is low while W - p lies between
+     - 16 and 31
+     - 32 and 63
+   * - Rows that the writer can fill before the first cell
+     - 16
+     - 32
+   * - Shifts accepted at enable, for every age in use
+     - -24 to +24
+     - -56 to +56
+   * - Bank word of range x and Doppler bin d, ages 1 and 3
+     - ``{(x div 4) mod 16, d}``, 8 bits
+     - ``{(x div 4) mod 32, d}``, 9 bits
+   * - Bank word, age 2
+     - ``{(x div 8) mod 8, x mod 2, d}``, 8 bits
+     - ``{(x div 8) mod 16, x mod 2, d}``, 9 bits
+   * - ``SHIFT_LIMIT.EXTRA``
+     - 0 (address 0x024 is unmapped and reads zero)
+     - 32
+
+The banks are chosen as in the block (x mod 4 at ages 1 and 3, (x div 2)
+mod 4 at age 2), so the enable check and its timing are unchanged except for
+the range limit. Two unequal shifts of an age never share a bank word, since
+they differ by at most 112 range cells against a window of 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x024
+     - ``SHIFT_LIMIT``
+     - RO
+     - Bits 7:0 ``EXTRA``: the largest shift that the enable check accepts,
+       less 24. The largest shift is 24 + ``EXTRA``. Other bits read zero,
+       and a write has no effect and is answered with OKAY.
+
+Every released layout leaves 0x024 unmapped, so software reads 0 there and
+takes 24 as the largest shift, which is what those layouts check.
+
+History lead
+~~~~~~~~~~~~
+
+A cell needs rows up to ``(r + 56) div 4``, 14 rows past its own row
+``r div 4``, so the history controller must lead the cells by 14 rows
+instead of 6, at the start of every dwell too. A cell whose last needed row
+is not yet complete when it is decided reads that age as missing. With the
+writer up to 31 rows past a cell's first row and 29 rows needed, 3 rows of
+slack remain, 768 clk_core cycles at H = 16, as in the block.

@@ -1528,3 +1528,423 @@ alternating logic and register groups; one beside each bank's read registers;
 and one by each port group. The compact has 92 groups and 1,012 spare cells
 (11,177 um2), against 89 groups and 979 cells in the base: the base's wide
 macro blocks leave more tiles less than a quarter free.
+
+Deeper-memory derivative
+------------------------
+
+``scan_integrator_w128`` serves a short-pulse mode with range cells of 1.5 m.
+A target at 40 kn moves 20.6 m/s, 77 m or 51 range cells of 1.5 m in the
+three scans of 1.25 s that the integrator spans at 48 rpm, beyond the block's
+largest shift of 24, which covers 40 kn only for range cells of 3.2 m or more.
+The derivative doubles the window to 128 range cells per age with the kit's
+deeper two-port SRAM, ``RM_IHPSG13_2P_512x16_c2_bm_bist`` (512 words of 16
+bits, 402.61 by 219.77 um, every signal pin on one long edge), and accepts
+shifts of up to 56 range cells either way. That covers 40 kn for range cells
+of 1.375 m or more, and 93 kn at 3.2 m. Sixteen integer velocities of up to
+14 range cells a scan, four of each residue modulo 4, pass the enable check.
+
+It is the 137.5 MHz block with ``CONTROL.FULL_ONLY`` (Metal-only revisions),
+with the same ports, clocks, modes, 16 hypotheses, one cell every four
+cycles and 13 cycles of latency, and it is held from the start to the ECO
+revision's bars: 60 ps of hold uncertainty, 0.9 ns of maximum transition and
+hold buffers within 8% of the cell area. It is a new all-layer block with
+sources of its own, so that no file that a released layout reads changes.
+Its RTL is the released RTL with the ``FULL_ONLY`` patch and then
+``w128/rtl.patch`` applied to copies, with its own SRAM wrapper
+(``w128/rtl/sram_2p_512x16.sv``). Its synthesis script, layout settings
+(``w128/flow``), constraints (``constraints/w128``) and sign-off
+configuration name the 512x16 and are its own. ``GRADE=w128`` builds it.
+
+Changes to the function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map, AXI behaviour, beat order, static bank schedule, masks,
+flags and counters stay as in the block. The window rules of Scan integrator
+interface take the derivative's values from its section Deeper-memory
+derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Block
+     - ``scan_integrator_w128``
+   * - Window per age
+     - 64 range cells, 16 rows of four
+     - 128 range cells, 32 rows of four
+   * - Largest shift, checked at enable
+     - 24
+     - 56
+   * - Bank word, ages 1 and 3
+     - ``{(x div 4) mod 16, d}``, 8 bits
+     - ``{(x div 4) mod 32, d}``, 9 bits
+   * - Bank word, age 2
+     - ``{(x div 8) mod 8, x mod 2, d}``
+     - ``{(x div 8) mod 16, x mod 2, d}``
+   * - Rows that a cell at r reads
+     - ``(r - 24) div 4`` to ``(r + 24) div 4``, at most 13
+     - ``(r - 56) div 4`` to ``(r + 56) div 4``, at most 29
+   * - Row slots per age in the history writer, tag bits
+     - 16, position bits 18:4
+     - 32, position bits 18:5
+   * - Slot index, row span, beat row
+     - 4 bits
+     - 5 bits
+   * - A cell's rows are complete when the next row to be written lies
+     - 0 to 16 rows past each of them
+     - 0 to 32 rows past each of them
+   * - ``hist_ready`` is low while the next row lies more than
+     - 15 rows past ``(rmin - 24) div 4``
+     - 31 rows past ``(rmin - 56) div 4``
+   * - ``SHIFT_LIMIT.EXTRA`` (0x024)
+     - 0, unmapped
+     - 32
+
+A read's bank depends on its range modulo 8 alone, so the enable check
+changes only in its range limit. The shift registers are 8 bits signed and
+the target range 12 bits, which covers -56 to 1,079. Two unequal shifts of
+an age differ by at most 112 range cells, less than the window of 128, so
+they never meet on one word. The 19-bit window position wraps as before.
+
+Window audit
+~~~~~~~~~~~~
+
+Every store, compare and slice that the history writer sizes by the window
+doubles with it. A bound raised without its slices would read wrong: with
+the completeness bound at 32 rows and the 4-bit row span kept, a cell at
+range 400 that needs rows 86 to 114 has a span of 28, which reads as 12, so a
+row left incomplete by a dropped beat 13 to 28 rows on would be read with
+samples 32 rows old and no flag. The table gives every place in the released
+RTL that holds 16 rows, 64 range cells, a shift of 24 or a width that follows
+from them, and its value in the derivative or the reason it stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Changed: unit and signal
+     - Block
+     - Derivative
+   * - ``cell_ingress``: ``range_low``, ``range_high``, ``first_row``
+     - ``(r - 24) div 4``, ``(r + 24) div 4``, first row 0 below r = 24
+     - 56 in place of 24; ``range_high`` stays 9 bits (at most 269)
+   * - ``history_writer``: ``slot_tag``, ``slot_complete``
+     - 16 slots, tags of position bits 18:4 (15 bits)
+     - 32 slots, tags of bits 18:5 (14 bits)
+   * - ``history_writer``: slot written and cleared, ``low_slot``
+     - position bits 3:0
+     - position bits 4:0
+   * - ``history_writer``: ``reaches_window`` (``hist_ready``)
+     - ``distance[18:4] == 1``, 16 to 31 rows
+     - ``distance[18:5] == 1``, 32 to 63 rows
+   * - ``history_writer``: ``window_holds``
+     - both distances 16 or less
+     - 32 or less
+   * - ``history_writer``: ``row_span``
+     - 4 bits, at most 12
+     - 5 bits, at most 28
+   * - ``history_writer``: ``low_tag``, ``wrapped_tag``
+     - 15 bits
+     - 14 bits
+   * - ``history_writer``: ``slot_needed``, ``slot_current``, ``slot_ready``
+     - 16 slots, 4-bit slot arithmetic
+     - 32 slots, 5-bit arithmetic
+   * - ``history_writer``: ``beat_row``
+     - 4 bits
+     - 5 bits
+   * - ``history_writer``: write words
+     - ``{beat_row, d}``; age 2 ``{beat_row[3:1], odd, d}``, 8 bits
+     - ``{beat_row, d}``; age 2 ``{beat_row[4:1], odd, d}``, 9 bits
+   * - ``read_scheduler``: read words
+     - ``{target[5:2], d}``; age 2 ``{target[5:3], target[0], d}``
+     - ``{target[6:2], d}``; age 2 ``{target[6:3], target[0], d}``
+   * - ``read_scheduler``: ``step_range``
+     - outside -24 to +24
+     - outside -56 to +56
+   * - ``read_scheduler``, ``window_buffers``, ``scan_integrator``: address buses, masked word
+     - 8 bits
+     - 9 bits
+   * - SRAM wrapper
+     - ``sram_2p_256x16``, 8-bit address register, BIST addresses 0
+     - ``sram_2p_512x16``, 9 bits
+   * - ``config_registers``: read decode
+     - 0x024 unmapped
+     - ``SHIFT_LIMIT`` reads 32
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Kept: unit and signal
+     - Reason
+   * - ``hist_row`` and every 8-bit row number in ``cell_ingress``
+     - A row within a dwell of 256 rows, not a window. The largest first row, 241, fits.
+   * - 19-bit positions ``{dwell, row}`` and their wrap
+     - 256 rows a dwell is a multiple of 32, so the slot is position bits 4:0 and the tag the rest.
+   * - ``position_plus_one``, ``position_plus_two``, ``dropped_near``
+     - Beat-order recovery on the expected row or the next, apart from the window.
+   * - ``distance_cell``, ``cell_after_window``
+     - The sign of a difference tells whether a cell lies after the writer, whatever the depth.
+   * - ``odd_first`` and the age-2 bank ``{beat_row[0], half}``
+     - The bank is (x div 2) mod 4; only the word gains a bit.
+   * - ``last_row``, clamp at 255
+     - The last row of a dwell.
+   * - ``since_last``, ``previous_elapsed`` (4 bits)
+     - Cell spacing in cycles, not rows.
+   * - ``target`` (12 bits signed), ``slot_usable_1``
+     - Covers -128 to 1,151, so every range from -56 to 1,079; the mask keeps ranges 0 to 1,023.
+   * - Banks ``target[1:0]``, ``target[2:1]``; schedule check over range mod 8
+     - A read's bank depends on its range modulo 8 alone.
+   * - Shift registers and their copies (8 bits signed)
+     - They hold -128 to 127.
+   * - Flags, IRQ enables (5 bits)
+     - ``SHIFT_RANGE`` is already bit 4.
+   * - ``PERIOD``, latency, 16 hypotheses; crossbar ``slot_bank`` (2 bits)
+     - Rate, latency and four banks an age stay.
+
+``alignment_crossbar``, ``bit_synchronizer``, ``clock_gate``,
+``core_control``, ``decay_integrate``, ``reset_synchronizer`` and
+``track_select`` hold nothing sized by the window or the shift limit. The
+largest shift appears three times in the derivative's RTL, in
+``config_registers``, ``read_scheduler`` and ``cell_ingress``, and the three
+must change together.
+
+Largest-shift field
+~~~~~~~~~~~~~~~~~~~
+
+Software tells the parts apart by ``SHIFT_LIMIT`` at 0x024, whose bits 7:0
+(``EXTRA``) give the largest shift less 24. The derivative reads 32. Every
+released layout leaves 0x024 unmapped, and an unmapped address reads zero
+with OKAY, so those layouts read 0, a largest shift of 24, which is what
+they check. The field is a constant of the derivative's register file and
+no register holds it.
+
+History lead
+~~~~~~~~~~~~
+
+A cell needs rows up to ``(r + 56) div 4``, 14 rows past its own row, so
+the history controller must lead the cells by 14 rows instead of 6, at the
+start of every dwell too. The writer may run up to 31 rows past a cell's
+first row, the cell needs 29, and the history controller keeps 3 rows, 768
+clk_core cycles at H = 16, of slack, as in the block. At a dwell boundary the
+oldest row that a cell at range 1,023 needs is row 241, so the next dwell's
+row 16 can already be written. The integration notes give the lead to the
+history controller.
+
+SRAM timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x16's clock to ``B_DOUT`` at the slow corner is 6.25 to 6.67 ns over
+its Liberty table, 1.3 ns more than the 256x16's. Its setup, hold, pulse
+width, pin capacitances and clock transition limit equal the 256x16's, and
+its read data changes no sooner than 2.29 ns after its clock at the fast
+corner, so the read-data registers keep 2 ns of hold margin. Over the table's
+load of 1 to 10 fF, the delay is 6.41 to 6.44 ns at a clock slew of 0.19 ns
+and 6.45 to 6.49 ns at 0.35 ns, and about 6.51 ns at 0.5 ns. The read-data
+path therefore sets the slew at the SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Read-data path, slow corner
+     - ns
+   * - Clock period
+     - 7.27
+   * - Setup uncertainty
+     - -0.22
+   * - Setup of the read-data register
+     - -0.30
+   * - SRAM clock to ``B_DOUT`` at 0.2 ns of clock slew, 6.43 x 1.05 derate
+     - -6.75
+   * - Left before the SRAM clock advance
+     - 0.00
+   * - At 0.5 ns of clock slew, 6.51 x 1.05
+     - -0.08
+
+The SRAM clock pins are driven to 0.2 ns of slew at the slow corner
+(``SRAM_CLOCK_SLEW`` in ``w128/flow/config.mk``), as the base's already come
+(0.198 ns), and the advance of the SRAM clock carries the path. The
+advance is bounded from both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bound
+     - Value
+   * - Below: the read-data path, with the wire from ``B_DOUT`` to its
+       register (within 30 um, a few tens of picoseconds), the spread of the
+       register leaves around the mean (up to 0.1 ns in the base) and a
+       margin of 0.1 ns for extraction
+     - about 0.3 ns
+   * - Above: every path into an SRAM loses the advance. The base's worst
+       setup path runs from the read scheduler's ``group_valid_1`` through
+       the odd-read select and 2.28 ns of rebuffered wire to ``A_DIN`` of an
+       age-2 bank, at +0.595 ns with 0.394 ns of advance
+     - about 0.9 ns in the base's floorplan, less the longer wire here
+   * - Planned
+     - 0.35 ns early at the slow corner, within 0.1 ns
+
+With 0.25 ns, the low end of the tolerance, the read-data path keeps about
+0.15 ns after the wire and leaf spread. The clock tree check holds the
+derivative to 0.35 +/- 0.1 ns and the released layouts to theirs.
+
+The write-data path is budgeted at the derivative's distances in the
+section Floorplan of the derivative. Should it fall short at placement with
+a built tree, the odd-read select is registered from the stage-0 targets,
+one cycle earlier, which keeps every cycle of the pipeline. The latency stays
+13 cycles and no stage is added. Should placed timing with a built tree miss
+the read-data path, the cause is recorded before any change to the pipeline.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized at RTL freeze from the routed cells at 52% utilization,
+as the base's was (``w128/flow/config.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - SRAMs, 12 x 402.61 x 219.77 um
+     - 1,061,779 um2
+   * - Standard cells without fill and spares, as the base counts them
+     - about 537,000 um2, the plan's estimate, until the routed figure of RTL
+       freeze below
+   * - Core at 52%, twice as wide as high, whole rows and sites
+     - 2,479.68 by 1,239.84 um (5,166 sites by 328 rows), 3,074,406 um2
+   * - Die, with the base's margins of 10.08 um at the sides and 11.34 um at
+       top and bottom
+     - 2,499.84 by 1,262.52 um, 3,156,098 um2
+
+The die stays within the 3,200,000 um2 of the limits with room for about
+20,000 um2 more cells. The long side runs east-west, and the pins stay on the
+base's edges: the west neighbor's ``cell_*`` and ``hist_*``, the east
+neighbor's ``res_*`` and the north row of the register interface, clocks,
+resets and test ports.
+
+Arrangement
+^^^^^^^^^^^
+
+The data flow is the block's. The ``cell_*`` and ``hist_*`` pins enter the
+front end: cell ingress, the read scheduler, the history writer, core
+control and the configuration registers. The front end drives the write port
+of every bank (27 nets each with the 9-bit address) and the read address and
+enables of port B (11 nets), and the back end takes each bank's 16 bits of
+read data from its register beside the pins to the crossbar, decay slots,
+lane sums and compare tree, whose results leave on ``res_*``. Each SRAM thus
+has 54 signal nets, and all of them leave its one pin edge.
+
+The arrangement is the base's: three rows by age, two SRAMs flush with each
+side edge of the core in every row, and the spine between them, where the
+front end and the back end sit under the north pins. Age 3 lies on the south
+edge with its pins up, ages 2 and 1 back to back with their pins down and up
+and one row between them, so that every pin edge faces one of two channels.
+At the outline above this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Extent (um)
+     - Size (um)
+   * - South channel, facing ages 3 and 2
+     - y 231.11 to 517.86
+     - 286.75
+   * - North channel, facing age 1
+     - y 961.18 to 1,251.18
+     - 290.00
+   * - Spine
+     - x 815.30 to 1,684.54
+     - 869.24
+   * - SRAM blocks, two abutted SRAMs each
+     - x 10.08 to 815.30 and 1,684.54 to 2,489.76
+     - 805.22 each
+
+Capacity is counted per direction at the flow's global routing adjustments
+(``flow/routing_layers.tcl``), as for the compact: 3.21 horizontal tracks per
+um of channel height and 2.81 vertical tracks per um of spine width. A mouth
+is the cut where a channel opens into the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - Cut
+     - Capacity (tracks)
+     - Demand (nets)
+     - Ratio
+   * - South channel, west mouth
+     - 920
+     - 216 + 91 ``hist_*``
+     - 0.33
+   * - South channel, east mouth
+     - 920
+     - 216 + 58 ``res_*``
+     - 0.30
+   * - North channel, west mouth
+     - 931
+     - 108 + 42 ``cell_*``
+     - 0.16
+   * - North channel, east mouth
+     - 931
+     - 108
+     - 0.12
+   * - Spine between the channels
+     - 2,443
+     - about 216, as in the base
+     - 0.09
+
+The base's tightest mouth, the south channel's west mouth, models at 0.28
+(299 nets against 1,065 tracks). The derivative's is 0.33, so its channels
+carry about a fifth more per track than the base's, which routed with no
+overflow, and the spine has room to spare.
+
+Three columns of four SRAMs by age between two logic columns, the compact's
+arrangement, were also weighed. Four SRAM rows of 219.77 um leave channels of
+about 178 um at 2:1, each facing six SRAMs (324 nets), a modelled ratio of
+0.57 at a mouth against 0.36 in the compact, whose global route was already
+17 and 19 tracks over. A squarer outline would widen the channels but
+lengthen the tree and the spine's reach to the far columns. The rows by age
+keep the base's channel heights within 15% and halve the modelled load of a
+mouth against that arrangement, so they are placed first and judged at
+placement and global route by the congestion map and by the two paths of SRAM
+timing of the derivative (run record Deeper-memory floorplan).
+
+The write-data path grows with the spine. The front end sits in the spine,
+and the far write port, ``A_DIN`` of bank 0 near the core's west edge, lies
+about 790 um west of the spine's edge against 828 um in the base, but the
+spine is 869 um wide against 475 um, so the path from the spine's centre is
+about 200 um longer than the base's. At the base's rebuffered wire delay of
+about 2 ns per mm that takes about 0.4 ns of the base's +0.595 ns, and the
+advance of 0.35 ns within 0.1 ns keeps the rest. The odd-read select is
+registered from the stage-0 targets only if placement with a built tree
+shows the path short.
+
+Pins
+^^^^
+
+The pins keep the base's order, layers and pitches, and the base's rule
+(``flow/pins.tcl``, which the derivative reads unchanged): ``cell_*`` on the
+west edge centred on the north channel, ``hist_*`` on the west edge and
+``res_*`` on the east edge centred on the south channel, on Metal3 at
+1.68 um, and the north row on Metal2 at 1.92 um over the spine, the register
+interface, then the two clocks at the core's centre, then the resets and test
+ports. The floorplan and pin check (``check-floorplan-w128``) holds the placed
+and the routed layouts to this.
+
+Clock tree, power grid and spares
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree, grid and spare groups are the block's, from the scripts of
+``flow/``, which read the SRAM's name from the derivative's settings. The
+SRAM clock pins are hung on the tree 0.35 ns ahead of the registers at
+0.2 ns of slew (SRAM timing of the derivative). The grid's TopMetal1 straps
+are the block's supply pins and TopMetal2 stays free. A spare group stands
+in every 150 um tile of the channels and spine, one beside each bank's read
+registers and one by each port group.
