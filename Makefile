@@ -41,6 +41,7 @@ include eco/full_only/bench.mk
 include eco/metal/metal.mk
 include compact/compact.mk
 include compact/checks.mk
+include w128/sources.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := flow-place
