@@ -16,16 +16,24 @@ else ifeq ($(GRADE),compact)
   GRADE_SUFFIX = _compact
   GRADE_CONSTRAINTS = constraints/compact
   FLOW_SDC ?= $(CURDIR)/constraints/compact/layout.sdc
+else ifeq ($(GRADE),w128)
+  GRADE_SUFFIX = _w128
+  GRADE_CONSTRAINTS = constraints/w128
+  FLOW_SDC ?= $(CURDIR)/constraints/w128/layout.sdc
 else
-  $(error GRADE is '$(GRADE)', not 137, 160 or compact)
+  $(error GRADE is '$(GRADE)', not 137, 160, compact or w128)
 endif
 # GRADE=compact builds the compact derivative: the 137.5 MHz block with CONTROL.FULL_ONLY in a narrower slot, from
 # the netlist of the base-metal revision, with its own layout settings in compact/flow (Scan integrator
-# specification, Compact floorplan). GRADE_160 and GRADE_COMPACT name the two for the rules below.
+# specification, Compact floorplan). GRADE=w128 builds the deeper-memory derivative scan_integrator_w128 from its
+# own patched copies of the RTL (w128/sources.mk), with its own synthesis (tools/w128.mk) and layout settings in
+# w128/flow. GRADE_160, GRADE_COMPACT and GRADE_W128 name them for the rules below.
 GRADE_160 = $(filter 160,$(GRADE))
 GRADE_COMPACT = $(filter compact,$(GRADE))
+GRADE_W128 = $(filter w128,$(GRADE))
 DESIGN_JSON = design$(GRADE_SUFFIX).json
-FLOW_CONFIG = $(if $(GRADE_COMPACT),$(CURDIR)/compact/flow/config.mk,$(CURDIR)/flow/config$(GRADE_SUFFIX).mk)
+FLOW_CONFIG = $(if $(GRADE_COMPACT),$(CURDIR)/compact/flow/config.mk,$(if \
+  $(GRADE_W128),$(CURDIR)/w128/flow/config.mk,$(CURDIR)/flow/config$(GRADE_SUFFIX).mk))
 FLOW_WORK ?= $(CURDIR)/build/orfs$(GRADE_SUFFIX)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/scan_integrator/base
 
@@ -42,6 +50,7 @@ include eco/metal/metal.mk
 include compact/compact.mk
 include compact/checks.mk
 include w128/sources.mk
+include tools/w128.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := flow-place
@@ -57,9 +66,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Redo the layout when the contents of the netlist, the constraints or the flow scripts change, not their dates
-# The 137.5 MHz block does not read the settings of the 160 MHz grade, and neither reads the compact derivative's.
-FLOW_FILES = $(if $(GRADE_SUFFIX),$(wildcard flow/*),$(filter-out flow/config_160.mk,$(wildcard flow/*))) \
-  $(if $(GRADE_COMPACT),$(wildcard compact/flow/*) compact/base_edge_pins.txt)
+# The 137.5 MHz block and the w128 derivative do not read the settings of the 160 MHz grade, and each derivative
+# reads only its own.
+FLOW_FILES = $(if $(GRADE_160)$(GRADE_COMPACT),$(wildcard flow/*),$(filter-out flow/config_160.mk,$(wildcard flow/*))) \
+  $(if $(GRADE_COMPACT),$(wildcard compact/flow/*) compact/base_edge_pins.txt,$(if \
+  $(GRADE_W128),$(wildcard w128/flow/*)))
 
 # The compact derivative's netlist is the base-metal revision's, built once at 137.5 MHz and shared
 ifneq ($(GRADE_COMPACT),)
@@ -76,7 +87,7 @@ $(STAMP_DIR)/flow.sha: $(NETLIST) content-stamps
 $(FLOW_RESULTS)/1_synth.odb: $(STAMP_DIR)/flow.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	$(if $(GRADE_COMPACT),{ cat constraints/scan_integrator.sdc; sed '/^source /d' $(FLOW_SDC); },$(if \
+	$(if $(GRADE_COMPACT)$(GRADE_W128),{ cat constraints/scan_integrator.sdc; sed '/^source /d' $(FLOW_SDC); },$(if \
 	  $(GRADE_SUFFIX),{ echo "set constraint_grade $(GRADE)"; cat constraints/scan_integrator.sdc; },cat $(FLOW_SDC))) \
 	  > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
@@ -133,6 +144,13 @@ flow-congestion: flow-place
 flow-timing: flow-place
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_func \
 	  CORNERS=slow FUNC_SDC=$(CURDIR)/constraints/func.sdc
+
+# Worst paths into the SRAMs and out of their read data at a stage, slow corner in function mode
+SRAM_PATHS_STAGE ?= 5_1_grt
+.PHONY: sram-paths
+sram-paths:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/report/sram_paths.tcl RUN_LOG_NAME_STEM=sram_paths_$(SRAM_PATHS_STAGE) \
+	  CORNERS=slow SRAM_PATHS_STAGE=$(SRAM_PATHS_STAGE) SRAM_PATHS_SDC=$(CURDIR)/$(GRADE_CONSTRAINTS)/func.sdc
 
 # Layout picture and floorplan targets
 PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
