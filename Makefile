@@ -51,6 +51,7 @@ include compact/compact.mk
 include compact/checks.mk
 include w128/sources.mk
 include tools/w128.mk
+include w128/w128.mk
 include scripts/ci.mk
 
 .DEFAULT_GOAL := flow-place
@@ -187,35 +188,60 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off, from the netlist to GDS and the hand-off views: both revisions of the 137.5 MHz block, the
-# 160 MHz grade, each with its metal-only revision, then the compact derivative. SIGNOFF_GRADES=137, 160 or compact
-# takes one of them.
-SIGNOFF_GRADES ?= 137 160 compact
+# 160 MHz grade, each with its metal-only revision, the compact derivative and the deeper-memory derivative.
+# SIGNOFF_GRADES=137, 160, compact or w128 takes one of them.
+SIGNOFF_GRADES ?= 137 160 compact w128
+SIGNOFF_ALL_GRADES = 137 160 compact w128
 SIGNOFF_OUT ?= build/signoff/scan_integrator-base
+SIGNOFF_JOBS ?= 12
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 # --release applies the release bars, under which nothing may be open. It compares the figures with
 # runs/signoff.csv, so the record must come from an earlier run without it.
 SIGNOFF_RELEASE ?=
-.PHONY: signoff signoff-137 signoff-160
-signoff:
-	@failed=""; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  echo "== sign-off with GRADE=$$grade"; \
-	  $(MAKE) --no-print-directory GRADE=$$grade signoff-$$grade || failed="$$failed $$grade"; \
-	done; \
-	if [ "$(SIGNOFF_GRADES)" = "137 160 compact" ]; then \
+SIGNOFF_LOG_DIR = $(CURDIR)/build/signoff/lanes
+
+# Run the 137.5 MHz block's four revisions in one lane and the other grades in order in a second lane beside it,
+# each sign-off with 8 jobs. The layouts and views that both lanes read are built first, so that no two makes
+# build the same file.
+.PHONY: signoff signoff-137 signoff-160 signoff-prologue
+signoff-prologue:
+	$(MAKE) --no-print-directory GRADE=137 full-only-sources w128-sources $(if $(filter 137 160 compact,$(SIGNOFF_GRADES)),\
+	  flow-final handoff synth-metal)
+
+signoff: signoff-prologue
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@rm -f $(SIGNOFF_LOG_DIR)/*.failed
+	@run_lane() { \
+	  name=$$1; shift; \
+	  for grade in "$$@"; do \
+	    echo "== sign-off with GRADE=$$grade" >> $(SIGNOFF_LOG_DIR)/$$name.log; \
+	    $(MAKE) --no-print-directory GRADE=$$grade SIGNOFF_JOBS=8 signoff-$$grade >> $(SIGNOFF_LOG_DIR)/$$name.log 2>&1 \
+	      || touch $(SIGNOFF_LOG_DIR)/$$grade.failed; \
+	    echo "signoff: GRADE=$$grade done at $$(date -u +%H:%M:%S), $$(test -f $(SIGNOFF_LOG_DIR)/$$grade.failed \
+	      && echo FAIL || echo PASS)"; \
+	  done; \
+	}; \
+	rm -f $(SIGNOFF_LOG_DIR)/block.log $(SIGNOFF_LOG_DIR)/derivatives.log; \
+	echo "signoff: lanes logged in $(SIGNOFF_LOG_DIR)"; \
+	run_lane block $(filter 137,$(SIGNOFF_GRADES)) & \
+	run_lane derivatives $(filter-out 137,$(SIGNOFF_GRADES)) & \
+	wait; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LOG_DIR)/block.log $(SIGNOFF_LOG_DIR)/derivatives.log; \
+	failed="$$(cd $(SIGNOFF_LOG_DIR) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	if [ "$(SIGNOFF_GRADES)" = "$(SIGNOFF_ALL_GRADES)" ]; then \
 	  $(MAKE) --no-print-directory compare-released-defs compare-released-defs-bad || failed="$$failed released-defs"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL with GRADE=$$failed"; exit 1; fi; \
 	echo "signoff: PASS with GRADE=$(SIGNOFF_GRADES)"
 
-# The six layouts of release 1.4 must come out byte for byte as released: no file that they read may change
-RELEASED_DEFS = runs/release-1.4-defs.sha256
+# The seven layouts of release 1.5 must come out byte for byte as released: no file that they read may change
+RELEASED_DEFS = runs/release-1.5-defs.sha256
 
 .PHONY: compare-released-defs compare-released-defs-bad
 compare-released-defs:
 	sha256sum --check --strict $(RELEASED_DEFS)
-	@echo "compare-released-defs: PASS, the six DEFs equal release 1.4's"
+	@echo "compare-released-defs: PASS, the seven DEFs equal release 1.5's"
 
 # A list with one DEF's hash changed must fail
 compare-released-defs-bad:
@@ -231,7 +257,7 @@ compare-released-defs-bad:
 	@echo "compare-released-defs-bad: PASS, the changed hash was rejected"
 
 signoff-137: flow-final flow-image-routed
-	signoff run signoff/scan_integrator.toml -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
+	signoff run signoff/scan_integrator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory own-checks own-checks-bad
 	$(MAKE) --no-print-directory timing-figures REVISION=base
 	$(MAKE) --no-print-directory eco-signoff
@@ -288,7 +314,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # The frozen checks compare with the base, and the hold buffers may take 8% of the cell area. The own checks of the
 # layout run on the ECO revision too, into a folder of their own.
 eco-signoff: eco
-	signoff run signoff/scan_integrator.toml -D variant=eco -j 12 --out build/signoff/scan_integrator-eco \
+	signoff run signoff/scan_integrator.toml -D variant=eco -j $(SIGNOFF_JOBS) --out build/signoff/scan_integrator-eco \
 	  $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory check-hold-share check-clock-tree check-scan-shift check-x-reset-netlist check-reset-choices \
 	  check-spare-cells OWN_RESULTS=$(ECO_RESULTS) OWN_DIR=$(CURDIR)/build/owncheck/eco HOLD_SHARE_LIMIT_PCT=8 \
@@ -337,7 +363,7 @@ grade-start:
 	cp $(BASE_FINAL_DEF) $(GRADE_START_DEF)
 
 signoff-160: flow-final flow-image-routed grade-start
-	signoff run signoff/scan_integrator_160.toml -j 12 --out build/signoff/scan_integrator_160 $(SIGNOFF_FLAGS) \
+	signoff run signoff/scan_integrator_160.toml -j $(SIGNOFF_JOBS) --out build/signoff/scan_integrator_160 $(SIGNOFF_FLAGS) \
 	  $(SIGNOFF_RELEASE)
 	$(MAKE) --no-print-directory grade-checks grade-checks-bad
 	$(MAKE) --no-print-directory timing-figures REVISION=160

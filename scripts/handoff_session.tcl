@@ -2,7 +2,11 @@
 
 # Read the kit's cells and the SRAM at the sign-off corners
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Take the 256x16 SRAM unless SRAM_NAME names the layout's own
 set sram_name RM_IHPSG13_2P_256x16_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set sram_name $::env(SRAM_NAME)
+}
 set session_corners [dict create \
   slow [list slow_1p08V_125C \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

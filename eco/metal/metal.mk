@@ -67,7 +67,7 @@ metal-plan-bad:
 
 # The sign-off reads the patched copies that the design description names and the patched RTL's synthesis
 metal-signoff: metal full-only-sources synth-metal
-	signoff run $(METAL_CONFIG) -j 12 --out build/signoff/$(METAL_NAME) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(METAL_NAME) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
 # Own checks of a metal-only revision, as its start takes them
 # The RTL-level own checks (check-x-reset, check-snapshot-handshake, check-window-seeds) run on the released RTL

@@ -6,8 +6,9 @@ read_db $::env(RESULTS_DIR)/$::env(SRAM_PATHS_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(SRAM_PATHS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(SRAM_PATHS_SPEF)] && $::env(SRAM_PATHS_SPEF) ne ""} {
-  read_spef $::env(SRAM_PATHS_SPEF)
+set routed_spef $::env(RESULTS_DIR)/$::env(SRAM_PATHS_STAGE).spef
+if {[file exists $routed_spef]} {
+  read_spef $routed_spef
 } elseif {[string match "5_*" $::env(SRAM_PATHS_STAGE)]} {
   estimate_parasitics -global_routing
 } else {

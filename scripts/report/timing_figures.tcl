@@ -27,7 +27,7 @@ proc require_file {path what} {
 
 # Pick the constraints of the revision
 set project [file normalize [file join [file dirname [info script]] .. ..]]
-set constraint_folders {base constraints eco eco 160 constraints/grade_160 compact constraints/compact}
+set constraint_folders {base constraints eco eco 160 constraints/grade_160 compact constraints/compact w128 constraints/w128}
 if {![dict exists $constraint_folders $revision]} {
   fail "unknown revision $revision"
 }
@@ -41,6 +41,9 @@ require_file $constraints "constraints"
 # Read the flow platform's copy of the standard-cell Liberty, because the router and sign-off read it. The kit's
 # own copy is a later revision, with which the slow setup slack comes out about 0.12 ns lower.
 set sram_name RM_IHPSG13_2P_256x16_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set sram_name $::env(SRAM_NAME)
+}
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corners [dict create \

@@ -167,6 +167,8 @@ def main():
         title = "Timing figures of the 160 MHz grade"
     elif arguments.revision == "compact":
         title = "Timing figures of the compact derivative"
+    elif arguments.revision == "w128":
+        title = "Timing figures of the deeper-memory derivative"
     else:
         title = f"Timing figures of the {'base' if arguments.revision == 'base' else arguments.revision.upper()} revision"
     logs_folder = os.path.relpath(os.path.abspath(arguments.logs), root)
