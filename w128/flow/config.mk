@@ -36,3 +36,10 @@ export DIE_AREA := $(shell awk 'BEGIN { \
 # the SRAM clock pins are driven to 0.2 ns at the slow corner, where the read-data path meets the clock with the
 # advance alone.
 export SRAM_CLOCK_SLEW = 0.2
+
+# Timing repair margin
+# Sign-off's extracted parasitics, scaled by 1.12 at the slow corner, read about 0.19 ns worse than the flow's
+# estimate on the missing-history decision into the SRAM read-address registers, whose 32-slot compare is twice
+# the block's (run record Deeper-memory floorplan, run 37b), so setup is repaired to 0.2 ns beyond the
+# uncertainty.
+export SETUP_SLACK_MARGIN = 0.2
