@@ -7,8 +7,9 @@ POPPY ?= poppy
 # RTL under check
 # released is the frozen RTL of design.json. full_only is the CONTROL.FULL_ONLY copy in build/full_only, read through
 # the metal-only revision's design description with its patched bench, with results in folders of their own. The
-# compact derivative is built from the patched RTL, so it takes full_only unless told otherwise.
-RTL_SOURCE ?= $(if $(filter compact,$(GRADE)),full_only,released)
+# compact derivative is built from the patched RTL, so it takes full_only unless told otherwise. w128 is the deeper-
+# memory derivative's copy in build/w128, read through design_w128.json with its own bench and SRAM model.
+RTL_SOURCE ?= $(if $(filter compact,$(GRADE)),full_only,$(if $(filter w128,$(GRADE)),w128,released))
 ifeq ($(RTL_SOURCE),released)
   XCHECK_DESIGN = design.json
   XCHECK_CLOCK_DESIGN = $(DESIGN_JSON)
@@ -25,8 +26,20 @@ else ifeq ($(RTL_SOURCE),full_only)
   XCHECK_OUT = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only
   XCHECK_ON = , on the FULL_ONLY RTL
   WINDOW_SIGNOFF = signoff/scan_integrator$(if $(filter 160,$(GRADE)),_160-metal,-base-metal).toml
+else ifeq ($(RTL_SOURCE),w128)
+  XCHECK_DESIGN = design_w128.json
+  XCHECK_CLOCK_DESIGN = $(XCHECK_DESIGN)
+  XCHECK_SOURCE_PREFIX = build/w128/
+  XCHECK_SOURCES = w128-sources
+  XCHECK_OUT = $(CURDIR)/build/owncheck_w128
+  XCHECK_ON = , on the w128 RTL
+  WINDOW_SIGNOFF = signoff/scan_integrator_w128.toml
+  XCHECK_FULL_ONLY_DESIGN = $(XCHECK_DESIGN)
+  XCHECK_FULL_ONLY_PREFIX = $(XCHECK_SOURCE_PREFIX)
+  XCHECK_FULL_ONLY_SOURCES = $(XCHECK_SOURCES)
+  XCHECK_FULL_ONLY_BAD_DIR = $(XCHECK_OUT)/x_reset_full_only_bad
 else
-  $(error RTL_SOURCE is '$(RTL_SOURCE)', not released or full_only)
+  $(error RTL_SOURCE is '$(RTL_SOURCE)', not released, full_only or w128)
 endif
 
 XCHECK_DIR = $(XCHECK_OUT)/x_reset
@@ -47,7 +60,7 @@ XCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 XCHECK_MODEL_FILES = \
   $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(XCHECK_KIT)/sg13g2_sram/verilog/$(CHECK_SRAM_NAME).v \
   $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 XCHECK_MODELS = $(addprefix -v ,$(XCHECK_MODEL_FILES))
 
@@ -222,6 +235,8 @@ WINDOW_DIR = $(XCHECK_OUT)/window_seeds
 WINDOW_BAD_DIR = $(XCHECK_OUT)/window_seeds_bad
 WINDOW_RUN := $(shell python3 -c "import json; print(next(run for run in json.load(open('$(XCHECK_DESIGN)'))['bench']['plusargs'] if run.startswith('+test=window ')))")
 WINDOW_BENCH_SEED = $(patsubst +seed=%,%,$(filter +seed=%,$(WINDOW_RUN)))
+# Keep the window run's other plusargs, such as the w128 bench's window size, at every seed
+WINDOW_PLUSARGS = $(filter-out +test=% +seed=%,$(WINDOW_RUN))
 WINDOW_BINARY = $(WINDOW_DIR)/verilator/bench/obj/bench
 WINDOW_PAIRS = $(sort $(foreach s,$(WINDOW_SEEDS),$(s):$(WINDOW_BENCH_SEED) 1:$(s)))
 WINDOW_JOBS ?= 8
@@ -232,8 +247,8 @@ define window_poppy_runs
 	@mkdir -p $(2) && cd $(2) && for pair in $(WINDOW_PAIRS); do \
 	  ( $(POPPY) sim -DFUNCTIONAL --timescale $(HANDSHAKE_TIMESCALE) $(1) \
 	      $(addprefix $(CURDIR)/,$(HANDSHAKE_BENCH)) $(XCHECK_MODELS) --top $(HANDSHAKE_TOP) --seed $${pair%:*} \
-	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
-	      > sim$${pair%:*}_bench$${pair#*:}.log 2>&1 ) & \
+	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
+	      +period_ns=$(HANDSHAKE_PERIOD) > sim$${pair%:*}_bench$${pair#*:}.log 2>&1 ) & \
 	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
 endef
@@ -263,7 +278,8 @@ check-window-seeds: $(XCHECK_SOURCES)
 	@[ -x $(WINDOW_BINARY) ] || { echo "check-window-seeds: FAIL, no bench binary at $(WINDOW_BINARY)"; exit 1; }
 	$(call window_poppy_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(WINDOW_DIR)/poppy)
 	@for pair in $(WINDOW_PAIRS); do \
-	  $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} +period_ns=$(HANDSHAKE_PERIOD) \
+	  $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
+	    +period_ns=$(HANDSHAKE_PERIOD) \
 	    > $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log 2>&1 & \
 	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
@@ -288,18 +304,22 @@ check-window-seeds-bad: $(XCHECK_SOURCES)
 # The three RTL checks and their bad inputs on the FULL_ONLY RTL, each to its end, failing if one failed
 # A check passes when make exits 0 and its own log holds its PASS line.
 # The FULL_ONLY RTL with CONTROL.FULL_ONLY off the register reset must fail: the bench reads CONTROL before its
-# first write
-XCHECK_FULL_ONLY_BAD_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/x_reset_full_only_bad
+# first write. The w128 RTL carries the same bit and takes the same case.
+XCHECK_FULL_ONLY_DESIGN ?= design_metal.json
+XCHECK_FULL_ONLY_PREFIX ?= build/full_only/
+XCHECK_FULL_ONLY_SOURCES ?= full-only-sources
+XCHECK_FULL_ONLY_BAD_DIR ?= $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/x_reset_full_only_bad
 XCHECK_FULL_ONLY_BAD_PATCH = $(CURDIR)/tests/cases/x_reset_full_only_unreset.patch
+XCHECK_FULL_ONLY_RTL = $(patsubst $(XCHECK_FULL_ONLY_PREFIX)%,%,$(shell \
+  python3 -c "import json; print(' '.join(json.load(open('$(XCHECK_FULL_ONLY_DESIGN)'))['files']))"))
 
 .PHONY: check-x-reset-full-only-bad
-check-x-reset-full-only-bad: full-only-sources
+check-x-reset-full-only-bad: $(XCHECK_FULL_ONLY_SOURCES)
 	rm -rf $(XCHECK_FULL_ONLY_BAD_DIR)
 	mkdir -p $(XCHECK_FULL_ONLY_BAD_DIR)
-	cp -r build/full_only/rtl $(XCHECK_FULL_ONLY_BAD_DIR)/rtl
+	cp -r $(XCHECK_FULL_ONLY_PREFIX)rtl $(XCHECK_FULL_ONLY_BAD_DIR)/rtl
 	patch -p1 -d $(XCHECK_FULL_ONLY_BAD_DIR) < $(XCHECK_FULL_ONLY_BAD_PATCH)
-	@if ( $(call xcheck_run,$(addprefix $(XCHECK_FULL_ONLY_BAD_DIR)/,$(patsubst build/full_only/%,%,$(shell \
-	    python3 -c "import json; print(' '.join(json.load(open('design_metal.json'))['files']))"))),,$(XCHECK_FULL_ONLY_BAD_DIR),$@) ) \
+	@if ( $(call xcheck_run,$(addprefix $(XCHECK_FULL_ONLY_BAD_DIR)/,$(XCHECK_FULL_ONLY_RTL)),,$(XCHECK_FULL_ONLY_BAD_DIR),$@) ) \
 	    > $(XCHECK_FULL_ONLY_BAD_DIR)/check.log 2>&1; then \
 	  cat $(XCHECK_FULL_ONLY_BAD_DIR)/check.log; \
 	  echo "$@: FAIL, the RTL without the FULL_ONLY reset passed"; exit 1; \
@@ -311,31 +331,36 @@ check-x-reset-full-only-bad: full-only-sources
 RTL_CHECKS = check-x-reset check-snapshot-handshake check-window-seeds
 RTL_CHECKS_FULL_ONLY_DIR = $(CURDIR)/build/owncheck$(GRADE_SUFFIX)_full_only/rtl_checks
 
-.PHONY: rtl-checks-full-only
-rtl-checks-full-only: SHELL = /bin/bash
-rtl-checks-full-only:
-	@rm -rf $(RTL_CHECKS_FULL_ONLY_DIR)
-	@mkdir -p $(RTL_CHECKS_FULL_ONLY_DIR)
-	@failed=""; \
+# Run the RTL checks and their bad inputs with RTL_SOURCE=$(1), logs in $(2), naming the RTL as $(3)
+define rtl_checks
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	+@failed=""; \
 	for check in $(foreach check,$(RTL_CHECKS),$(check) $(check)-bad) check-x-reset-full-only-bad; do \
 	  echo "== $$check"; \
 	  begin=$$(date +%s); \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_SOURCE=full_only $$check 2>&1 \
-	    | tee $(RTL_CHECKS_FULL_ONLY_DIR)/$$check.log; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) RTL_SOURCE=$(1) $$check 2>&1 \
+	    | tee $(2)/$$check.log; \
 	  status=$${PIPESTATUS[0]}; \
 	  seconds=$$(( $$(date +%s) - begin )); \
-	  if [ $$status -eq 0 ] && grep -q "^$$check: PASS" $(RTL_CHECKS_FULL_ONLY_DIR)/$$check.log; then \
+	  if [ $$status -eq 0 ] && grep -q "^$$check: PASS" $(2)/$$check.log; then \
 	    verdict=PASS; \
 	  else \
 	    verdict=FAIL; failed="$$failed $$check"; \
 	  fi; \
 	  printf '%-30s %s %5d s  make exit %d\n' $$check $$verdict $$seconds $$status \
-	    >> $(RTL_CHECKS_FULL_ONLY_DIR)/verdicts.txt; \
+	    >> $(2)/verdicts.txt; \
 	done; \
-	echo "== verdicts, logs in $(RTL_CHECKS_FULL_ONLY_DIR)"; \
-	cat $(RTL_CHECKS_FULL_ONLY_DIR)/verdicts.txt; \
-	if [ -n "$$failed" ]; then echo "rtl-checks-full-only: FAIL:$$failed"; exit 1; fi; \
-	echo "rtl-checks-full-only: PASS, $(words $(RTL_CHECKS)) checks passed on the FULL_ONLY RTL and rejected their" \
+	echo "== verdicts, logs in $(2)"; \
+	cat $(2)/verdicts.txt; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi; \
+	echo "$@: PASS, $(words $(RTL_CHECKS)) checks passed on $(3) and rejected their" \
 	  "bad inputs"
+endef
+
+.PHONY: rtl-checks-full-only
+rtl-checks-full-only: SHELL = /bin/bash
+rtl-checks-full-only:
+	$(call rtl_checks,full_only,$(RTL_CHECKS_FULL_ONLY_DIR),the FULL_ONLY RTL)
 
 .DEFAULT_GOAL := $(xcheck_default_goal)
