@@ -50,6 +50,7 @@ include eco/metal/metal.mk
 include compact/compact.mk
 include compact/checks.mk
 include w128/sources.mk
+include w128/checks.mk
 include tools/w128.mk
 include w128/w128.mk
 include scripts/ci.mk

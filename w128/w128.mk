@@ -10,7 +10,6 @@ W128_SRAM_NAME = RM_IHPSG13_2P_512x16_c2_bm_bist
 
 ifneq ($(GRADE_W128),)
 export SRAM_NAME = $(W128_SRAM_NAME)
-CHECK_SRAM_NAME = $(W128_SRAM_NAME)
 endif
 
 .PHONY: signoff-w128 drc-extra-w128

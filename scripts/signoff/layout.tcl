@@ -21,7 +21,11 @@ proc require_variable {name} {
 
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set kit [require_variable PDK_ROOT]/ihp-sg13g2/libs.ref
+# Take the 256x16 SRAM unless SRAM_NAME names the layout's own
 set sram_name RM_IHPSG13_2P_256x16_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set sram_name $::env(SRAM_NAME)
+}
 
 # Read the LEFs that the layout was made with
 # The flow's platform keeps its own copy of the kit's technology and cell LEFs, whose via rules the DEF names.

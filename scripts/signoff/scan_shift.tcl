@@ -38,7 +38,11 @@ if {![info exists env(PDK_ROOT)]} {
 }
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_library $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set sram_library $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+set sram_name RM_IHPSG13_2P_256x16_c2_bm_bist
+if {[info exists env(SRAM_NAME)] && $env(SRAM_NAME) ne ""} {
+  set sram_name $env(SRAM_NAME)
+}
+set sram_library $kit/sg13g2_sram/lib/${sram_name}_typ_1p20V_25C.lib
 require_file $cell_library "cell Liberty"
 require_file $sram_library "SRAM Liberty"
 foreach tool {yosys verilator} {

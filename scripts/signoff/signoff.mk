@@ -11,7 +11,9 @@ FINAL_GDS ?= $(OWN_RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(OWN_RESULTS)/6_final.v
 SCAN_CHAIN_LIST ?= $(OWN_RESULTS)/scan_chains.txt
 OWN_PYTHON ?= $(PYTHON_EXE)
-OWN_OPENROAD = openroad -exit -no_splash -threads 3
+# The SRAM whose LEF, Liberty and models the checks read, named to every script through SRAM_NAME
+CHECK_SRAM_NAME ?= RM_IHPSG13_2P_256x16_c2_bm_bist
+OWN_OPENROAD = SRAM_NAME=$(CHECK_SRAM_NAME) openroad -exit -no_splash -threads 3
 
 # Targets of the specification that sign-off does not measure
 CLOCK_INSERTION_LIMIT_NS = 3.0
@@ -158,13 +160,13 @@ check-topmetal2-bad:
 # Scan chains flushed on the final netlist
 check-scan-shift:
 	@mkdir -p $(OWN_DIR)
-	tclsh scripts/signoff/scan_shift.tcl $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) $(OWN_DIR)/scan_shift 2>&1 \
-	  | tee $(OWN_DIR)/scan_shift.log
+	SRAM_NAME=$(CHECK_SRAM_NAME) tclsh scripts/signoff/scan_shift.tcl $(FINAL_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(OWN_DIR)/scan_shift 2>&1 | tee $(OWN_DIR)/scan_shift.log
 
 check-scan-shift-bad:
 	@mkdir -p $(OWN_DIR)
-	@if tclsh scripts/signoff/scan_shift.tcl tests/cases/scan_shift_open_link.v tests/cases/scan_shift_open_link.txt \
-	    $(OWN_DIR)/scan_shift_bad > $(OWN_DIR)/scan_shift_bad.log 2>&1; then \
+	@if SRAM_NAME=$(CHECK_SRAM_NAME) tclsh scripts/signoff/scan_shift.tcl tests/cases/scan_shift_open_link.v \
+	    tests/cases/scan_shift_open_link.txt $(OWN_DIR)/scan_shift_bad > $(OWN_DIR)/scan_shift_bad.log 2>&1; then \
 	  echo "check-scan-shift-bad: FAIL, scan_shift_open_link.v passed"; exit 1; \
 	fi
 	@grep "chain 5, length 2, .* walking one not seen" $(OWN_DIR)/scan_shift_bad.log

@@ -8,6 +8,8 @@ spare_setting = $(shell sed -n 's/^export $(1) *= *//p' $(SPARE_LAYOUT_CONFIG))
 SPARE_TILE_UM ?= $(call spare_setting,SPARE_TILE_UM)
 SPARE_MACRO_HALO_UM ?= $(call spare_setting,MACRO_HALO)
 SPARE_PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
+# Share of the standard-cell area that the spares may take, in percent
+SPARE_AREA_SHARE ?= 1.5 2.5
 SPARE_BAD_DIR = $(OWN_DIR)/spare_cells_bad
 
 # A metal-only revision gives its plan and change list, and the record of spares used beside its layout. Released
@@ -16,7 +18,7 @@ SPARE_PLAN ?=
 SPARE_CHANGE_LIST ?=
 SPARE_USED ?= $(if $(SPARE_PLAN),$(OWN_RESULTS)/6_metal_spares.txt)
 spare_check_with = SPARE_PLAN='$(1)' SPARE_CHANGE_LIST='$(2)' SPARE_USED='$(3)' \
-  SPARE_TILE_UM='$(SPARE_TILE_UM)' SPARE_MACRO_HALO_UM='$(SPARE_MACRO_HALO_UM)' \
+  SPARE_TILE_UM='$(SPARE_TILE_UM)' SPARE_MACRO_HALO_UM='$(SPARE_MACRO_HALO_UM)' SPARE_AREA_SHARE='$(SPARE_AREA_SHARE)' \
   $(OWN_OPENROAD) scripts/signoff/spare_cells.tcl
 spare_check = $(call spare_check_with,,,)
 

@@ -49,6 +49,9 @@ set register_contents {
 }
 set tie_fanout_limit 8
 set area_share_range {1.5 2.5}
+if {[info exists ::env(SPARE_AREA_SHARE)] && $::env(SPARE_AREA_SHARE) ne ""} {
+  set area_share_range $::env(SPARE_AREA_SHARE)
+}
 set bank_distance [ord::microns_to_dbu 40]
 set port_distance [ord::microns_to_dbu 150]
 set port_prefixes {cell hist res cfg scan}

@@ -6,7 +6,11 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+set sram_name RM_IHPSG13_2P_256x16_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set sram_name $::env(SRAM_NAME)
+}
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_name.lef
 read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
