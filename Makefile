@@ -51,6 +51,7 @@ include compact/compact.mk
 include compact/checks.mk
 include w128/sources.mk
 include w128/checks.mk
+include w128/bench.mk
 include tools/w128.mk
 include w128/w128.mk
 include scripts/ci.mk
