@@ -9,10 +9,11 @@ run_start=$SECONDS
 base_results=build/orfs/results/ihp-sg13g2/scan_integrator/base
 grade_results=build/orfs_160/results/ihp-sg13g2/scan_integrator/base
 compact_results=build/orfs_compact/results/ihp-sg13g2/scan_integrator/base
+w128_results=build/orfs_w128/results/ihp-sg13g2/scan_integrator/base
 
 # Every step, in the order of the summary
 steps=(
-    full-only-sources compact-design synth-warnings
+    full-only-sources w128-sources compact-design synth-warnings
     flow-place flow-place-160 flow-place-compact equivalence-layout equivalence-layout-160 window-seeds
     signoff-function signoff-function-160
     signoff-function-metal proof-full-only proof-beat-gate
@@ -20,7 +21,13 @@ steps=(
     signoff-early check-floorplan check-floorplan-cases check-scan-chains check-spare-cells metal-plan reset-choices
     check-floorplan-compact signoff-early-compact
     check-x-reset snapshot-handshake schedule
+    flow-place-w128 equivalence-layout-w128 signoff-early-w128 check-floorplan-w128 signoff-function-w128
+    w128-bench-equal
 )
+
+# Each lane's budget in seconds, against the 20 minutes that CI may take in all
+declare -A budgets=([layout]=960 [function]=900 [checks]=960 [w128]=900)
+ci_budget=1200
 
 # Print a block of lines in one piece, since the lanes share the output
 say() {
@@ -136,17 +143,51 @@ lane_checks() {
     [ $step_failures -eq 0 ]
 }
 
+# The deeper-memory derivative: its layout, equivalence, early sign-off, floorplan check, design and bench, 4 threads
+# The flow takes 6 threads and the equivalence checker 8 while they run; the other steps 3 or 4.
+lane_w128() {
+    local step_failures=0
+    step flow-place-w128 make flow-place GRADE=w128
+    step equivalence-layout-w128 make equivalence-layout GRADE=w128
+    step signoff-early-w128 signoff_step build/ci/signoff-early-w128.out run signoff/scan_integrator_w128.toml \
+        --early $w128_results/3_5_place_dp.def -j 3
+    step check-floorplan-w128 make check-floorplan-w128 check-floorplan-w128-bad GRADE=w128 \
+        W128_FLOORPLAN_DEFS=$w128_results/3_5_place_dp.def
+    step signoff-function-w128 signoff_step build/ci/signoff-function-w128.out run signoff/scan_integrator_w128.toml \
+        --only lock,design,bench -j 4 --out build/signoff-ci-w128
+    step w128-bench-equal make w128-bench-equal w128-bench-equal-bad
+    [ $step_failures -eq 0 ]
+}
+
+# Run a lane and report its time against its budget
+timed_lane() {
+    local name=$1
+    local start=$SECONDS
+    "lane_$name"
+    local status=$?
+    local seconds=$((SECONDS - start))
+    echo "== lane $name: $seconds s of its budget of ${budgets[$name]} s" | say
+    if [ $seconds -gt "${budgets[$name]}" ]; then
+        echo "== lane $name: over its budget" | say
+        status=1
+    fi
+    return $status
+}
+
 # Sources that several lanes read, made once before the lanes start
 step full-only-sources make full-only-sources
+step w128-sources make w128-sources
 step compact-design make check-compact-design check-compact-design-bad
 step synth-warnings make check-synth-warnings-bad
 
-# Lanes, 15 threads in all
-lane_layout &
+# Lanes, 19 threads in all while the layouts are placed, fewer once they are
+timed_lane layout &
 lanes=($!)
-lane_function &
+timed_lane function &
 lanes+=($!)
-lane_checks &
+timed_lane checks &
+lanes+=($!)
+timed_lane w128 &
 lanes+=($!)
 lane_status=0
 for pid in "${lanes[@]}"; do
@@ -170,5 +211,9 @@ for name in "${steps[@]}"; do
     fi
 done
 echo "failed steps:${failures:- none}"
-echo "ci: $passed passed, $failed failed in $((SECONDS - run_start)) s"
+echo "ci: $passed passed, $failed failed in $((SECONDS - run_start)) s, against a budget of $ci_budget s"
+if [ $((SECONDS - run_start)) -gt $ci_budget ]; then
+    echo "ci: over the budget of $ci_budget s"
+    lane_status=1
+fi
 [ $failed -eq 0 ] && [ $lane_status -eq 0 ]
