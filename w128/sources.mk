@@ -3,7 +3,7 @@
 # then the derivative's own, and adds its SRAM wrapper. design_w128.json names the copies.
 W128_DIR = $(CURDIR)/build/w128
 W128_STAGING = $(W128_DIR)/staging
-W128_SRAM = $(CURDIR)/w128/rtl/sram_2p_512x16.sv
+W128_SRAM_WRAPPER = $(CURDIR)/w128/rtl/sram_2p_512x16.sv
 W128_FULL_ONLY_PATCHES = $(addprefix $(CURDIR)/eco/full_only/,rtl.patch model.patch bench.patch)
 W128_RTL_PATCH = $(CURDIR)/w128/rtl.patch
 # The bench patches may not exist yet
@@ -22,13 +22,13 @@ w128-sources: $(W128_DIR)/sources.ok
 
 # Build the copies in a staging folder and move them into place only when every patch applied cleanly
 $(W128_DIR)/sources.ok: $(wildcard $(CURDIR)/rtl/*.sv) $(CURDIR)/tb/scan_integrator_model.sv \
-    $(CURDIR)/tb/scan_integrator_tb.sv $(W128_FULL_ONLY_PATCHES) $(W128_RTL_PATCH) $(W128_SRAM) $(W128_TB_PATCHES) \
+    $(CURDIR)/tb/scan_integrator_tb.sv $(W128_FULL_ONLY_PATCHES) $(W128_RTL_PATCH) $(W128_SRAM_WRAPPER) $(W128_TB_PATCHES) \
     $(CURDIR)/w128/sources.mk
 	rm -rf $(W128_DIR)/rtl $(W128_DIR)/tb $(W128_STAGING) $@
 	mkdir -p $(W128_STAGING)
 	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(W128_STAGING)/
 	$(call w128_patch,$(W128_FULL_ONLY_PATCHES) $(W128_RTL_PATCH))
-	cp $(W128_SRAM) $(W128_STAGING)/rtl/
+	cp $(W128_SRAM_WRAPPER) $(W128_STAGING)/rtl/
 	$(call w128_patch,$(W128_TB_PATCHES))
 	! find $(W128_STAGING) -name '*.rej' -o -name '*.orig' | grep .
 	mv $(W128_STAGING)/rtl $(W128_STAGING)/tb $(W128_DIR)/
