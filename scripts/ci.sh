@@ -26,7 +26,7 @@ steps=(
 )
 
 # Each lane's budget in seconds, against the 20 minutes that CI may take in all
-declare -A budgets=([layout]=960 [function]=900 [checks]=960 [w128]=900)
+declare -A budgets=([layout]=960 [function]=960 [checks]=960 [w128]=1080)
 ci_budget=1200
 
 # Print a block of lines in one piece, since the lanes share the output
@@ -144,7 +144,8 @@ lane_checks() {
 }
 
 # The deeper-memory derivative: its layout, equivalence, early sign-off, floorplan check, design and bench, 4 threads
-# The flow takes 6 threads and the equivalence checker 8 while they run; the other steps 3 or 4.
+# The flow takes 6 threads and the equivalence checker 8 while they run, and the two bench builds of the equality
+# check 4 each, side by side; the other steps 3 or 4.
 lane_w128() {
     local step_failures=0
     step flow-place-w128 make flow-place GRADE=w128
@@ -155,7 +156,7 @@ lane_w128() {
         W128_FLOORPLAN_DEFS=$w128_results/3_5_place_dp.def
     step signoff-function-w128 signoff_step build/ci/signoff-function-w128.out run signoff/scan_integrator_w128.toml \
         --only lock,design,bench -j 4 --out build/signoff-ci-w128
-    step w128-bench-equal make w128-bench-equal w128-bench-equal-bad
+    step w128-bench-equal make -j 2 w128-bench-equal w128-bench-equal-bad
     [ $step_failures -eq 0 ]
 }
 
