@@ -674,7 +674,8 @@ of its budgets.
      - The derivative's bench cases of a dropped beat 13 to 28 rows past a
        cell's first row and of reads at the window's far edge with
        ``hist_ready`` at the 31-row rule, in the sign-off of
-       ``scan_integrator_w128``
+       ``scan_integrator_w128`` (run 39); ``make w128-bench-bad``, whose
+       4-bit row span the history run rejects
    * - W2
      - The first die-area limit counted the core, not the die:
        (1,061,779 + 540,000) / 0.52 = 3,080,344 um2 of core already exceeded
@@ -683,7 +684,8 @@ of its budgets.
      - The cells are estimated without spares as the base counts
        utilization, the outline is sized at RTL freeze from the routed
        cells, and the die is held to 3,200,000 um2.
-     - ``check-utilization`` at RTL freeze and the sign-off's die-area goal
+     - ``check-utilization`` at RTL freeze (52.1% without the spares) and
+       the sign-off's die-area goal (3,194,525 um2), run 39
    * - W3
      - A larger SRAM clock advance takes slack from the block's worst path,
        from ``group_valid_1`` through the odd-read select into ``A_DIN`` of
@@ -696,9 +698,10 @@ of its budgets.
        at 0.35 ns within 0.1 ns, bounded below by the read-data path and
        above by the write ports; the write-data path budgeted at the new
        distances.
-     - Placed and routed timing of both paths in the run record
-       Deeper-memory floorplan, and ``check-clock-tree`` with the
-       derivative's advance and slew
+     - Global-route and routed timing of both paths in the run record
+       Deeper-memory floorplan (runs 37 to 39: read data +0.27 ns, write
+       data +2.0 ns), and ``check-clock-tree`` with the derivative's advance
+       and slew (0.357 ns, 0.141 ns)
    * - W4
      - Parameters in ``rtl/`` would edit files that every released layout
        reads; the synthesis script and the flow's settings also name the

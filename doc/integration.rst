@@ -1063,3 +1063,135 @@ Runs
 * Run 35: the kit's extra DRC rules on that layout, 862 rules, 0 markers.
 * The release run of release 1.5 repeats all of it from a clean checkout
   (release notes).
+
+Deeper-memory derivative
+------------------------
+
+``scan_integrator_w128`` is the 137.5 MHz block with ``CONTROL.FULL_ONLY``
+and a window of 128 range cells per age, for shifts of up to 56 range cells
+either way (Scan integrator specification, Deeper-memory derivative). It has
+the block's ports, clocks, modes, port budgets, 16 hypotheses, one cell every
+four cycles and 13 cycles of latency, and twelve 512x16 SRAMs in place of the
+256x16. It is held to the ECO revision's bars: 60 ps of hold uncertainty and
+0.9 ns of transition. Take every view of it from its own folder: ``make
+handoff GRADE=w128`` writes them to ``build/handoff_w128/base/`` with the
+block's file names, and ``make check-handoff GRADE=w128`` checks them.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline: 2,515.20 by 1,270.08 um (3,194,525 um2), against 2,174.88 by
+  1,099.98 um for the block. The SRAMs stand in the block's rows by age with
+  a spine of 884.60 um between them.
+* The west and east pins keep their layer (Metal3), order and pitch (1.68 um)
+  and sit at the channel heights of the new outline by the block's rule:
+  ``cell_*`` from y 1,080.24 to 1,149.12 um and ``hist_*`` from 300.72 to
+  451.92 um on the west edge, ``res_*`` from 329.28 to 425.04 um on the east
+  edge. Your west and east neighbors abut at these heights.
+* The north pins keep their layer (Metal2), order and pitch (1.92 um) over
+  the spine: the register interface from x 1,046.40 to 1,249.92 um, then
+  ``clk_cfg`` and ``clk_core`` at 1,251.84 and 1,259.52 um, then the resets
+  and test ports to 1,301.76 um.
+* The supply pins are 33 VDD and 33 VSS straps on TopMetal1, as in the block's
+  grid. Nothing is drawn on TopMetal2.
+* The history controller must lead the cells by 14 rows instead of 6, at the
+  start of every dwell too. A cell at range r needs rows ``(r - 56) div 4`` to
+  ``(r + 56) div 4`` of its dwell, and an age whose rows are not all
+  complete when the cell is decided reads as missing.
+* Software tells the parts apart by ``SHIFT_LIMIT`` at 0x024: bits 7:0 read
+  32 on the derivative, so the largest shift is 24 + 32 = 56. Every released
+  layout reads 0 there, a largest shift of 24. Shifts outside -56 to +56 are
+  refused at enable with ``FLAGS.SHIFT_RANGE``.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins come 0.32 to 0.41 ns ahead of the mean of the clk_core
+registers at the slow corner (0.357 ns on average, planned 0.35 +/- 0.1 ns)
+and 0.13 to 0.17 ns at the fast corner, with 0.141 ns of slew at most, since
+the 512x16's read data needs the fast clock edge (SRAM timing of the
+derivative). The clk_core registers spread by 0.204 ns and the insertion is
+1.271 ns at most in function mode at the slow corner. The clock latency that
+the Liberty views carry, in ns, as ``make check-handoff GRADE=w128`` prints
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - clk_core min
+     - clk_core max
+     - clk_cfg min
+     - clk_cfg max
+   * - slow
+     - 0.731 to 0.986
+     - 1.292 to 1.547
+     - 1.150 to 1.424
+     - 1.219 to 1.493
+   * - typical
+     - 0.484 to 0.673
+     - 0.824 to 1.013
+     - 0.700 to 0.906
+     - 0.764 to 0.969
+   * - fast
+     - 0.340 to 0.478
+     - 0.552 to 0.690
+     - 0.438 to 0.591
+     - 0.507 to 0.660
+
+With the platform's standard-cell Liberty that the sign-off reads, the
+derivative's worst slack is +0.125 ns setup at the slow corner and
++0.066 ns hold at the fast corner. With the kit's standard-cell Liberty
+(revision 0.1.4), as the hand-off check reads it, the worst setup slack at the
+slow corner in function mode is -0.154 ns, on the missing-history decision
+into an SRAM read-address register, and the worst hold +0.030 ns at the fast
+corner in scan shift (+0.050 ns in function mode). If your top level is timed
+with the kit's copy, that path of the block shows as a setup miss of about
+0.15 ns. The block's other layouts keep positive slack with the kit's copy.
+Repairing the flow to 0.4 ns beyond the uncertainty instead of 0.2 ns did not
+move it (run record Deeper-memory floorplan, run 37d): the path is set by
+its logic, the 32-slot completeness test.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The derivative's power figure is 46.9 mW at 137.5 MHz in the workload of its
+testbench at the typical corner (run 39), against 45.5 mW for the base: its
+larger SRAMs and 48,000 um2 more standard cells (576,155 um2 and 35,794
+placed cells, against 528,170 um2 and 32,187) take the difference. The
+figure carries the modelling limits of Power figure: modelling limits, which
+apply to it as to the base: a register's clock pin is charged twice when its
+data holds, and the SRAM enables are priced as independent signals. No
+corrected figure is given. The static drop from the TopMetal1 pins with ideal
+supplies is 0.07% (0.83 mV on VDD, 0.82 mV on VSS), so your grid keeps 1.93%
+of the supply.
+
+Density
+~~~~~~~
+
+Measured as the other layouts are (``make density-report``), the derivative
+draws Activ on 33.69% of its die, below the kit's global 35% as the base's
+34.02% is; its larger SRAMs draw 39.93% in their area and the rows 32.61%.
+Every 800 um Activ window is met (32.64% at worst), and GatPoly is at
+24.82%. The metals stay under their minimums before your fill, as on the
+other layouts: Metal1 25.13%, Metal2 16.09%, Metal3 20.21%, Metal4 18.40%,
+Metal5 8.72% and TopMetal1 8.25% of the die, with 1, 16, 10, 11 and 18 of the
+18 windows under 25% on Metal1 to Metal5; by the estimate of the report, fill
+can lift each layer and each window over its minimum. The full table is
+``build/density/w128/density.rst``.
+
+Runs
+~~~~
+
+* Runs 37a to 37d and 38a: the outline at RTL freeze, the arrangement judged
+  at global route, the setup margin and the columns tried (run record
+  Deeper-memory floorplan).
+* Run 39: the sign-off with ``--record`` (commit ``54492bd``), the own
+  checks, the floorplan and pin check, the SRAM paths, the per-interface
+  figures (``runs/figures-w128.rst``), the hand-off views and their checks,
+  and the density report, on the layout of run 37c, which it rebuilt byte
+  for byte. The kit's extra DRC rules ran on the same layout: 862 rules,
+  0 markers.
+* The release run of release 1.6 repeats all of it from a clean checkout
+  (release notes).

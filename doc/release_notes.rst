@@ -1,6 +1,125 @@
 Scan integrator release notes
 =============================
 
+Release 1.6
+-----------
+
+Release 1.6 of the scan integrator is the commit that these notes are part
+of (local tag ``release-1.6``). It adds ``scan_integrator_w128``, the
+deeper-memory derivative: the 137.5 MHz block with ``CONTROL.FULL_ONLY`` and
+twelve 512x16 SRAMs holding a window of 128 range cells per age, for shifts
+of up to 56 range cells (Scan integrator specification, Deeper-memory
+derivative). The seven layouts of release 1.5 stay as released: the release
+run rebuilds their DEFs byte for byte and compares them with the SHA-256 of
+release 1.5 (``runs/release-1.5-defs.sha256``). ``rtl/``, the locked testbench
+and model, the released constraints, ``flow/``, ``tools/synth.tcl`` and
+``compact/`` are unchanged; the lock adds the derivative's limits. Release
+1.5 stays commit ``352f25b``, and releases 1.4 to 1.0 stay ``f1c44c6``,
+``63ca68e``, ``06df310``, ``6391d10`` and ``0fb54e2``.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's function (Scan integrator interface, Deeper-memory
+  derivative): 32 row slots per age with 14-bit tags, completeness within 32
+  rows, ``hist_ready`` low from 32 to 63 rows past a cell's first row,
+  5-bit slot index, row span and beat row, 9-bit bank words, rows
+  ``(r - 56) div 4`` to ``(r + 56) div 4``, shifts checked to +/-56 at
+  enable, and ``SHIFT_LIMIT`` at 0x024 reading 32 (0 on every released
+  layout, where the address is unmapped). The history controller must lead
+  the cells by 14 rows.
+* Its RTL is the released RTL with the ``FULL_ONLY`` patch and
+  ``w128/rtl.patch`` on copies in ``build/w128``, with its own 512x16
+  wrapper; the specification's window audit lists every place sized by the
+  window and its new value or reason (review row W1).
+* Its testbench is the locked bench and model with the ``FULL_ONLY`` patches
+  and ``w128/model.patch`` and ``w128/bench.patch``: the window and the
+  largest shift become plusargs, and the derivative's cases run inside the
+  12 runs. At the block's values the patched bench prints every line that the
+  locked bench prints (``make w128-bench-equal``, with a bad twin).
+* Its synthesis script (``tools/synth_w128.tcl``), layout settings
+  (``w128/flow/config.mk``), constraints (``constraints/w128``, the ECO
+  revision's bars) and sign-off configuration are its own, and
+  ``GRADE=w128`` builds it.
+* The outline was sized at RTL freeze from the routed cells: 557,852 um2 at
+  52% gives a die of 2,515.20 by 1,270.08 um, 3,194,525 um2 within the limit
+  of 3,200,000 um2 (W2). The block's rows by age were kept over the
+  compact's columns, which overflowed more and lost 0.5 and 0.1 ns on the
+  write-data and read-data paths at global route (runs 37 and 38, run
+  record Deeper-memory floorplan).
+* The SRAM clock pins are driven to 0.2 ns of slew (0.141 ns at most) and
+  held 0.35 ns ahead of the registers within 0.1 ns, which the clock tree
+  check holds for the derivative (W3). The read data keeps +0.27 ns and the
+  write ports +2.0 ns on the routed layout, so the odd-read select stays as
+  in the block.
+* Setup is repaired to 0.2 ns beyond the uncertainty, since sign-off read
+  the missing-history decision into the SRAM read-address registers 0.19 ns
+  worse than the flow did (run 37b).
+* The own checks, hand-off, figure and picture scripts read the SRAM from
+  ``SRAM_NAME`` (the 256x16 by default); the derivative has its floorplan and
+  pin check (``check-floorplan-w128``), the RTL-level checks on its copies
+  (``rtl-checks-w128``) and a spare share bound of its own for the 136 groups
+  that the tile rule gives on its core.
+* ``make signoff`` covers eight layouts in two lanes side by side and
+  compares the seven released DEFs with release 1.5's SHA-256.
+* CI gains a fourth lane for the derivative (flow through detailed
+  placement, equivalence of the placed netlist, early sign-off, floorplan
+  check, design and bench, bench equality) and a time budget for each lane
+  (W5). The CI run of ``d49570c`` from a fresh clone took
+  1,213 s, over its aim, with the bench-equality check alone at 516 s; its
+  two bench builds now run side by side.
+
+Deeper-memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of run 39 (``--record``, commit ``54492bd``), slow corner with
+extracted parasitics for setup, all corners and both modes for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - ``scan_integrator_w128``
+   * - Setup slack, func / shift
+     - 0 or better
+     - +0.125 / +4.344 ns
+   * - Hold slack, 60 ps uncertainty
+     - 0 or better
+     - +0.066 ns (shift, fast)
+   * - Transition
+     - 0.9 ns
+     - 0.765 ns at worst
+   * - SRAM clock advance, slew
+     - 0.35 +/- 0.1 ns, 0.2 ns
+     - 0.321 to 0.412 ns, 0.141 ns
+   * - Skew, insertion
+     - 0.6 ns, 3.0 ns
+     - 0.204 ns, 1.271 ns
+   * - Hold buffers
+     - 8% of cell area
+     - 0.98%
+   * - Die
+     - 3,200,000 um2 at most
+     - 3,194,525 um2
+   * - Utilization at RTL freeze
+     - 52%
+     - 52.1% without spares, 52.6% with
+   * - Latency, throughput
+     - 13 cycles, 34.3 M cells/s
+     - 13, 34.38 M cells/s
+   * - Power, static drop
+     - reported, 2%
+     - 46.9 mW, 0.07%
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 29 of 30, 20 of 20
+   * - DRC (main and extra rules), LVS
+     - clean
+     - clean; 0 markers in 862 extra rules
+
+
 Release 1.5
 -----------
 

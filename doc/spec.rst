@@ -1813,16 +1813,20 @@ as the base's was (``w128/flow/config.mk``):
    * - SRAMs, 12 x 402.61 x 219.77 um
      - 1,061,779 um2
    * - Standard cells without fill and spares, as the base counts them
-     - about 537,000 um2, the plan's estimate, until the routed figure of RTL
-       freeze below
+     - 557,852 um2, routed at RTL freeze (run 37a), against the plan's
+       estimate of 537,000 um2
    * - Core at 52%, twice as wide as high, whole rows and sites
-     - 2,479.68 by 1,239.84 um (5,166 sites by 328 rows), 3,074,406 um2
+     - 2,495.04 by 1,247.40 um (5,198 sites by 330 rows), 3,112,313 um2
    * - Die, with the base's margins of 10.08 um at the sides and 11.34 um at
        top and bottom
-     - 2,499.84 by 1,262.52 um, 3,156,098 um2
+     - 2,515.20 by 1,270.08 um, 3,194,525 um2
 
-The die stays within the 3,200,000 um2 of the limits with room for about
-20,000 um2 more cells. The long side runs east-west, and the pins stay on the
+The first routed layout of the frozen RTL (run record Deeper-memory
+floorplan, run 37a) was placed on the core of the plan's estimate and held
+21,000 um2 more cells than it, about what the 32-slot tags and completeness
+bits add once scan and repair have taken their share. The die stays within
+the 3,200,000 um2 of the limits with room for about 2,800 um2 more cells at
+52%. The long side runs east-west, and the pins stay on the
 base's edges: the west neighbor's ``cell_*`` and ``hist_*``, the east
 neighbor's ``res_*`` and the north row of the register interface, clocks,
 resets and test ports.
@@ -1854,16 +1858,16 @@ At the outline above this gives:
      - Extent (um)
      - Size (um)
    * - South channel, facing ages 3 and 2
-     - y 231.11 to 517.86
-     - 286.75
+     - y 231.11 to 521.64
+     - 290.53
    * - North channel, facing age 1
-     - y 961.18 to 1,251.18
-     - 290.00
+     - y 964.96 to 1,258.74
+     - 293.78
    * - Spine
-     - x 815.30 to 1,684.54
-     - 869.24
+     - x 815.30 to 1,699.90
+     - 884.60
    * - SRAM blocks, two abutted SRAMs each
-     - x 10.08 to 815.30 and 1,684.54 to 2,489.76
+     - x 10.08 to 815.30 and 1,699.90 to 2,505.12
      - 805.22 each
 
 Capacity is counted per direction at the flow's global routing adjustments
@@ -1880,23 +1884,23 @@ is the cut where a channel opens into the spine.
      - Demand (nets)
      - Ratio
    * - South channel, west mouth
-     - 920
+     - 933
      - 216 + 91 ``hist_*``
      - 0.33
    * - South channel, east mouth
-     - 920
+     - 933
      - 216 + 58 ``res_*``
-     - 0.30
+     - 0.29
    * - North channel, west mouth
-     - 931
+     - 943
      - 108 + 42 ``cell_*``
      - 0.16
    * - North channel, east mouth
-     - 931
+     - 943
      - 108
-     - 0.12
+     - 0.11
    * - Spine between the channels
-     - 2,443
+     - 2,486
      - about 216, as in the base
      - 0.09
 
@@ -1914,17 +1918,23 @@ lengthen the tree and the spine's reach to the far columns. The rows by age
 keep the base's channel heights within 15% and halve the modelled load of a
 mouth against that arrangement, so they are placed first and judged at
 placement and global route by the congestion map and by the two paths of SRAM
-timing of the derivative (run record Deeper-memory floorplan).
+timing of the derivative (run record Deeper-memory floorplan). Run 38a
+placed the columns on the outline of RTL freeze: its global route was 4 tracks
+over against 1, and its write-data and read-data paths 0.5 and 0.1 ns worse
+than with the rows, which are kept.
 
 The write-data path grows with the spine. The front end sits in the spine,
 and the far write port, ``A_DIN`` of bank 0 near the core's west edge, lies
 about 790 um west of the spine's edge against 828 um in the base, but the
-spine is 869 um wide against 475 um, so the path from the spine's centre is
+spine is 885 um wide against 475 um, so the path from the spine's centre is
 about 200 um longer than the base's. At the base's rebuffered wire delay of
-about 2 ns per mm that takes about 0.4 ns of the base's +0.595 ns, and the
-advance of 0.35 ns within 0.1 ns keeps the rest. The odd-read select is
-registered from the stage-0 targets only if placement with a built tree
-shows the path short.
+about 2 ns per mm that would take about 0.4 ns of the base's +0.595 ns, and
+the advance of 0.35 ns within 0.1 ns would keep the rest. The odd-read select
+is registered from the stage-0 targets only if placement with a built tree
+shows the path short. It did not: the routed layouts give the write-data
+path +1.9 to +2.6 ns and the read-data path about +0.26 ns (run record
+Deeper-memory floorplan), so the read data binds and the odd-read select
+stays as in the block.
 
 Pins
 ^^^^

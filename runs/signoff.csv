@@ -127,3 +127,19 @@ scan_integrator_compact,setup_slack_ns,0.873559
 scan_integrator_compact,synth_cells,24842
 scan_integrator_compact,timed_endpoints,19316
 scan_integrator_compact,wire_length_um,2.29778e+06
+scan_integrator_w128,bench_latency_cycles,13
+scan_integrator_w128,bench_mcells_per_s,34.38
+scan_integrator_w128,cell_area_um2,576155
+scan_integrator_w128,core_area_um2,3.11231e+06
+scan_integrator_w128,die_area_um2,3.19451e+06
+scan_integrator_w128,excepted_endpoints,2710
+scan_integrator_w128,exceptions,10
+scan_integrator_w128,hold_slack_ns,0.066288
+scan_integrator_w128,max_delays_ns,7.27
+scan_integrator_w128,multicycles,3
+scan_integrator_w128,period_ns,7.27
+scan_integrator_w128,power_mw,46.9114
+scan_integrator_w128,setup_slack_ns,0.125168
+scan_integrator_w128,synth_cells,26869
+scan_integrator_w128,timed_endpoints,20630
+scan_integrator_w128,wire_length_um,2.35825e+06

@@ -8,66 +8,109 @@ hypothesis east to the CFAR and plot extractor, 13 cycles after the cell came
 in from the west. It is one hard block in IHP SG13G2 at 137.5 MHz, with
 twelve two-port 256x16 SRAMs as window buffers and about 31,000 placed cells.
 It comes in a 160 MHz speed grade with the same pins, outline and port
-cycles, and as a compact derivative, `scan_integrator_compact`, for a slot
-305 um narrower.
+cycles, as a compact derivative, `scan_integrator_compact`, for a slot
+305 um narrower, and as a deeper-memory derivative, `scan_integrator_w128`,
+whose twelve 512x16 SRAMs hold a window of 128 range cells for shifts of up
+to 56 range cells.
 
-![Routed layout of the compact derivative](doc/images/scan_integrator_compact_routed.png)
+![Routed layout of the deeper-memory derivative](doc/images/scan_integrator_w128_routed.png)
 
-The picture shows the routed compact derivative of release 1.5 (run 34, made
-as `make doc-image GRADE=compact` does, from the routed DEF): three columns of
-SRAMs, age 1 to age 3 from the west, bank 0 on the south edge and bank 3 on
-the north edge, between the front end's logic column on the west and the back
-end's on the east, with the two channels between the bank rows. The 137.5 MHz
-base and the 160 MHz grade have the floorplan of
-`doc/images/scan_integrator_routed.png`.
+The picture shows the routed deeper-memory derivative of release 1.6 (run 39,
+made as `make doc-image GRADE=w128` does, from the routed DEF): the twelve
+512x16 SRAMs in the block's rows by age, age 3 on the south edge and ages 2
+and 1 back to back above the south channel, two SRAMs flush with each side,
+with the front end and back end in the spine of 885 um and the two channels.
+The compact derivative's picture is
+`doc/images/scan_integrator_compact_routed.png`, and the 137.5 MHz base and
+the 160 MHz grade have the floorplan of `doc/images/scan_integrator_routed.png`.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 adds `scan_integrator_compact`: the 137.5 MHz block with
-`CONTROL.FULL_ONLY`, as the metal-only revisions carry it, laid out again for
-the next chip's slot of 1,870.08 x 1,099.98 um, with the base's west and east
-pins, its pin order, its port budgets and every port cycle (Scan integrator
-specification, Compact derivative). The six layouts of release 1.4 stay as
-released: `rtl/`, the released constraints and every file in `flow/` are
-unchanged, and `make signoff` compares their DEFs with the SHA-256 that release
-1.4 recorded. Release 1.5 is commit `352f25b` (local tag `release-1.5`). Its
-release run, `make signoff SIGNOFF_RELEASE=--release` from a clean checkout
-with an empty build folder (run 36), gave `SIGNOFF PASS` for all seven
-layouts in 2 h 45 min on 15 cores, with every own check and bad-input check
-passing and the six released DEFs equal to release 1.4's. The compact's
-record comes from run 34 (`--record`, commit `438be89`), whose DEF the
-release run rebuilt byte for byte. What changed and what is open are in
+Release 1.6 adds `scan_integrator_w128` (Scan integrator specification,
+Deeper-memory derivative): the 137.5 MHz block with `CONTROL.FULL_ONLY`, a
+window of 32 rows of four range cells per age in the kit's 512x16 two-port
+SRAMs, shifts of up to 56 checked at enable and a read-only `SHIFT_LIMIT`
+field, with the block's ports, clocks, modes, port budgets, 16 hypotheses,
+one cell every four cycles and 13 cycles of latency. The seven layouts of
+release 1.5 stay as released: `rtl/`, the released constraints, `flow/`,
+`tools/synth.tcl` and `compact/` are unchanged, the derivative is built from
+copies and files of its own, and `make signoff` compares the seven DEFs with
+the SHA-256 of release 1.5 (`runs/release-1.5-defs.sha256`). The derivative's record comes from run 39
+(`--record`, commit `54492bd`): `SIGNOFF PASS` with every own check and
+bad-input check passing. The release run of all eight layouts from a clean
+checkout of the release commit, `make signoff SIGNOFF_RELEASE=--release`
+with an empty build folder, is run 40.
+What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
-[runs/32-compact-floorplan.rst](runs/32-compact-floorplan.rst). Release 1.4
-stays commit `f1c44c6`, release 1.3 `63ca68e`, release 1.2 `06df310`, release
-1.1 `6391d10` and release 1.0 `0fb54e2`.
+[runs/37-w128-floorplan.rst](runs/37-w128-floorplan.rst). Release 1.5 stays
+commit `352f25b`, release 1.4 `f1c44c6`, release 1.3 `63ca68e`, release 1.2
+`06df310`, release 1.1 `6391d10` and release 1.0 `0fb54e2`.
 
-Changes since release 1.4, in short:
+Changes since release 1.5, in short:
 
-- The compact derivative: three columns of four SRAMs between a west logic
-  column of 410 um for the front end and an east one of 180 um for the back
-  end, chosen at placement and global route over a single logic column, which
-  overflowed by 556 tracks and lost 0.705 ns (run 32). Its settings are in
-  `compact/flow` and its constraints in `constraints/compact`; `GRADE=compact`
-  builds and checks it.
-- Channel capacity per direction at the flow's layer adjustments, against the
-  base's net counts (`scripts/report/compact_channels.py`,
-  [doc/compact_channels.rst](doc/compact_channels.rst)).
-- The compact's floorplan and pin check against the released base DEF, with
-  a moved pin and an SRAM on a pin band as bad inputs; its LEF and pin order
-  against the base's.
-- `make signoff` covers seven layouts and holds the six released DEFs to
-  release 1.4's SHA-256.
-- The RTL-level own checks also run on the `FULL_ONLY` RTL, and the
-  four-state bench now reads `CONTROL` before its first write.
-- The spare check judges tiles on the flow's sample grid and follows inverter
-  pairs on a spare register's scan path.
-- CI in three lanes side by side on pinned threads, with the compact's flow,
-  pin check and early sign-off added: 31 steps in 835 s (14 minutes) from a
-  fresh clone of the release commit with an empty HOME, beside the release
-  run, against 27 steps and 27 minutes in release 1.4.
-- The integration notes state the power figure's modelling limits, read from
-  the Liberty and the power report (review row P1).
+- The derivative's RTL is the released RTL with the `FULL_ONLY` patch and
+  `w128/rtl.patch`, applied to copies, with its own SRAM wrapper; every
+  store, compare and slice that the window sizes doubles with it (window
+  audit in the specification, review row W1).
+- Its testbench is the locked bench and model with the `FULL_ONLY` patches
+  and `w128/model.patch` and `w128/bench.patch`, which turn the window and
+  the largest shift into plusargs and add the derivative's cases. At the
+  block's values it prints what the locked bench prints
+  (`make w128-bench-equal`).
+- The outline was sized at RTL freeze from the first routed layout (557,852
+  um2 of cells against the plan's 537,000) within the die-area limit (W2),
+  and the block's rows by age were kept over the compact's columns at global
+  route (runs 37 and 38).
+- The SRAM clock pins are driven to 0.2 ns of slew and held 0.35 ns ahead of
+  the registers within 0.1 ns, since the 512x16's read data leaves no margin
+  before the advance (W3); the write ports keep 2 ns.
+- The own checks read the SRAM's name from `SRAM_NAME`, and the derivative
+  has its floorplan and pin check (`check-floorplan-w128`).
+- `make signoff` covers eight layouts in two lanes side by side.
+- CI gains a fourth lane for the derivative and a time budget for each lane
+  (W5).
+
+## Targets and results of the deeper-memory derivative
+
+Figures are from the sign-off of run 39 (`--record`, commit `54492bd`) at
+the slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates,
+unless the row says otherwise. "Sign-off" names a check of the `signoff`
+command, "own" one of the project's scripts and "figures" the per-interface
+tables in [runs/figures-w128.rst](runs/figures-w128.rst).
+
+| Item | Target | Measured | By |
+|---|---|---|---|
+| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.125 ns (func), +4.344 ns (shift) | sign-off slack |
+| clk_cfg | 68.75 MHz, divided from the same source, edge-aligned | met in the same runs | sign-off slack |
+| Scan shift | 25 MHz (40 ns) | met, and 8 chains flushed | sign-off slack, own check-scan-shift |
+| Hold uncertainty | 60 ps in both modes | worst hold slack +0.066 ns over both modes and all corners (shift, fast) | sign-off slack |
+| Max transition | 0.9 ns | no violation; worst 0.765 ns | sign-off electrical |
+| Hold buffers, share of cell area | 8% | 0.98% | own check-hold-share |
+| Clock skew, registers | 0.6 ns | clk_core 0.204 ns, clk_cfg 0.061 ns (slow) | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.271 ns (func), 1.359 ns (shift) | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early within 0.1 ns, by plan | 0.357 ns early on average at slow, 0.321 to 0.412 ns per SRAM | own check-clock-tree |
+| SRAM clock slew | 0.2 ns at the slow corner, by plan (check bound 0.25 ns) | 0.141 ns at most | own check-clock-tree |
+| Read data from `B_DOUT` and write data into `A_DIN` | met with the advance | +0.266 and +2.046 ns on the routed layout with the flow's parasitics | `make sram-paths` |
+| Static IR drop per rail | 2% | 0.07% (0.83 mV) at 46.9 mW | sign-off ir |
+| Latency | 13 cycles | 13 cycles for every cell | sign-off goals |
+| Throughput | 34.3 M cells/s at least | 34.38 M cells/s in the workload run | sign-off goals |
+| Cells | 62,000 at most | 26,869 synthesized; 35,794 placed, of which 1,496 spare cells | sign-off size, placement |
+| Die | 3,200,000 um2 at most | 2,515.20 x 1,270.08 um (3,194,525 um2) | sign-off goals |
+| Utilization at RTL freeze | 52% | 52.1% of 2,495.04 x 1,247.40 um without the spare cells, 52.6% with them | own check-utilization |
+| Macros | twelve 512x16 two-port SRAMs | 1,061,779 um2 of macros | sign-off goals |
+| Pins | the base's order, layers and pitches; west and east at the channel heights, north over the spine | as required, placed and routed DEF | own check-floorplan-w128 |
+| Behavior | every port cycle of the block with the derivative's window and shift limit | the patched bench passes on RTL, synthesized and final netlists, 12 runs each | sign-off bench, gatesim |
+| Equivalence | the patched RTL | final netlist equal to its synthesis and to the patched RTL; placed netlist equal to the RTL | sign-off equiv, rtl; `make equivalence-layout GRADE=w128` |
+| Coverage and mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
+| DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
+| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (on run 37c's layout, the same DEF) | sign-off drc with `-D decks=extra` |
+| TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
+| Control outputs after reset | known | known in every cycle, RTL and routed netlist | own check-x-reset, check-x-reset-netlist |
+| Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and the routed netlist | own check-reset-choices |
+| RTL-level own checks | on the RTL that the layout is built from | four-state reset, snapshot handshake and window seeds pass on the w128 RTL, each bad input rejected | own rtl-checks-w128 |
+| Spare cells | a group in every 150 um tile of the channels and spine, by each bank and port group | 1,496 cells in 136 groups (119 tiles, 12 banks, 5 port groups), 16,348 um2 (2.84%), ties and open outputs checked | own check-spare-cells |
+| Layer density | given to the chip | Activ 33.69% of the die, every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
+| Power | reported | 46.9 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
 
 ## Targets and results of the compact derivative
 
@@ -260,36 +303,58 @@ since the worst paths don't pass the change.
 
 ## What is closed and what is open
 
-Release 1.5 is signed off: run 36 at commit `352f25b` gave `SIGNOFF PASS`
-with the release bars for `scan_integrator_compact` (31 checks) and the six
-layouts of release 1.4 (30 or 31 checks each), from a clean checkout with an
-empty build folder in 2 h 45 min. Every own check and bad-input check of the
-seven layouts passed, the hand-off views of all seven were built and checked,
-and the six released DEFs equal release 1.4's SHA-256. The compact's LEF
-abstract has the new outline, and its west and east pins and its pin order
-equal the base's. `make ci` in a fresh clone of `352f25b` through `.ci/run`
-with an empty HOME ended with 31 passed, 0 failed, in 835 s beside the
-release run.
+`scan_integrator_w128` passes sign-off at its targets in run 39 (`--record`,
+commit `54492bd`, 29 checks), with every own check and bad-input check
+passing, its hand-off views built and checked, and the kit's extra DRC rules
+clean on the same DEF. The seven layouts of release 1.5 stand as released.
+Run 40, the release run of all eight layouts from a clean checkout, and CI
+from a fresh clone are recorded in the release notes once they end.
 
-Closed in release 1.5:
+Closed in release 1.6:
 
-- `scan_integrator_compact` at its targets in the 1,870.08 x 1,099.98 um slot,
-  on the first arrangement with two logic columns (review rows C1 to C5 in
-  [doc/design_review.rst](doc/design_review.rst)); no third floorplan was
-  needed.
-- The RTL-level own checks on the `FULL_ONLY` RTL (open in release 1.4), with
-  the four-state bench now seeing `CONTROL` before its first write.
-- The power figure's modelling limits, read from the Liberty and run 31's
-  power report and stated in the integration notes (review row P1).
-- The SRAM clock advance is now a bar of the clock tree check (0.35 ns within
-  0.1 ns at the slow corner); before, the check printed it and judged slew,
-  skew and insertion only.
-- CI back under its 20-minute aim (review rows C4 and P5).
+- `scan_integrator_w128` at its targets, on the first arrangement, the
+  block's rows by age, with the outline sized at RTL freeze within the
+  die-area limit; no third floorplan was needed (review rows W1 to W5 in
+  [doc/design_review.rst](doc/design_review.rst)).
+- The window audit of the RTL (W1), with a bench case that a 4-bit row span
+  fails (`make w128-bench-bad`).
+- The patched bench runs as the locked bench at the block's values
+  (`make w128-bench-equal`).
+- The seven released DEFs are rebuilt byte for byte (`make
+  compare-released-defs`).
 
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
 
 Open:
+
+- With the kit's standard-cell Liberty (revision 0.1.4), as the hand-off
+  check reads it, `scan_integrator_w128` misses setup by 0.154 ns at the slow
+  corner on the missing-history decision into an SRAM read-address register;
+  the sign-off's platform Liberty gives +0.125 ns. Every other layout keeps
+  positive slack with the kit's copy. Repairing to 0.4 ns of margin did not
+  move it (run 37d); the path is set by the 32-slot completeness test.
+- The flow's own estimate reads that path about 0.19 ns better than the
+  sign-off's extraction; the derivative's repair margin of 0.2 ns covers it
+  on this layout (run 37b).
+- The derivative's spare share, 2.84%, is held to a bound of its own (2.0 to
+  3.5%), not the block's 1.5 to 2.5%, because the 150 um tile rule gives 119
+  tile groups on its core against 72 in the base.
+- The largest shift appears three times in the derivative's RTL
+  (`config_registers`, `read_scheduler`, `cell_ingress`) and must change
+  together; no check ties them but the bench.
+- The derivative's floorplan check does not judge where the north row sits
+  over the spine, and finds an SRAM on a pin band only within 1 um of the
+  west or east core edge, as the compact's does.
+- The clock tree check judges the mean SRAM advance against its tolerance;
+  each SRAM's advance is printed (0.321 to 0.412 ns in run 39) but not
+  bounded one by one.
+- `tools/synth_w128.tcl` repeats `tools/synth.tcl` but for the SRAM views and
+  the constraints it reads, and `w128/flow/config.mk` repeats the block's
+  outline arithmetic, since both released files stay as they are.
+- The derivative's bad inputs of the spare check remove the groups of tiles
+  t0602 and t0604, which its floorplan has; another floorplan may need other
+  tiles.
 
 - The compact's SRAM register and spare strips use the released scripts,
   which take MX as pins up and every other orientation as pins down. That
@@ -328,7 +393,7 @@ Open:
   multiplexer, not the gate, decides what the beat registers take, and the
   RTL has no scan.
 - The new crossing is not declared to the sign-off, on the metal-only
-  revisions and on the compact. With clk_cfg related to
+  revisions, the compact and the deeper-memory derivative. With clk_cfg related to
   clk_core, the crossings check finds no crossing on the path from the
   `FULL_ONLY` register to its synchronizer and fails an entry that matches
   none (run 28), so the path is timed as a synchronous one. The bench's
@@ -393,15 +458,20 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in three lanes side by side on pinned threads: the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
+| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 20 minutes: the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
-| `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each and the compact derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports; then the six released DEFs against release 1.4's SHA-256 (`make compare-released-defs`). `SIGNOFF_GRADES=137`, `160` or `compact` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
+| `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each, the compact derivative and the deeper-memory derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports, in two lanes side by side (logs in `build/signoff/lanes/`); then the seven released DEFs against release 1.5's SHA-256 (`make compare-released-defs`). `SIGNOFF_GRADES=137`, `160`, `compact` or `w128` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
 | `GRADE=160` | Given to any target below, builds and checks the 160 MHz grade into folders of its own (`build/synth_160`, `build/orfs_160`, `build/handoff_160`, `build/owncheck_160`) |
 | `GRADE=compact` | Builds and checks the compact derivative into folders of its own (`build/orfs_compact`, `build/handoff_compact`, `build/owncheck_compact`), from the base-metal revision's netlist (`build/synth_metal`) |
 | `make signoff-compact GRADE=compact`, `compact-checks`, `compact-checks-bad` | The compact's sign-off, own checks and their bad inputs |
 | `make check-floorplan-compact`, `check-floorplan-compact-bad` | The compact's floorplan, and its pins against the base's table and, when present, the base's routed DEF |
 | `make compare-compact-views GRADE=compact` | The compact's LEF abstract and pin order against the base's |
+| `GRADE=w128` | Builds and checks the deeper-memory derivative into folders of its own (`build/w128` for its patched sources, `build/synth_w128`, `build/orfs_w128`, `build/handoff_w128`, `build/owncheck_w128`) |
+| `make signoff-w128 GRADE=w128`, `w128-checks`, `w128-checks-bad`, `rtl-checks-w128` | The derivative's sign-off, own checks, their bad inputs and the RTL-level checks on its copies |
+| `make check-floorplan-w128 GRADE=w128`, `check-floorplan-w128-bad` | The derivative's outline, SRAMs, halos and pins on its placed and routed DEFs, and the check on a moved pin and an SRAM on a pin band |
+| `make w128-bench`, `w128-bench-bad`, `w128-bench-equal`, `w128-bench-equal-bad` | The derivative's bench on its RTL, on RTL with the 4-bit row span, and the patched bench at the block's values against the locked bench |
+| `make sram-paths` | The worst setup paths into each class of SRAM pin and out of the read data at a stage (`SRAM_PATHS_STAGE`, `5_1_grt` by default) |
 | `make rtl-checks-full-only` | The four-state reset check, the snapshot handshake and the window run across seeds on the `FULL_ONLY` RTL, with their bad inputs |
 | `make flow-global-route` | The layout flow through global route, for judging a floorplan |
 | `make grade-checks GRADE=160`, `grade-checks-bad` | The grade's own checks, and each of them on its bad input |
@@ -412,9 +482,9 @@ equivalence checker, and the versions in use, are listed in
 | `make check-spare-cells`, `check-spare-cells-placed`, `check-spare-cells-bad` | The spare cells of the routed or placed layout: count, area share, spread, ties and open outputs; and the check on two bad inputs |
 | `make density-report`, `density-report-bad` | Layer density of a layout's GDS against the kit's density rules, over the die and in its windows (`DENSITY_GDS`, `DENSITY_NAME`), into `build/density/` |
 | `make proof-beat-gate`, `proof-beat-gate-bad` | The sequential proof of the beat clock gate change on a miter of the two history writers, and the proof on a mutated gate, which must fail |
-| `make -j 3 drc-extra`, `make drc-extra-compact GRADE=compact` | The kit's DRC with its extra rules on the three released layouts, side by side with four jobs each, and on the compact: 862 rules, 15 to 20 minutes each, into `build/drc_extra/` |
+| `make -j 3 drc-extra`, `make drc-extra-compact GRADE=compact`, `make drc-extra-w128 GRADE=w128` | The kit's DRC with its extra rules on the three released layouts, side by side with four jobs each, on the compact and on the deeper-memory derivative: 862 rules, 15 to 20 minutes each, into `build/drc_extra/` |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and pin order under `build/handoff/base/`; with `HANDOFF_REVISION=eco` the ECO revision's under `build/handoff/eco/` |
-| `make timing-figures` | Slack of each interface, and the worst paths, from a sign-off run (`REVISION=base`, `eco`, `160` or `compact`), into `runs/figures-REVISION.rst` |
+| `make timing-figures` | Slack of each interface, and the worst paths, from a sign-off run (`REVISION=base`, `eco`, `160`, `compact` or `w128`), into `runs/figures-REVISION.rst` |
 | `make own-checks` | Clock skew, insertion and slew, hold-buffer share, utilization with and without the spare cells, the spare cells, no TopMetal2, scan flush, the four-state reset check on the RTL and the routed netlist, the snapshot handshake assertion, the window run across seeds and the logic before resets and synchronizers |
 | `make check-window-seeds` | The window run at simulator seeds 1 to 10 and bench seeds 1 to 10, on both simulators |
 
@@ -424,7 +494,9 @@ the 160 MHz grade, `build/orfs_160/results/ihp-sg13g2/scan_integrator/base/`;
 the hand-off views under `build/handoff/base/`, `build/handoff/eco/` and
 `build/handoff_160/base/`. The compact's are under
 `build/orfs_compact/results/ihp-sg13g2/scan_integrator/base/` and
-`build/handoff_compact/base/`.
+`build/handoff_compact/base/`, and the deeper-memory derivative's under
+`build/orfs_w128/results/ihp-sg13g2/scan_integrator/base/` and
+`build/handoff_w128/base/`.
 
 | Folder | Contents |
 |---|---|
@@ -433,8 +505,9 @@ the hand-off views under `build/handoff/base/`, `build/handoff/eco/` and
 | `spare_trial/` | The metal-only trial through spare cells |
 | `formal/` | The sequential proof of the beat clock gate change |
 | `tb/` | The self-checking testbench and its reference model |
-| `constraints/` | Constraints for modes `func` and `shift` and for the layout flow; the 160 MHz grade's in `constraints/grade_160/`, the compact's in `constraints/compact/` |
+| `constraints/` | Constraints for modes `func` and `shift` and for the layout flow; the 160 MHz grade's in `constraints/grade_160/`, the compact's in `constraints/compact/`, the deeper-memory derivative's in `constraints/w128/` |
 | `compact/` | The compact derivative's layout settings, macro and pin scripts, the base's pin table and its make rules |
+| `w128/` | The deeper-memory derivative's RTL patch, SRAM wrapper, bench patches, layout settings and make rules |
 | `flow/` | Flow settings and the floorplan, macro, pin, power-grid, scan, clock-tree and routing scripts |
 | `tools/` | Everything that names the implementation tools |
 | `scripts/` | The project's own checks |
