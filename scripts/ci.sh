@@ -26,7 +26,8 @@ steps=(
 )
 
 # Each lane's budget in seconds, against the 20 minutes that CI may take in all
-declare -A budgets=([layout]=960 [function]=960 [checks]=960 [w128]=1080)
+# Beside a release run the layout, function, checks and w128 lanes took 1,004, 964, 828 and 1,132 s.
+declare -A budgets=([layout]=1080 [function]=1080 [checks]=1080 [w128]=1140)
 ci_budget=1200
 
 # Print a block of lines in one piece, since the lanes share the output
@@ -156,7 +157,7 @@ lane_w128() {
         W128_FLOORPLAN_DEFS=$w128_results/3_5_place_dp.def
     step signoff-function-w128 signoff_step build/ci/signoff-function-w128.out run signoff/scan_integrator_w128.toml \
         --only lock,design,bench -j 4 --out build/signoff-ci-w128
-    step w128-bench-equal make -j 2 w128-bench-equal w128-bench-equal-bad
+    step w128-bench-equal sh -c 'make -j 2 w128-bench-equal && make w128-bench-equal-bad'
     [ $step_failures -eq 0 ]
 }
 
