@@ -1540,8 +1540,9 @@ The derivative doubles the window to 128 range cells per age with the kit's
 deeper two-port SRAM, ``RM_IHPSG13_2P_512x16_c2_bm_bist`` (512 words of 16
 bits, 402.61 by 219.77 um, every signal pin on one long edge), and accepts
 shifts of up to 56 range cells either way. That covers 40 kn for range cells
-of 1.375 m or more, and 93 kn at 3.2 m. Sixteen integer velocities of up to
-14 range cells a scan, four of each residue modulo 4, pass the enable check.
+of 1.375 m or more, and 93 kn at 3.2 m. Sets of sixteen integer velocities
+within 17 range cells a scan (51 in three scans), four of each residue
+modulo 4, pass the enable check.
 
 It is the 137.5 MHz block with ``CONTROL.FULL_ONLY`` (Metal-only revisions),
 with the same ports, clocks, modes, 16 hypotheses, one cell every four
@@ -1741,7 +1742,7 @@ width, pin capacitances and clock transition limit equal the 256x16's, and
 its read data changes no sooner than 2.29 ns after its clock at the fast
 corner, so the read-data registers keep 2 ns of hold margin. Over the table's
 load of 1 to 10 fF, the delay is 6.41 to 6.44 ns at a clock slew of 0.19 ns
-and 6.45 to 6.49 ns at 0.35 ns, and about 6.51 ns at 0.5 ns. The read-data
+and 6.44 to 6.47 ns at 0.35 ns, and about 6.51 ns at 0.5 ns. The read-data
 path therefore sets the slew at the SRAM clock pins.
 
 .. list-table::
