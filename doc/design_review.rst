@@ -711,7 +711,7 @@ of its budgets.
        ``FULL_ONLY`` patch, with its own SRAM wrapper, and its synthesis
        script, layout settings and constraints are files of its own.
      - The release run's comparison of the seven released DEFs with their
-       recorded SHA-256
+       recorded SHA-256 (run 40: all seven equal)
    * - W5
      - CI had no time budget for the derivative, which can't share the
        base-metal revision's design and bench.
@@ -719,4 +719,5 @@ of its budgets.
      - The derivative's design and bench run, flow through placement,
        equivalence run, early sign-off and floorplan check go into CI with
        a budget for each lane, and CI stays within 20 minutes.
-     - CI's time in the release notes
+     - CI's time in the release notes: 38 passed in 1,069 s beside the
+       release run

@@ -1193,5 +1193,5 @@ Runs
   and the density report, on the layout of run 37c, which it rebuilt byte
   for byte. The kit's extra DRC rules ran on the same layout: 862 rules,
   0 markers.
-* The release run of release 1.6 repeats all of it from a clean checkout
-  (release notes).
+* Run 40, the release run of release 1.6 (commit ``65fd86a``), repeats all
+  of it from a clean checkout (release notes).

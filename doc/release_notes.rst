@@ -4,8 +4,13 @@ Scan integrator release notes
 Release 1.6
 -----------
 
-Release 1.6 of the scan integrator is the commit that these notes are part
-of (local tag ``release-1.6``). It adds ``scan_integrator_w128``, the
+Release 1.6 of the scan integrator is commit ``65fd86a`` of the repository
+(local tag ``release-1.6``). Its release run (run 40), ``make signoff
+SIGNOFF_RELEASE=--release`` from a clean checkout with an empty build
+folder, gave ``SIGNOFF PASS`` for all eight layouts in 2 h 39 min
+(30 to 31 checks each, w128 30 with its record compared), with every own check and bad-input check passing, the hand-off
+views built and checked, and the seven released DEFs equal to release 1.5's
+SHA-256. It adds ``scan_integrator_w128``, the
 deeper-memory derivative: the 137.5 MHz block with ``CONTROL.FULL_ONLY`` and
 twelve 512x16 SRAMs holding a window of 128 range cells per age, for shifts
 of up to 56 range cells (Scan integrator specification, Deeper-memory
@@ -67,7 +72,14 @@ Changes since release 1.5
   check, design and bench, bench equality) and a time budget for each lane
   (W5). The CI run of ``d49570c`` from a fresh clone took
   1,213 s, over its aim, with the bench-equality check alone at 516 s; its
-  two bench builds now run side by side.
+  two bench builds now run side by side. The CI run of the release commit,
+  beside the release run, failed that check's bad twin, which ``make -j 2``
+  started before the check had written what it reads (37 passed, 1 failed,
+  1,142 s); ``7ea29e2`` runs the two in turn and budgets each lane for a
+  loaded machine. ``.ci/run`` on a fresh clone of ``cb97a05`` with an empty
+  HOME, beside the release run: 38 passed, 0 failed in 1,069 s (18 minutes),
+  the lanes at 941 s (layouts), 872 s (function), 757 s (checks) and 1,059 s
+  (w128) against budgets of 1,080 and 1,140 s.
 
 Deeper-memory derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~

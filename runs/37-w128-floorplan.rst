@@ -1,7 +1,7 @@
 Deeper-memory floorplan: outline, arrangement and closure
 =========================================================
 
-Runs 37a to 37d, 38a and 39. The deeper-memory derivative (Scan integrator
+Runs 37a to 37d, 38a, 39 and 40. The deeper-memory derivative (Scan integrator
 specification, Deeper-memory derivative) has twelve 512x16 SRAMs of 402.61
 by 219.77 um, 1,061,779 um2 against the block's 690,247. These runs size its
 outline at RTL freeze, judge the arrangement at global route by the
@@ -227,6 +227,28 @@ The surviving mutant is the block's, review row S6: the output stage of a
 
 The kit's extra DRC rules (``make drc-extra-w128 GRADE=w128``) ran on run
 37c's layout, the same DEF, with four jobs in 1,384 s: 862 rules, 0 markers.
+
+Release run (run 40)
+--------------------
+
+Run 40 is ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout
+of ``65fd86a`` with an empty build folder, the eight layouts in two lanes
+side by side. It took 159 min 18 s and ended with ``signoff: PASS with
+GRADE=137 160 compact w128``. The derivative rebuilt run 39's DEF byte for
+byte (``4a12b506...``) and gave ``SIGNOFF PASS scan_integrator_w128: 30
+passed``, its record compared; every own check and bad input passed again,
+and ``compare-released-defs`` found the seven released DEFs equal to release
+1.5's:
+
+.. code-block:: text
+
+   signoff: GRADE=160 done at 03:08:28, PASS
+   signoff: GRADE=compact done at 03:45:48, PASS
+   signoff: GRADE=137 done at 04:14:55, PASS
+   signoff: GRADE=w128 done at 04:40:50, PASS
+   compare-released-defs: PASS, the seven DEFs equal release 1.5's
+   compare-released-defs-bad: PASS, the changed hash was rejected
+   signoff: PASS with GRADE=137 160 compact w128
 
 Not run or open
 ---------------

@@ -399,6 +399,15 @@ something is listed under the table.
      - 1
      - 0
      - 576,155
+   * - 40 release 1.6, clean checkout, release bars
+     - ``65fd86a``
+     - sign-off of all eight layouts in two lanes, hand-off views, density, released DEFs compared
+     - +0.595, +0.631, +0.318, the same for the revisions; compact +0.874; w128 +0.125
+     - 0
+     - +0.088, +0.067, +0.051, the same for the revisions; compact +0.091; w128 +0.066
+     - 
+     - 0
+     - 528,170, 529,003, 540,597, the same for the revisions; compact 549,108; w128 576,155
 
 Records:
 

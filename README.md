@@ -37,9 +37,12 @@ release 1.5 stay as released: `rtl/`, the released constraints, `flow/`,
 copies and files of its own, and `make signoff` compares the seven DEFs with
 the SHA-256 of release 1.5 (`runs/release-1.5-defs.sha256`). The derivative's record comes from run 39
 (`--record`, commit `54492bd`): `SIGNOFF PASS` with every own check and
-bad-input check passing. The release run of all eight layouts from a clean
-checkout of the release commit, `make signoff SIGNOFF_RELEASE=--release`
-with an empty build folder, is run 40.
+bad-input check passing. Release 1.6 is commit `65fd86a` (local tag `release-1.6`).
+Its release run, `make signoff SIGNOFF_RELEASE=--release` from a clean
+checkout with an empty build folder (run 40), gave `SIGNOFF PASS` for all
+eight layouts in 2 h 39 min on 15 cores, in two lanes side by side, with
+every own check and bad-input check passing and the seven released DEFs
+equal to release 1.5's.
 What changed and what is open are in
 [doc/release_notes.rst](doc/release_notes.rst) and
 [runs/37-w128-floorplan.rst](runs/37-w128-floorplan.rst). Release 1.5 stays
@@ -307,8 +310,16 @@ since the worst paths don't pass the change.
 commit `54492bd`, 29 checks), with every own check and bad-input check
 passing, its hand-off views built and checked, and the kit's extra DRC rules
 clean on the same DEF. The seven layouts of release 1.5 stand as released.
-Run 40, the release run of all eight layouts from a clean checkout, and CI
-from a fresh clone are recorded in the release notes once they end.
+Run 40, the release run of all eight layouts from a clean checkout of
+`65fd86a`, gave `SIGNOFF PASS` for all eight with the release bars in
+2 h 39 min (30 to 31 checks each, w128 30 with its record compared), every own check and bad-input check passing, the
+hand-off views of all eight built and checked, and the seven released DEFs
+equal to release 1.5's SHA-256. `.ci/run` in a fresh clone of `cb97a05`
+(the release commit with the CI fix `7ea29e2` and a wording fix of the
+specification) with an empty HOME ended with 38 passed, 0 failed, in 1,069 s
+beside the release run. The CI run of the release commit itself failed one
+step (the bench-equality check's bad twin, started beside the check it reads
+by `make -j 2`), which `7ea29e2` mends.
 
 Closed in release 1.6:
 
