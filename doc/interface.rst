@@ -309,9 +309,9 @@ values driven after edges up to m + P + 1, while its reads are still to
 come, ``hist_ready`` is low while W - p lies between 16 and 31. W here is the
 row of the beat expected after the current edge. It is not held low when the history is behind the cells (W - p
 negative) or far ahead (32 or more), because no cell then reads a row that
-the writer can reach. Before the first cell after activation, the first
-accepted row takes the place of p, so the writer can fill 16 rows before
-cells start.
+the writer can reach. Before the first cell after activation, the row of the
+first beat written takes the place of p, so the writer can fill 16 rows
+before cells start.
 
 A cell accepted at edge n is counted in ``hist_ready`` from the value driven
 after edge n + 1. A beat accepted at edge n + 1 can therefore still start a
@@ -438,7 +438,7 @@ are refused while ``ENABLE`` is 1, so the copy is never taken while they
 change. A write of ``AGES`` while enabled is stored and takes effect at the
 next enable. When ``ENABLE`` falls, the core stops accepting cells and
 beats. Cells already accepted still give their results at the fixed
-latency.
+latency, with the configuration under which they were accepted.
 
 A cell has no ready signal, so the edges at which the core starts and stops
 taking cells are fixed. Number the clk_core edges, so that each clk_cfg edge
@@ -460,6 +460,8 @@ hold it low, and always with ``AGES`` at 0.
        A cell before that edge is ignored.
    * - ``ENABLE`` written from 0 to 1 at edge e, a check fails
      - None. The check sets its flags within 64 clk_core cycles of edge e.
+       If ``ENABLE`` falls, or either reset comes, before the check ends,
+       its flags may or may not be set.
    * - ``ENABLE`` written from 1 to 0 at edge e
      - Up to e + 3. A cell at e + 4 or later is ignored.
    * - ``rst_cfg_n`` falls, first seen low at clk_core edge a
@@ -480,7 +482,8 @@ and a domain leaves reset at edge b itself. Where
 may pass the synchronizer one edge later, and the core then stops one edge
 later. The rows combine: after a rise of ``ENABLE`` at edge e1 and a fall at
 edge e2, the core is active from e1 + 8P + 6 up to e2 + 3, and at no edge
-where e2 + 3 comes first.
+where e2 + 3 comes first. The window and ``STATUS.SYNCED`` are then left as
+they are.
 
 Status, flag and counter copy
 -----------------------------
@@ -491,8 +494,8 @@ counter returns that copy. The copy is refreshed as a whole once every
 16 clk_core cycles (8 clk_cfg cycles). All flags, counters and ``STATUS``
 bits of one refresh come from the state of the core after one and the same
 clk_core edge, so registers that you read between two refreshes agree with
-each other exactly. ``cfg_irq`` follows the copied flags, one clk_cfg cycle
-behind them.
+each other exactly. ``cfg_irq`` follows the copied flags and
+``IRQ_ENABLE``, one clk_cfg cycle behind them.
 
 Number the clk_core edges, so that each clk_cfg edge is also a clk_core
 edge. A refresh at clk_cfg edge u shows the state after edge u - 6. A read
@@ -580,13 +583,14 @@ register block still takes after that holds the last snapshot from before
 the reset.
 
 During a core reset the core answers no request, so reads show the state
-from before the reset. The first refresh after it comes 8 or 9 clk_core
+from before the reset. The first refresh after it comes 7 or 8 clk_core
 cycles after the edge at which the core leaves reset, and shows the cleared
 core. That refresh can be one clk_core cycle older than in steady operation
 (r - s from 7 to 21). Later refreshes keep the steady timing, at a phase
 that may differ from the one before the reset. During a register reset the
-copy reads zero. The first refresh after it comes at the fifth clk_cfg edge
-after the register block leaves reset, with the steady timing from then on.
+copy reads zero. The first refresh after it comes at the sixth clk_cfg edge
+after the first clk_cfg edge at which ``rst_cfg_n`` is seen high, with the
+steady timing from then on.
 
 Requests that meet
 ------------------
@@ -598,19 +602,28 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI write and read of one register in the same edge
-     - The read returns the value from before the write
+     - A read whose address is taken at the write's last handshake edge or
+       earlier returns the value from before the write. One taken at the
+       edge of the write or later returns the new value.
    * - AW and W on different edges
      - Either may come first. The write takes place at the clk_cfg edge after
        the later of the two, the edge after which ``cfg_bvalid`` is high for
        it. One write and one read are handled at a time.
    * - Software clears a flag in the cycle that the core sets it
-     - The clear reaches the core a few cycles after the write. An event up
-       to the write's edge is cleared, an event 48 or more clk_core cycles
-       after the write response is taken sets the flag again, and in
-       between the order is free. Clears of one bit pass one request and
-       acknowledge handshake at a time, so a clear written while the one
-       before it is still on its way can take about 32 cycles to reach the
-       core. The same holds for ``CLEAR_COUNTERS``.
+     - The clear reaches the core a few cycles after the write. An event
+       has the edge at which it enters the state in the table of Status,
+       flag and counter copy, which is n + 1 for a cell accepted, a cell
+       dropped for spacing or a beat dropped at edge n, and n + 3 for a
+       cell with missing history accepted at n. An event up to the write's
+       edge is cleared, an event 48 or more clk_core cycles after the write
+       response is taken sets the flag again, and in between the order is
+       free. Clears of one bit pass one request and acknowledge handshake at
+       a time, so a clear written while the one before it is still on its
+       way can take about 32 cycles to reach the core. The same holds for ``CLEAR_COUNTERS``.
+       A clear still on its way when ``rst_cfg_n`` falls may be taken or
+       lost. One on its way during a core reset reaches the core after the
+       reset, within 64 clk_core cycles of the edge at which the core
+       leaves reset.
    * - Shift or decay write while ``ENABLE`` is 1
      - No effect, SLVERR
    * - History write and a cell read of one row slot
@@ -662,8 +675,9 @@ reset.
        is active again.
      - The registers keep their values. The copy of ``STATUS``, flags and
        counters shows the cleared core after the next refresh. If
-       ``CONTROL.ENABLE`` is still 1, the core copies the configuration and
-       becomes active again after the reset ends.
+       ``CONTROL.ENABLE`` is still 1, the core copies the configuration of
+       the last rise of ``ENABLE`` and becomes active again after the reset
+       ends. An ``AGES`` written since then takes effect at the next rise.
    * - ``rst_cfg_n``
      - Every register returns to its reset value, and the AXI ready and
        valid outputs and ``cfg_irq`` are low, while the reset is asserted.
@@ -674,7 +688,9 @@ reset.
        above. Its flags and counters keep counting and reappear in the
        register copy after the reset ends.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A request
+that the master holds through a register reset is taken at the third clk_cfg
+edge after the first clk_cfg edge at which ``rst_cfg_n`` is seen high.
 
 ``test_mode`` chooses, for each domain, between its reset pin and its
 synchronizer's output, and the choice is built of plain gates. With both at
