@@ -103,6 +103,7 @@ module history_writer (
   logic [3:0]  beat_doppler;
   logic [1:0]  beat_age;
   logic        first_write;
+  logic        start_write;
   logic        second_write;
   logic [1:0]  odd_first;
   logic [1:0]  odd_second;
@@ -323,13 +324,19 @@ module history_writer (
     end
   end
 
+  // Write a new start one cycle late. Its row comes from the inputs, so the ready limit never judged its slot: the
+  // cell accepted one period before the cell that opened the start may read that slot in its last read group, in
+  // the cycle after the start. The beat registers hold the start, since ready is low in the cycle after a new
+  // start and no beat is taken then.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       first_write <= 1'b0;
+      start_write <= 1'b0;
       second_write <= 1'b0;
       odd_second <= 2'b00;
     end else begin
-      first_write <= written;
+      first_write <= (written && !new_start) || start_write;
+      start_write <= new_start;
       second_write <= first_write && beat_age == 2'd2;
       odd_second <= ~odd_first;
     end

@@ -228,8 +228,8 @@ check-snapshot-handshake-bad: $(XCHECK_SOURCES)
 # The window run across seeds, on Poppy and in Verilator
 # Each simulator runs the window run of the design description at simulator seeds 1 to 10 with its bench seed, and
 # at bench seeds 1 to 10 with simulator seed 1. Verilator runs the bench binary that the sign-off command builds for
-# its bench check, run here with --only design,bench into a folder of its own. Every run must print BENCH PASS and
-# no BENCH FAIL.
+# its bench check, run here with --only design,bench into a folder of its own. Every run must exit with 0, print
+# BENCH PASS and no BENCH FAIL, and report no error: Poppy reports an assertion's error and runs on to BENCH PASS.
 WINDOW_SEEDS = 1 2 3 4 5 6 7 8 9 10
 WINDOW_DIR = $(XCHECK_OUT)/window_seeds
 WINDOW_BAD_DIR = $(XCHECK_OUT)/window_seeds_bad
@@ -248,7 +248,8 @@ define window_poppy_runs
 	  ( $(POPPY) sim -DFUNCTIONAL --timescale $(HANDSHAKE_TIMESCALE) $(1) \
 	      $(addprefix $(CURDIR)/,$(HANDSHAKE_BENCH)) $(XCHECK_MODELS) --top $(HANDSHAKE_TOP) --seed $${pair%:*} \
 	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
-	      +period_ns=$(HANDSHAKE_PERIOD) > sim$${pair%:*}_bench$${pair#*:}.log 2>&1 ) & \
+	      +period_ns=$(HANDSHAKE_PERIOD) > sim$${pair%:*}_bench$${pair#*:}.log 2>&1; \
+	    echo "simulator exit $$?" >> sim$${pair%:*}_bench$${pair#*:}.log ) & \
 	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
 endef
@@ -258,8 +259,9 @@ define window_judge
 	@failed=""; runs=0; \
 	for log in $(addsuffix /*.log,$(1)); do \
 	  runs=$$((runs + 1)); \
-	  if ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
-	    failed="$$failed $$log"; grep -m 3 "ERROR" $$log; \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log || ! grep -qx "simulator exit 0" $$log \
+	      || grep -q "^ERROR\|^%Error" $$log; then \
+	    failed="$$failed $$log"; grep -m 3 "ERROR\|%Error\|^simulator exit" $$log; \
 	  fi; \
 	done; \
 	if [ $$runs -ne $(2) ]; then echo "$(3): FAIL, $$runs logs, not $(2)"; exit 1; fi; \
@@ -278,28 +280,40 @@ check-window-seeds: $(XCHECK_SOURCES)
 	@[ -x $(WINDOW_BINARY) ] || { echo "check-window-seeds: FAIL, no bench binary at $(WINDOW_BINARY)"; exit 1; }
 	$(call window_poppy_runs,$(addprefix $(CURDIR)/,$(XCHECK_RTL)),$(WINDOW_DIR)/poppy)
 	@for pair in $(WINDOW_PAIRS); do \
-	  $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
-	    +period_ns=$(HANDSHAKE_PERIOD) \
-	    > $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log 2>&1 & \
+	  ( $(WINDOW_BINARY) +verilator+seed+$${pair%:*} +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
+	      +period_ns=$(HANDSHAKE_PERIOD) \
+	      > $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log 2>&1; \
+	    echo "simulator exit $$?" >> $(WINDOW_DIR)/verilator-runs/sim$${pair%:*}_bench$${pair#*:}.log ) & \
 	  while [ $$(jobs -r | wc -l) -ge $(WINDOW_JOBS) ]; do sleep 1; done; \
 	done; wait
 	$(call window_judge,$(WINDOW_DIR)/poppy $(WINDOW_DIR)/verilator-runs,$(words $(WINDOW_PAIRS) $(WINDOW_PAIRS)),check-window-seeds)
 
-# The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy
+# Run the window run on Poppy on the RTL with patch $(1) applied, in its own folder, which must fail as $(2) says and
+# with a line that matches $(3) in its logs
+define window_bad
+	rm -rf $(WINDOW_BAD_DIR)/$(1)
+	mkdir -p $(WINDOW_BAD_DIR)/$(1)
+	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(WINDOW_BAD_DIR)/$(1)/rtl
+	patch -p1 -d $(WINDOW_BAD_DIR)/$(1) < tests/cases/$(1).patch
+	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/$(1)/,$(XCHECK_RTL_COPY)),$(WINDOW_BAD_DIR)/$(1)/poppy)
+	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/$(1)/poppy,$(words $(WINDOW_PAIRS)),check-window-seeds-bad) ) \
+	    > $(WINDOW_BAD_DIR)/$(1)/check.log 2>&1; then \
+	  cat $(WINDOW_BAD_DIR)/$(1)/check.log; echo "check-window-seeds-bad: FAIL, $(2) passed"; exit 1; \
+	fi
+	@grep -m 3 "$(3)" $(WINDOW_BAD_DIR)/$(1)/check.log \
+	  || { echo "check-window-seeds-bad: FAIL, $(2) failed without '$(3)'"; exit 1; }
+	@echo "check-window-seeds-bad: PASS, $(2) failed in $$(grep -o 'poppy/[^ ]*\.log' \
+	  $(WINDOW_BAD_DIR)/$(1)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs$(XCHECK_ON)"
+endef
+
+# The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy, and so must one that
+# writes a new start in the cycle after it is taken, on the SRAM wrapper's assertion, which Poppy reports as an error
+# and runs on past
 check-window-seeds-bad: SHELL = /bin/bash
 check-window-seeds-bad: $(XCHECK_SOURCES)
 	rm -rf $(WINDOW_BAD_DIR)
-	mkdir -p $(WINDOW_BAD_DIR)
-	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(WINDOW_BAD_DIR)/rtl
-	patch -p1 -d $(WINDOW_BAD_DIR) < tests/cases/window_start_after_clear_edge.patch
-	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/,$(XCHECK_RTL_COPY)),$(WINDOW_BAD_DIR)/poppy)
-	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/poppy,$(words $(WINDOW_PAIRS)),check-window-seeds-bad) ) \
-	    > $(WINDOW_BAD_DIR)/check.log 2>&1; then \
-	  cat $(WINDOW_BAD_DIR)/check.log; echo "check-window-seeds-bad: FAIL, the late start passed"; exit 1; \
-	fi
-	@grep -m 3 "ERROR" $(WINDOW_BAD_DIR)/check.log
-	@echo "check-window-seeds-bad: PASS, the late start failed in $$(grep -o 'poppy/[^ ]*\.log' \
-	  $(WINDOW_BAD_DIR)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs$(XCHECK_ON)"
+	$(call window_bad,window_start_after_clear_edge,the late start,ERROR)
+	$(call window_bad,history_start_write_at_once,the start written at once,port A write and port B read)
 
 # The three RTL checks and their bad inputs on the FULL_ONLY RTL, each to its end, failing if one failed
 # A check passes when make exits 0 and its own log holds its PASS line.
