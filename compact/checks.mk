@@ -7,9 +7,9 @@ COMPACT_LAYOUT_DEF ?= $(CURDIR)/build/orfs_compact/results/ihp-sg13g2/scan_integ
 COMPACT_PLACED_DEF ?= $(CURDIR)/build/orfs_compact/results/ihp-sg13g2/scan_integrator/base/3_5_place_dp.def
 COMPACT_PIN_DIR ?= $(CURDIR)/build/owncheck_compact/pins
 COMPACT_EDGE_TABLE = compact/base_edge_pins.txt
-# Written by scripts/pin_order.py from the released base DEF whose SHA-256 the table records
+# Written by scripts/pin_order.py from the base DEF whose SHA-256 the edge table records
 COMPACT_BASE_PIN_ORDER ?= compact/base_pin_order.txt
-COMPACT_BASE_SHA256 = 118c4ecd198b7db488a2a05ddd4ac818ea8b40f67bde77d7751ee5ecd855b34b
+COMPACT_BASE_SHA256 = 2da2f1b7bbf196a3b0175c82aaef053fc780fe653ea14bf06ea5384356556fe4
 
 # The base's routed DEF, compared directly when present; CI has only the table. Set COMPACT_BASE_DEF_SHA256 empty to
 # compare with a rebuilt base whose DEF is not the released one.
