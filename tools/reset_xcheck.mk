@@ -241,10 +241,11 @@ WINDOW_BINARY = $(WINDOW_DIR)/verilator/bench/obj/bench
 WINDOW_PAIRS = $(sort $(foreach s,$(WINDOW_SEEDS),$(s):$(WINDOW_BENCH_SEED) 1:$(s)))
 WINDOW_JOBS ?= 8
 
-# Run the window run on Poppy for every pair of seeds, on the sources $(1), logs in $(2), WINDOW_JOBS at a time
+# Run the window run on Poppy for the pairs of seeds $(3), or every pair, on the sources $(1), logs in $(2),
+# WINDOW_JOBS at a time
 define window_poppy_runs
 	@[ -n "$(WINDOW_BENCH_SEED)" ] || { echo "check-window-seeds: FAIL, no window run in $(XCHECK_DESIGN)"; exit 1; }
-	@mkdir -p $(2) && cd $(2) && for pair in $(WINDOW_PAIRS); do \
+	@mkdir -p $(2) && cd $(2) && for pair in $(or $(3),$(WINDOW_PAIRS)); do \
 	  ( $(POPPY) sim -DFUNCTIONAL --timescale $(HANDSHAKE_TIMESCALE) $(1) \
 	      $(addprefix $(CURDIR)/,$(HANDSHAKE_BENCH)) $(XCHECK_MODELS) --top $(HANDSHAKE_TOP) --seed $${pair%:*} \
 	      --threads 1 --build-threads 1 +test=window +seed=$${pair#*:} $(WINDOW_PLUSARGS) \
@@ -288,32 +289,34 @@ check-window-seeds: $(XCHECK_SOURCES)
 	done; wait
 	$(call window_judge,$(WINDOW_DIR)/poppy $(WINDOW_DIR)/verilator-runs,$(words $(WINDOW_PAIRS) $(WINDOW_PAIRS)),check-window-seeds)
 
-# Run the window run on Poppy on the RTL with patch $(1) applied, in its own folder, which must fail as $(2) says and
-# with a line that matches $(3) in its logs
+# Run the window run on Poppy at the pairs of seeds $(4) on the RTL with patch $(1) applied, in its own folder, which
+# must fail as $(2) says and with a line that matches $(3) in its logs
 define window_bad
 	rm -rf $(WINDOW_BAD_DIR)/$(1)
 	mkdir -p $(WINDOW_BAD_DIR)/$(1)
 	cp -r $(XCHECK_SOURCE_PREFIX)rtl $(WINDOW_BAD_DIR)/$(1)/rtl
 	patch -p1 -d $(WINDOW_BAD_DIR)/$(1) < tests/cases/$(1).patch
-	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/$(1)/,$(XCHECK_RTL_COPY)),$(WINDOW_BAD_DIR)/$(1)/poppy)
-	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/$(1)/poppy,$(words $(WINDOW_PAIRS)),check-window-seeds-bad) ) \
+	$(call window_poppy_runs,$(addprefix $(WINDOW_BAD_DIR)/$(1)/,$(XCHECK_RTL_COPY)),$(WINDOW_BAD_DIR)/$(1)/poppy,$(4))
+	@if ( $(call window_judge,$(WINDOW_BAD_DIR)/$(1)/poppy,$(words $(4)),check-window-seeds-bad) ) \
 	    > $(WINDOW_BAD_DIR)/$(1)/check.log 2>&1; then \
 	  cat $(WINDOW_BAD_DIR)/$(1)/check.log; echo "check-window-seeds-bad: FAIL, $(2) passed"; exit 1; \
 	fi
 	@grep -m 3 "$(3)" $(WINDOW_BAD_DIR)/$(1)/check.log \
 	  || { echo "check-window-seeds-bad: FAIL, $(2) failed without '$(3)'"; exit 1; }
 	@echo "check-window-seeds-bad: PASS, $(2) failed in $$(grep -o 'poppy/[^ ]*\.log' \
-	  $(WINDOW_BAD_DIR)/$(1)/check.log | wc -l) of $(words $(WINDOW_PAIRS)) runs$(XCHECK_ON)"
+	  $(WINDOW_BAD_DIR)/$(1)/check.log | wc -l) of $(words $(4)) runs$(XCHECK_ON)"
 endef
 
-# The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy, and so must one that
-# writes a new start in the cycle after it is taken, on the SRAM wrapper's assertion, which Poppy reports as an error
-# and runs on past
+# The history writer of release 1.0, which opened a new start one edge late, must fail on Poppy at some of the seeds.
+# One that writes a new start in the cycle after it is taken must fail on the SRAM wrapper's assertion, which Poppy
+# reports as an error and runs on past. Its case meets the assertion in each of its trials, so the bench seed alone
+# is run.
 check-window-seeds-bad: SHELL = /bin/bash
 check-window-seeds-bad: $(XCHECK_SOURCES)
 	rm -rf $(WINDOW_BAD_DIR)
-	$(call window_bad,window_start_after_clear_edge,the late start,ERROR)
-	$(call window_bad,history_start_write_at_once,the start written at once,port A write and port B read)
+	$(call window_bad,window_start_after_clear_edge,the late start,ERROR,$(WINDOW_PAIRS))
+	$(call window_bad,history_start_write_at_once,the start written at once,port A write and port B read,\
+	  1:$(WINDOW_BENCH_SEED))
 
 # The three RTL checks and their bad inputs on the FULL_ONLY RTL, each to its end, failing if one failed
 # A check passes when make exits 0 and its own log holds its PASS line.
