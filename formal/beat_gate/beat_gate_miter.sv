@@ -56,6 +56,7 @@ module beat_gate_miter (
   logic [3:0]            beat_doppler_current,      beat_doppler_release;
   logic [1:0]            beat_age_current,          beat_age_release;
   logic                  first_write_current,       first_write_release;
+  logic                  start_write_current,       start_write_release;
   logic                  second_write_current,      second_write_release;
   logic [1:0]            odd_second_current,        odd_second_release;
 
@@ -155,9 +156,10 @@ module beat_gate_miter (
     `invariant (slot_tag_current == slot_tag_release);
     `invariant (slot_complete_current == slot_complete_release);
     `invariant (first_write_current == first_write_release);
+    `invariant (start_write_current == start_write_release);
     `invariant (second_write_current == second_write_release);
 
-    if (first_write_current || second_write_current) begin
+    if (first_write_current || start_write_current || second_write_current) begin
       `invariant (beat_data_current == beat_data_release);
       `invariant (beat_row_current == beat_row_release);
       `invariant (beat_doppler_current == beat_doppler_release);
