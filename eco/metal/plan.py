@@ -2,8 +2,9 @@
 
 Reads a change list (its statement forms are in the list's own header), the start layout's DEF and the kit's
 Liberty. Writes the plan that the mapping stage applies, one connection a line, and a report with the decode
-proofs, the spares taken group by group and those left by kind. Fails, before any routing, when a decode net can't
-be found, a kind of spare runs out, or a group is asked for more than the list's budget gives it.
+proofs, the spares taken group by group and those left by kind. Each gate takes the nearest free spare of its kind
+in a group whose budget still allows one. Fails, before any routing, when a decode net can't be found, a kind of
+spare runs out, or a group is asked for more than the list's budget gives it.
 """
 
 import argparse
@@ -369,11 +370,17 @@ class Planner:
                 fail('gate %s is tied to no cell of the layout, so it has no place' % name)
         return points
 
-    def take(self, free, kind, point, clock=None, what=''):
+    def take(self, free, kind, point, clock=None, what='', taken=None):
         pool = [s for s in free.get(kind, []) if clock is None or s[2] == clock]
         if not pool:
             fail('no free spare %s%s left for %s: the list needs more than the groups hold' % (
                 kind, ' on %s' % clock if clock else '', what))
+        # Pass over the groups whose budget for the kind is spent, so that the nearest spare the list allows is taken
+        if taken is not None:
+            pool = [s for s in pool if self.allows(taken, s[1], kind)]
+            if not pool:
+                fail('no free spare %s%s left for %s within the budget of its groups' % (
+                    kind, ' on %s' % clock if clock else '', what))
         best = min(pool, key=lambda s: (abs(self.place(s[0])[0] - point[0]) + abs(self.place(s[0])[1] - point[1]),
                                         s[0]))
         free[kind].remove(best)
@@ -403,7 +410,8 @@ class Planner:
         taken = {}
         mapping = {}
         for name, kind, options, pins, where in gates:
-            instance, group, clock = self.take(free, kind, points[name], options.get('clock'), 'gate %s' % name)
+            instance, group, clock = self.take(free, kind, points[name], options.get('clock'), 'gate %s' % name,
+                                               taken)
             mapping[name] = instance
             taken.setdefault(group, []).append(kind)
             self.emit_gate(name, kind, instance, group, pins, where)
@@ -512,6 +520,13 @@ class Planner:
     def gap(self, instance, point):
         x, y = self.place(instance)
         return abs(x - point[0]) + abs(y - point[1])
+
+    def allows(self, taken, group, kind):
+        budget = {name: counts for name, counts, _ in self.statements['budget']}
+        if group in budget:
+            return taken.get(group, []).count(kind) < budget[group].get(kind, 0)
+        elsewhere = sum(kinds.count(kind) for name, kinds in taken.items() if name not in budget)
+        return elsewhere < budget.get('any', {}).get(kind, 0)
 
     def check_budget(self, taken):
         budget = {}
