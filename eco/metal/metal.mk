@@ -64,6 +64,16 @@ metal-plan-bad:
 	  $(METAL_PLACED_DIR)/short_of_flops.log
 	@test ! -e $(METAL_PLACED_DIR)/short_of_flops.plan
 	@echo "metal-plan-bad: PASS, the list short of spare registers stopped before any plan was written"
+	cat $(METAL_LIST) tests/cases/change_list_no_inverter_budget.txt > $(METAL_PLACED_DIR)/no_inverter_budget.txt
+	@if $(METAL_PLAN) $(METAL_PLACED_DIR)/no_inverter_budget.txt $(FLOW_RESULTS)/3_5_place_dp.def $(METAL_LIBERTY) \
+	    $(METAL_PLACED_DIR)/no_inverter_budget.plan $(METAL_PLACED_DIR)/no_inverter_budget.rpt \
+	    > $(METAL_PLACED_DIR)/no_inverter_budget.log 2>&1; then \
+	  echo "metal-plan-bad: FAIL, a list whose budget gives no inverter was planned"; exit 1; \
+	fi
+	@grep "^plan: FAIL, no free spare inv left for gate missing_12 within the budget of its groups" \
+	  $(METAL_PLACED_DIR)/no_inverter_budget.log
+	@test ! -e $(METAL_PLACED_DIR)/no_inverter_budget.plan
+	@echo "metal-plan-bad: PASS, the list whose budget gives no inverter stopped before any plan was written"
 
 # The sign-off reads the patched copies that the design description names and the patched RTL's synthesis
 metal-signoff: metal full-only-sources synth-metal
