@@ -74,6 +74,16 @@ metal-plan-bad:
 	  $(METAL_PLACED_DIR)/no_inverter_budget.log
 	@test ! -e $(METAL_PLACED_DIR)/no_inverter_budget.plan
 	@echo "metal-plan-bad: PASS, the list whose budget gives no inverter stopped before any plan was written"
+	cat $(METAL_LIST) tests/cases/change_list_over_fanout.txt > $(METAL_PLACED_DIR)/over_fanout.txt
+	@if $(METAL_PLAN) $(METAL_PLACED_DIR)/over_fanout.txt $(FLOW_RESULTS)/3_5_place_dp.def $(METAL_LIBERTY) \
+	    $(METAL_PLACED_DIR)/over_fanout.plan $(METAL_PLACED_DIR)/over_fanout.rpt \
+	    > $(METAL_PLACED_DIR)/over_fanout.log 2>&1; then \
+	  echo "metal-plan-bad: FAIL, a list that loads one net past the fanout limit was planned"; exit 1; \
+	fi
+	@grep "^plan: FAIL, .* would drive 9 loads, over the fanout limit of 8, and no net of its buffer tree has room" \
+	  $(METAL_PLACED_DIR)/over_fanout.log
+	@test ! -e $(METAL_PLACED_DIR)/over_fanout.plan
+	@echo "metal-plan-bad: PASS, the list that loads one net past the fanout limit stopped before any plan was written"
 
 # The sign-off reads the patched copies that the design description names and the patched RTL's synthesis
 metal-signoff: metal full-only-sources synth-metal

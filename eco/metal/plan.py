@@ -3,8 +3,10 @@
 Reads a change list (its statement forms are in the list's own header), the start layout's DEF and the kit's
 Liberty. Writes the plan that the mapping stage applies, one connection a line, and a report with the decode
 proofs, the spares taken group by group and those left by kind. Each gate takes the nearest free spare of its kind
-in a group whose budget still allows one. Fails, before any routing, when a decode net can't be found, a kind of
-spare runs out, or a group is asked for more than the list's budget gives it.
+in a group whose budget still allows one, and an input that would load a net of the start past the Liberty's fanout
+limit goes on the nearest net of the same buffer tree that has room. Fails, before any routing, when a decode net
+can't be found, a kind of spare runs out, a group is asked for more than the list's budget gives it, or no net of
+a buffer tree has room for an input.
 """
 
 import argparse
@@ -29,6 +31,7 @@ KINDS = {
     'xor2': ('sg13g2_xor2_1', 'Y'),
     'diode': ('sg13g2_antennanp', None),
 }
+BUFFER_CELL = re.compile(r'sg13g2_(buf|dlygate)')
 SPARE_NAME = re.compile(r'^spare_([a-z0-9]+)_(flop|mux2|buf4|inva|invb|nand2|nor2|aoi22|oai21|xor2|diodea|diodeb)$')
 
 
@@ -124,6 +127,8 @@ class Planner:
         self.nets = {}
         self.new_nets = set()
         self.swap = set()
+        self.added_loads = {}
+        self.max_fanout = None
 
     # A net named by the list: its own, REGISTER/PIN in the start, or a port
     def net(self, reference, where):
@@ -444,11 +449,49 @@ class Planner:
             if reference in ('low', 'high'):
                 self.lines.append('keep {%s} %s %s' % (instance, pin, reference))
                 continue
-            self.lines.append('connect {%s} %s {%s}' % (instance, pin, self.net(reference, where)))
+            net = self.net(reference, where)
+            if net not in self.new_nets and net not in self.nets.values():
+                net = self.within_fanout(net, instance, pin, where)
+            self.lines.append('connect {%s} %s {%s}' % (instance, pin, net))
         if swap_inputs:
             self.report.append('mux %s takes %s in complement, so its data inputs are swapped' % (name, pins['S']))
         if output:
             self.lines.append('output {%s} %s {%s}' % (instance, output, name))
+
+    # A net of the start that a spare's input joins: the net itself while its driver stays within the fanout
+    # limit, or else the nearest net of the same buffer tree that has room
+    def within_fanout(self, net, instance, pin, where):
+        if len(self.layout.loads(net)) + self.added_loads.get(net, 0) < self.max_fanout:
+            self.added_loads[net] = self.added_loads.get(net, 0) + 1
+            return net
+        root = net
+        for _ in range(40):
+            found = self.layout.driver(root)
+            if found is None or not BUFFER_CELL.match(self.layout.cells[found[0]]):
+                break
+            root = self.layout.pin_net.get((found[0], 'A'), root)
+        tree = []
+        waiting = [root]
+        while waiting:
+            current = waiting.pop()
+            tree.append(current)
+            for load, load_pin in self.layout.loads(current):
+                if BUFFER_CELL.match(self.layout.cells[load]) and load_pin == 'A':
+                    output = self.layout.pin_net.get((load, 'X'))
+                    if output is not None:
+                        waiting.append(output)
+        point = self.place(instance)
+        room = [n for n in tree if self.layout.driver(n) is not None and self.layout.driver(n)[0] in self.layout.places
+                and len(self.layout.loads(n)) + self.added_loads.get(n, 0) < self.max_fanout]
+        if not room:
+            fail('%s: %s/%s on %s would drive %d loads, over the fanout limit of %d, and no net of its buffer tree '
+                 'has room' % (where, instance, pin, net, len(self.layout.loads(net)) + self.added_loads.get(net, 0)
+                               + 1, self.max_fanout))
+        chosen = min(room, key=lambda n: (self.gap(self.layout.driver(n)[0], point), n))
+        self.added_loads[chosen] = self.added_loads.get(chosen, 0) + 1
+        self.report.append('%s/%s on %s, driven by %s, since %s has %d loads of at most %d' % (
+            instance, pin, chosen, self.layout.driver(chosen)[0], net, len(self.layout.loads(net)), self.max_fanout))
+        return chosen
 
     def repeat(self, net, spacing, mapping, free, taken, where):
         """Repeaters on a long wire of the list: spare buffers, or inverter pairs of one group, along its way"""
@@ -566,6 +609,11 @@ def main():
     except (OSError, ValueError) as error:
         fail(str(error))
     planner = Planner(layout, library, statements)
+    with open(args.liberty) as text:
+        match = re.search(r'default_max_fanout\s*:\s*([0-9.]+)', text.read())
+    if not match:
+        fail('%s gives no default_max_fanout' % args.liberty)
+    planner.max_fanout = int(float(match.group(1)))
     planner.plan()
     header = ['# Generated by eco/metal/plan.py from %s and %s; not edited by hand' % (args.change_list, args.def_file)]
     with open(args.plan, 'w') as out:
