@@ -69,27 +69,30 @@ check-spare-cells-bad:
 	@grep "^spare_table: FAIL, " $(SPARE_BAD_DIR)/table_truncated.log
 	@echo "check-spare-cells-bad: PASS, the table script rejected a truncated DEF"
 
-# Plans that leave out a spare the metal-only layout uses must fail
-# Arguments: case, spare left out, what it held.
+# Drop from the plan the $(2) line named $(3), or the first $(2) line if $(3) is empty, and every line on the spare
+# that it takes, as case $(1). The spare is read from the plan, so the case follows each layout's own plan.
 define spare_metal_bad_case
-	sed -f tests/cases/metal_spare_$(1).sed $(SPARE_METAL_PLAN) > $(SPARE_METAL_BAD_DIR)/$(1).txt
-	@if cmp -s $(SPARE_METAL_PLAN) $(SPARE_METAL_BAD_DIR)/$(1).txt; then \
-	  echo "check-spare-cells-metal-bad: FAIL, metal_spare_$(1).sed changed nothing"; exit 1; \
-	fi
-	@if LAYOUT_DEF=$(SPARE_METAL_RESULTS)/6_final.def $(call spare_check_with,$(SPARE_METAL_BAD_DIR)/$(1).txt,$(SPARE_METAL_LIST),$(SPARE_METAL_RESULTS)/6_metal_spares.txt) \
+	@spare=$$(sed -n 's/^$(2) {$(or $(3),[^}]*)} [a-z0-9]* {\([^}]*\)} .*/\1/p' $(SPARE_METAL_PLAN) | head -1); \
+	line=$$(sed -n 's/^$(2) {\($(or $(3),[^}]*)\)} .*/\1/p' $(SPARE_METAL_PLAN) | head -1); \
+	[ -n "$$spare" ] || { echo "check-spare-cells-metal-bad: FAIL, the plan has no $(2) line $(3)"; exit 1; }; \
+	grep -v -F -e "$(2) {$$line} " -e " {$$spare} " $(SPARE_METAL_PLAN) > $(SPARE_METAL_BAD_DIR)/$(1).txt; \
+	if cmp -s $(SPARE_METAL_PLAN) $(SPARE_METAL_BAD_DIR)/$(1).txt; then \
+	  echo "check-spare-cells-metal-bad: FAIL, case $(1) changed nothing"; exit 1; \
+	fi; \
+	if LAYOUT_DEF=$(SPARE_METAL_RESULTS)/6_final.def $(call spare_check_with,$(SPARE_METAL_BAD_DIR)/$(1).txt,$(SPARE_METAL_LIST),$(SPARE_METAL_RESULTS)/6_metal_spares.txt) \
 	    > $(SPARE_METAL_BAD_DIR)/$(1).log 2>&1; then \
-	  echo "check-spare-cells-metal-bad: FAIL, the plan without $(2) passed"; exit 1; \
-	fi
-	@grep "FAIL used: $(2) is wired into the design .*, but no gate or repeater line of the plan takes it" \
-	  $(SPARE_METAL_BAD_DIR)/$(1).log
-	@grep "^spare_cells: FAIL, " $(SPARE_METAL_BAD_DIR)/$(1).log
-	@echo "check-spare-cells-metal-bad: PASS, the plan without $(2) ($(3)) was rejected"
+	  echo "check-spare-cells-metal-bad: FAIL, the plan without $$spare passed"; exit 1; \
+	fi; \
+	grep "FAIL used: $$spare is wired into the design .*, but no gate or repeater line of the plan takes it" \
+	  $(SPARE_METAL_BAD_DIR)/$(1).log && \
+	grep "^spare_cells: FAIL, " $(SPARE_METAL_BAD_DIR)/$(1).log && \
+	echo "check-spare-cells-metal-bad: PASS, the plan without $$spare ($(2) $$line) was rejected"
 endef
 
 check-spare-cells-metal-bad:
 	@mkdir -p $(SPARE_METAL_BAD_DIR)
-	$(call spare_metal_bad_case,not_in_plan,spare_t0602_nor2,gate missing_none_12)
-	$(call spare_metal_bad_case,repeater_not_in_plan,spare_t1002_inva,repeater keep_result_r2_n)
+	$(call spare_metal_bad_case,not_in_plan,gate,missing_none_12)
+	$(call spare_metal_bad_case,repeater_not_in_plan,repeater,)
 
 # Spare cell table of the routed layout for the hand-off, with the spares used when SPARE_USED names them
 spare-cell-table:
