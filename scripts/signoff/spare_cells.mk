@@ -93,6 +93,29 @@ check-spare-cells-metal-bad:
 	@mkdir -p $(SPARE_METAL_BAD_DIR)
 	$(call spare_metal_bad_case,not_in_plan,gate,missing_none_12)
 	$(call spare_metal_bad_case,repeater_not_in_plan,repeater,)
+	$(spare_metal_reset_off_tree)
+
+# The plan with the first synchronizer register's reset on the FULL_ONLY register's reset net must fail, since that
+# net belongs to the register block's reset tree and not to the result word's
+define spare_metal_reset_off_tree
+	@first=$$(sed -n 's/^gate {u_track_select.u_full_only_sync.first_stage} flop {\([^}]*\)} .*/\1/p' $(SPARE_METAL_PLAN)); \
+	register=$$(sed -n 's/^gate {u_config_registers.full_only} flop {\([^}]*\)} .*/\1/p' $(SPARE_METAL_PLAN)); \
+	other=$$(sed -n "s/^connect {$$register} RESET_B {\([^}]*\)}$$/\1/p" $(SPARE_METAL_PLAN)); \
+	[ -n "$$first" ] && [ -n "$$other" ] || { \
+	  echo "check-spare-cells-metal-bad: FAIL, the plan has no synchronizer register or FULL_ONLY register"; exit 1; }; \
+	sed "s/^connect {$$first} RESET_B {[^}]*}$$/connect {$$first} RESET_B {$$other}/" $(SPARE_METAL_PLAN) \
+	  > $(SPARE_METAL_BAD_DIR)/reset_off_tree.txt; \
+	if cmp -s $(SPARE_METAL_PLAN) $(SPARE_METAL_BAD_DIR)/reset_off_tree.txt; then \
+	  echo "check-spare-cells-metal-bad: FAIL, case reset_off_tree changed nothing"; exit 1; \
+	fi; \
+	if LAYOUT_DEF=$(SPARE_METAL_RESULTS)/6_final.def $(call spare_check_with,$(SPARE_METAL_BAD_DIR)/reset_off_tree.txt,$(SPARE_METAL_LIST),$(SPARE_METAL_RESULTS)/6_metal_spares.txt) \
+	    > $(SPARE_METAL_BAD_DIR)/reset_off_tree.log 2>&1; then \
+	  echo "check-spare-cells-metal-bad: FAIL, the plan with $$first on $$other passed"; exit 1; \
+	fi; \
+	grep "RESET_B: u_track_select.res_data\[25\]/RESET_B is connect $$other in the plan, not connect .* or a net of its buffer tree" \
+	  $(SPARE_METAL_BAD_DIR)/reset_off_tree.log && \
+	echo "check-spare-cells-metal-bad: PASS, the plan with $$first reset from $$other, off the result word's tree, was rejected"
+endef
 
 # Spare cell table of the routed layout for the hand-off, with the spares used when SPARE_USED names them
 spare-cell-table:

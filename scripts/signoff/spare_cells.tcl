@@ -909,13 +909,37 @@ proc expected_pin {reference} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       return [list missing "$reference is on no net of the layout"]
     }
-    return [list net [plain [[$iterm getNet] getName]]]
+    return [list tree [plain [[$iterm getNet] getName]]]
   }
   set bterm [[ord::get_db_block] findBTerm $reference]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return [list missing "$reference names no net of the list, register pin or port"]
   }
   return [list net [plain [[$bterm getNet] getName]]]
+}
+
+# Net at the root of a net's buffer tree, through buffers and delay cells
+# The plan may put a new input on another net of the tree that a register pin's net belongs to, to keep the fanout.
+proc buffer_root {name} {
+  set net [find_object net $name]
+  for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
 }
 
 # Problem of a plan line against the list's reference, or nothing
@@ -928,6 +952,11 @@ proc reference_problem {reference verb value} {
     }
     net {
       set problem [expr {$verb ne "connect" || $value ne $wanted ? "connect $wanted" : ""}]
+    }
+    tree {
+      set root [buffer_root $value]
+      set same [expr {$value eq $wanted || ($root ne "" && $root eq [buffer_root $wanted])}]
+      set problem [expr {$verb ne "connect" || !$same ? "connect $wanted or a net of its buffer tree" : ""}]
     }
     found {
       set problem [expr {$verb ne "connect" || [is_list_net $value] ? "connect to a net of the start" : ""}]
