@@ -231,37 +231,37 @@ signoff: signoff-prologue
 	wait; \
 	grep -h "^SIGNOFF " $(SIGNOFF_LOG_DIR)/block.log $(SIGNOFF_LOG_DIR)/derivatives.log; \
 	failed="$$(cd $(SIGNOFF_LOG_DIR) && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
-	if [ "$(SIGNOFF_GRADES)" = "$(SIGNOFF_ALL_GRADES)" ] && [ -n "$(RELEASED_DEFS)" ]; then \
-	  $(MAKE) --no-print-directory compare-released-defs compare-released-defs-bad || failed="$$failed released-defs"; \
+	if [ "$(SIGNOFF_GRADES)" = "$(SIGNOFF_ALL_GRADES)" ] && [ -n "$(RECORDED_DEFS)" ]; then \
+	  $(MAKE) --no-print-directory compare-recorded-defs compare-recorded-defs-bad || failed="$$failed recorded-defs"; \
 	elif [ "$(SIGNOFF_GRADES)" = "$(SIGNOFF_ALL_GRADES)" ]; then \
-	  echo "signoff: the DEFs were not compared with a release, RELEASED_DEFS names no list"; \
+	  echo "signoff: the DEFs were not compared with a record, RECORDED_DEFS names no list"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL with GRADE=$$failed"; exit 1; fi; \
 	echo "signoff: PASS with GRADE=$(SIGNOFF_GRADES)"
 
-# The layouts must come out byte for byte as the DEFs that RELEASED_DEFS lists. The start write of the history
+# The layouts must come out byte for byte as the DEFs that RECORDED_DEFS lists. The start write of the history
 # writer changed every layout, so no list is named until the record run of the new layouts has written one.
-RELEASED_DEFS ?=
+RECORDED_DEFS ?=
 
-.PHONY: compare-released-defs compare-released-defs-bad
-compare-released-defs:
-	@[ -n "$(RELEASED_DEFS)" ] || { echo "compare-released-defs: FAIL, RELEASED_DEFS names no list"; exit 1; }
-	sha256sum --check --strict $(RELEASED_DEFS)
-	@echo "compare-released-defs: PASS, the $$(wc -l < $(RELEASED_DEFS)) DEFs equal those of $(RELEASED_DEFS)"
+.PHONY: compare-recorded-defs compare-recorded-defs-bad
+compare-recorded-defs:
+	@[ -n "$(RECORDED_DEFS)" ] || { echo "compare-recorded-defs: FAIL, RECORDED_DEFS names no list"; exit 1; }
+	sha256sum --check --strict $(RECORDED_DEFS)
+	@echo "compare-recorded-defs: PASS, the $$(wc -l < $(RECORDED_DEFS)) DEFs equal those of $(RECORDED_DEFS)"
 
 # A list with the first DEF's hash changed must fail on that DEF
-compare-released-defs-bad:
-	@[ -n "$(RELEASED_DEFS)" ] || { echo "compare-released-defs-bad: FAIL, RELEASED_DEFS names no list"; exit 1; }
-	@mkdir -p build/released_defs_bad
-	sed '1{s/^0/1/;t;s/^./0/}' $(RELEASED_DEFS) > build/released_defs_bad/defs.sha256
-	@if cmp -s $(RELEASED_DEFS) build/released_defs_bad/defs.sha256; then \
-	  echo "compare-released-defs-bad: FAIL, the edit changed nothing"; exit 1; \
+compare-recorded-defs-bad:
+	@[ -n "$(RECORDED_DEFS)" ] || { echo "compare-recorded-defs-bad: FAIL, RECORDED_DEFS names no list"; exit 1; }
+	@mkdir -p build/recorded_defs_bad
+	sed '1{s/^0/1/;t;s/^./0/}' $(RECORDED_DEFS) > build/recorded_defs_bad/defs.sha256
+	@if cmp -s $(RECORDED_DEFS) build/recorded_defs_bad/defs.sha256; then \
+	  echo "compare-recorded-defs-bad: FAIL, the edit changed nothing"; exit 1; \
 	fi
-	@if sha256sum --check --strict build/released_defs_bad/defs.sha256 > build/released_defs_bad/check.log 2>&1; then \
-	  echo "compare-released-defs-bad: FAIL, the changed hash passed"; exit 1; \
+	@if sha256sum --check --strict build/recorded_defs_bad/defs.sha256 > build/recorded_defs_bad/check.log 2>&1; then \
+	  echo "compare-recorded-defs-bad: FAIL, the changed hash passed"; exit 1; \
 	fi
-	@grep -F "$$(sed -n '1s/^[0-9a-f]*  //p' $(RELEASED_DEFS)): FAILED" build/released_defs_bad/check.log
-	@echo "compare-released-defs-bad: PASS, the changed hash was rejected"
+	@grep -F "$$(sed -n '1s/^[0-9a-f]*  //p' $(RECORDED_DEFS)): FAILED" build/recorded_defs_bad/check.log
+	@echo "compare-recorded-defs-bad: PASS, the changed hash was rejected"
 
 signoff-137: flow-final flow-image-routed
 	signoff run signoff/scan_integrator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
