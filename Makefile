@@ -239,9 +239,9 @@ signoff: signoff-prologue
 	if [ -n "$$failed" ]; then echo "signoff: FAIL with GRADE=$$failed"; exit 1; fi; \
 	echo "signoff: PASS with GRADE=$(SIGNOFF_GRADES)"
 
-# The layouts must come out byte for byte as the DEFs that RECORDED_DEFS lists. The start write of the history
-# writer changed every layout, so no list is named until the record run of the new layouts has written one.
-RECORDED_DEFS ?=
+# The layouts must come out byte for byte as the DEFs that RECORDED_DEFS lists: the eight of run 41, the record of
+# the layouts with the history writer's start write, written with sha256sum from that run's build folder
+RECORDED_DEFS ?= runs/41-defs.sha256
 
 .PHONY: compare-recorded-defs compare-recorded-defs-bad
 compare-recorded-defs:
