@@ -284,6 +284,25 @@ Second review
        it.
      - Synthesis fails on the warning if it comes back (tools/README.rst,
        Synthesis warnings).
+   * - S11
+     - History: rows w - 14 to w - 1 complete and nothing after. A cell at
+       edge m (range 4w - 28, Doppler bin 0) reads row q at age 1 for
+       hypothesis H - 1 in its last read group, at m + P + 2. A cell at
+       m + P whose first row p = q + 16 lies after W clears the window, and
+       the beat (p, age 1, Doppler 0) at m + P + 1 starts the writer, whose
+       write of word {p mod 16, 0} at m + P + 2 met that read. The ready limit
+       judges only the expected row, never the row of a new start.
+     - High
+     - A new start is written one cycle late, in the cycle in which
+       ``hist_ready`` is low after it (rtl/history_writer.sv,
+       ``start_write``). Rule 4's edge, the latency and the cell rate are
+       unchanged. A functional change on every layout, each laid out and
+       signed off again (runs/41-start-write.rst).
+     - Bench run window (``start_slot_case``, four trials), in every
+       layout's sign-off. ``make check-window-seeds`` fails a run that
+       reports the SRAM wrapper's assertion, and its bad twin rejects the
+       start written at once. The derivative's bench gives the case its own
+       window (w128/bench.patch).
 
 Review of the 160 MHz grade
 ---------------------------

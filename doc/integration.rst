@@ -112,9 +112,9 @@ The Liberty views carry the clock latency of each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which you can
 balance your tree against. The table gives their rising-edge values in ns,
 from the smallest to the largest input transition of the tables, as the
-views of release 1.3 carry them (the figures come from ``make check-handoff``,
-which prints them, in run 24). The earliest clk_core sinks are the SRAM clock pins,
-which the block clocks about 0.35 ns ahead of its registers, so the minimum
+views of run 41 carry them (the figures come from ``make check-handoff``,
+which prints them, in run 41). The earliest clk_core sinks are the SRAM clock pins,
+which the block clocks about 0.38 ns ahead of its registers, so the minimum
 clk_core latency lies below the maximum by that much.
 
 .. list-table::
@@ -129,40 +129,40 @@ clk_core latency lies below the maximum by that much.
      - clk_cfg max
    * - base
      - slow
-     - 0.723 to 1.051
-     - 1.287 to 1.613
-     - 1.171 to 1.556
-     - 1.201 to 1.587
+     - 0.731 to 1.045
+     - 1.311 to 1.617
+     - 1.248 to 1.571
+     - 1.310 to 1.633
    * - base
      - typical
-     - 0.460 to 0.701
-     - 0.812 to 1.055
-     - 0.726 to 1.024
-     - 0.761 to 1.059
+     - 0.471 to 0.707
+     - 0.869 to 1.099
+     - 0.767 to 1.002
+     - 0.821 to 1.056
    * - base
      - fast
-     - 0.307 to 0.484
-     - 0.538 to 0.715
-     - 0.470 to 0.695
-     - 0.507 to 0.731
+     - 0.322 to 0.490
+     - 0.614 to 0.779
+     - 0.492 to 0.659
+     - 0.537 to 0.705
    * - ECO
      - slow
-     - 0.723 to 0.995
-     - 1.287 to 1.558
-     - 1.172 to 1.492
-     - 1.201 to 1.521
+     - 0.730 to 0.987
+     - 1.305 to 1.556
+     - 1.247 to 1.518
+     - 1.310 to 1.582
    * - ECO
      - typical
-     - 0.460 to 0.661
-     - 0.812 to 1.016
-     - 0.726 to 0.974
-     - 0.761 to 1.008
+     - 0.470 to 0.665
+     - 0.866 to 1.056
+     - 0.767 to 0.965
+     - 0.821 to 1.020
    * - ECO
      - fast
-     - 0.307 to 0.455
-     - 0.545 to 0.695
-     - 0.470 to 0.657
-     - 0.507 to 0.693
+     - 0.321 to 0.461
+     - 0.612 to 0.749
+     - 0.491 to 0.634
+     - 0.537 to 0.679
 
 Resets
 ------
@@ -286,25 +286,26 @@ draws nothing on TopMetal2, so that layer is yours over the block, and the
 kit's TopMetal2 spacing rules, TM2.bR among them, apply to your straps there.
 
 The specification allows 2% of static IR drop per rail. The block's own drop,
-measured from its TopMetal1 pins with ideal supplies on them, is 0.06%
-(0.8 mV) at 45.5 mW in the workload of its testbench, in the sign-off of
-release 1.3 (run 24, see the release notes). Drops add through a hierarchy, so the
-drop of your grid down to the block's pins must stay within 1.92% of the
+measured from its TopMetal1 pins with ideal supplies on them, is 0.12%
+(1.4 mV) at 45.1 mW in the workload of its testbench, in the sign-off of
+run 41. Drops add through a hierarchy, so the
+drop of your grid down to the block's pins must stay within 1.88% of the
 supply, less any margin that you keep. The power figures of these notes
 carry the modelling limits of the next section.
 
 Power figure: modelling limits
 ------------------------------
 
-The block's power figure is 45.5 mW at 137.5 MHz and 52.8 mW for the
-160 MHz grade. It is the sum of the sign-off's per-instance power report in
-release 1.4's release run (run 31), at the typical corner (1.20 V, 25 C) and
+The block's power figure is 45.1 mW at 137.5 MHz and 53.3 mW for the
+160 MHz grade (run 41). It is the sum of the sign-off's per-instance power
+report, at the typical corner (1.20 V, 25 C) and
 with the activity of the testbench workload. The report prices every cell
 from its Liberty internal-power groups. Where a pin has several groups with
 ``when`` conditions, each group is weighted by the probability of its
 condition, computed from the annotated duty of each pin on its own. Two
 consequences of that weighting were confirmed for the base layout and then
-recomputed for the 160 MHz grade. They pull the figure in opposite
+recomputed for the 160 MHz grade, on the reports of release 1.4's release
+run (run 31), whose figures were 45.5 mW and 52.8 mW. They pull the figure in opposite
 directions by similar amounts.
 
 For the base layout, the following were read: the per-instance report
@@ -471,7 +472,7 @@ activity annotation and its clock-pin slews. Each layout's charged rows were
 reproduced exactly first. No corrected total is given, because the
 flip-flops' D, SCD and SCE pins have not been repriced.
 
-Treat 45.5 mW and 52.8 mW as typical-corner estimates for the testbench
+Treat 45.1 mW and 53.3 mW as typical-corner estimates for the testbench
 workload only. They are not bounds. The two errors nearly cancel in this
 workload, but the SRAM term grows with the read and write duty and the
 register term grows with the number of clocked registers, so the balance
@@ -552,8 +553,9 @@ What changed, in each revision:
 - Counters, flags and the interrupt are unchanged.
 
 Spares used. The same change list maps onto the nearest spares of each
-layout, so the base and its ECO revision take the same 18 spares in 11
-groups, and the grade, whose result registers lie elsewhere, 16 in 10:
+layout. The plans of the base and the ECO revision are the same line for
+line, so both take the same 16 spares in 10 groups, and the grade takes 16
+in 12:
 
 .. list-table::
    :header-rows: 1
@@ -564,24 +566,24 @@ groups, and the grade, whose result registers lie elsewhere, 16 in 10:
      - 160 MHz grade
    * - ``FULL_ONLY`` register and read mux
      - ``pcfg`` flop and mux2
-     - ``pcfg`` flop and mux2
+     - ``pcfg`` flop, ``pscan`` mux2
    * - Hold mux and read decode (NAND2)
      - t0506 mux2 and nand2
-     - t0506 mux2 and nand2
+     - ``pcfg`` mux2, t0606 nand2
    * - Synchronizer registers
+     - t0502 flop, t0601 flop
      - t0601 flop, t0502 flop
-     - t0502 flop, t0401 flop
    * - Drop term (NOR2, inverter, OR-AND-invert)
-     - t0602
+     - t0501
      - t0501
    * - ``res_valid`` mux
      - ``pres`` mux2
      - ``pres`` mux2
    * - Repeaters, ``pcfg`` to the synchronizer
-     - t0605 and t0603 buf4
      - t0506 and t0504 buf4
+     - t0605 and t0603 buf4
    * - Repeaters, drop term to ``pres``
-     - inverter pairs of t0802, t1002 and t1202
+     - inverter pair of t0701, t1001 and t1201 buf4
      - inverter pair of t0701, t1001 and t1201 buf4
    * - Spare diodes
      - none: no changed net broke the antenna rule
@@ -605,7 +607,7 @@ third):
      - 28
      - 308
      - 308
-     - 307
+     - 308
    * - North
      - 12
      - 132
@@ -614,21 +616,21 @@ third):
    * - Spine
      - 13
      - 143
-     - 136
+     - 141
      - 141
    * - South
      - 9
      - 99
-     - 98
-     - 94
+     - 93
+     - 93
    * - East
      - 27
      - 297
-     - 292
+     - 294
      - 294
 
 Of the kinds, 50 of the 53 spare registers and 50 of the 53 muxes are left
-in each layout, 51 (base and ECO) or 49 (grade) of the 53 drive-4 buffers,
+in each layout, 49 of the 53 drive-4 buffers,
 every AND-OR-invert and XOR gate and every diode. A further change near the
 register block finds ``pcfg`` without its register and mux; the next
 register groups north are t0506 and t0306.
@@ -652,7 +654,7 @@ The block draws no fill. Your fill step fills it, as it fills TopMetal2,
 which is yours. The kit's density deck (``density.drc``) judges a whole chip,
 so it is not part of the block's sign-off: it would fail on TopMetal2 alone,
 which the block leaves empty, and on every metal layer before fill. The
-figures below (run 24, the die percentage of each layout) were measured on
+figures below (run 41, the die percentage of each layout) were measured on
 each layout's GDS by
 ``scripts/report/density.py`` against that deck's rules (``make
 density-report``), over the die and in its 800 um windows at a 400 um step,
@@ -673,54 +675,54 @@ at the kit fill pattern's share.
      - What your fill must add
    * - Activ
      - AFil.g 35%, AFil.g2 25%
-     - 34.02%
-     - 34.02%
-     - 34.11%
-     - 33.73%
+     - 34.03%
+     - 34.03%
+     - 34.07%
+     - 33.59%
      - 1.0 point over the die, which fill around the block reaches
        (about 35.9%). Every window is met.
    * - GatPoly
      - GFil.g 15%
-     - 24.57%
-     - 24.56%
-     - 24.46%
+     - 24.55%
+     - 24.54%
+     - 24.48%
      -
      - Nothing
    * - Metal1
      - M1.j 35%, M1Fil.h 25%
-     - 25.36%
-     - 25.37%
-     - 25.52%
-     - 24.43%
+     - 25.38%
+     - 25.40%
+     - 25.47%
+     - 24.04%
      - 9.6 points, one window of ten under 25%
    * - Metal2
      - M2.j 35%, M2Fil.h 25%
-     - 15.43%
-     - 15.44%
-     - 15.47%
-     - 13.12%
-     - 19.6 points, every window
+     - 15.35%
+     - 15.36%
+     - 15.39%
+     - 13.05%
+     - 19.7 points, every window
    * - Metal3
      - M3.j 35%, M3Fil.h 25%
-     - 18.84%
-     - 18.87%
-     - 19.15%
-     - 16.44%
-     - 16.2 points, 8 windows
+     - 18.85%
+     - 18.86%
+     - 19.09%
+     - 17.26%
+     - 16.2 points, 7 windows
    * - Metal4
      - M4.j 35%, M4Fil.h 25%
-     - 16.26%
-     - 16.20%
-     - 16.17%
-     - 14.10%
+     - 16.34%
+     - 16.31%
+     - 16.27%
+     - 14.65%
      - 18.7 points, every window
    * - Metal5
      - M5.j 35%, M5Fil.h 25%
-     - 9.90%
-     - 9.69%
-     - 9.72%
-     - 8.58%
-     - 25.1 points, every window
+     - 9.61%
+     - 9.50%
+     - 9.66%
+     - 8.30%
+     - 25.4 points, every window
    * - TopMetal1
      - TM1.c 25%
      - 8.22%
@@ -819,7 +821,7 @@ and Metal4 planes round the worse net) the slow-corner setup slack in
 function mode falls from +0.637 to +0.272 ns with the kit's Liberty. Hold,
 the fast corner and scan shift were not run at scaled capacitance. The
 working is in ``runs/10-extraction-capacitance.rst``.
-The netlist leaves out the 34 antenna diodes, which the SPEF files still
+The netlist leaves out the 27 antenna diodes, which the SPEF files still
 name, so a timer warns about them when it reads the SPEF.
 
 The constraint files are made from the repository's ``constraints/`` (and
@@ -836,11 +838,11 @@ clock.
 The sign-off and the Liberty views use the standard-cell Liberty that comes
 with the layout flow's platform (revision 0.1.3). The kit's own copy
 (revision 0.1.4) is slower, and ``make check-handoff`` reads that copy. In
-the hand-off check of release 1.3 (run 24), with the kit's copy and the
-hand-off SPEF, the worst slack of the base revision was +0.444 ns setup at
-the slow corner and +0.061 ns hold at the fast corner in function mode, and
-+0.059 ns hold at the fast corner in scan shift. The ECO revision gave
-+0.475, +0.040 and +0.038 ns. Release 1.2 gave +0.322 ns setup and +0.036 ns
+the hand-off check of run 41, with the kit's copy and the
+hand-off SPEF, the worst slack of the base revision was +0.351 ns setup at
+the slow corner and +0.013 ns hold at the fast corner in function mode, and
++0.004 ns hold at the fast corner in scan shift. The ECO revision gave
++0.194, +0.058 and +0.041 ns. Release 1.2 gave +0.322 ns setup and +0.036 ns
 hold at worst, release 1.1 +0.502 ns and +0.012 ns, and release 1.0
 +0.637 ns and +0.029 ns. If your top level is timed with the kit's
 copy, expect the block's own paths to show slack of that order.
@@ -890,7 +892,7 @@ same commit:
        workload run
 
 The clock latency that the grade's Liberty views carry, in ns, as
-``make check-handoff GRADE=160`` prints it (run 24):
+``make check-handoff GRADE=160`` prints it (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -902,26 +904,27 @@ The clock latency that the grade's Liberty views carry, in ns, as
      - clk_cfg min
      - clk_cfg max
    * - slow
-     - 0.696 to 0.957
-     - 1.238 to 1.497
-     - 1.170 to 1.444
-     - 1.217 to 1.492
+     - 0.623 to 0.885
+     - 1.141 to 1.404
+     - 1.075 to 1.348
+     - 1.131 to 1.404
    * - typical
-     - 0.459 to 0.657
-     - 0.820 to 1.018
-     - 0.725 to 0.930
-     - 0.749 to 0.955
+     - 0.405 to 0.600
+     - 0.758 to 0.954
+     - 0.660 to 0.865
+     - 0.705 to 0.909
    * - fast
-     - 0.324 to 0.467
-     - 0.581 to 0.723
-     - 0.461 to 0.615
-     - 0.487 to 0.639
+     - 0.285 to 0.425
+     - 0.535 to 0.677
+     - 0.422 to 0.575
+     - 0.461 to 0.613
 
-The grade's static drop is 0.06% (0.8 mV) at 52.8 mW in the workload of its
+The grade's static drop is 0.08% (1.0 mV) at 53.3 mW in the workload of its
 testbench, so your grid keeps 1.92% of the supply. With the kit's standard-cell
-Liberty (revision 0.1.4), as the hand-off check reads it, the grade's worst
-slack is +0.176 ns setup at the slow corner and +0.039 ns hold at the fast
-corner in function mode and in scan shift (run 24). The top-level multicycle exception for the clk_core scan chain ends
+Liberty (revision 0.1.4), as the hand-off check of run 41 reads it, the
+grade's worst slack is -0.020 ns setup at the slow corner in function mode
+and +0.038 ns hold at the fast corner in scan shift (+0.063 ns in function
+mode). The top-level multicycle exception for the clk_core scan chain ends
 (Scan) holds for the grade too: its 7.3 ns test-port budget fits two 6.25 ns
 cycles.
 
@@ -971,7 +974,7 @@ What stays, and how it is shown
      - Placed from the base's routed DEF. ``make check-floorplan-compact``
        finds every one with the base's layer, shape and height, and an east
        pin at the base's distance from the east edge, in the routed compact
-       against the released base DEF (SHA-256 ``118c4ecd``);
+       against the routed base DEF of run 41 (SHA-256 ``2da2f1b7``);
        ``scripts/compare_derivative_views.py`` finds the same in the LEF
        abstract (``make compare-compact-views GRADE=compact``)
    * - Pin order
@@ -988,7 +991,7 @@ What stays, and how it is shown
      - The sign-off goal on the area of the twelve SRAMs
 
 The clock latency that the compact's Liberty views carry, in ns, as ``make
-check-handoff GRADE=compact`` prints it (run 34):
+check-handoff GRADE=compact`` prints it (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -1000,53 +1003,53 @@ check-handoff GRADE=compact`` prints it (run 34):
      - clk_cfg min
      - clk_cfg max
    * - slow
-     - 0.918 to 1.117
-     - 1.421 to 1.620
-     - 1.276 to 1.547
-     - 1.340 to 1.611
+     - 0.752 to 0.985
+     - 1.349 to 1.583
+     - 1.275 to 1.549
+     - 1.349 to 1.622
    * - typical
-     - 0.622 to 0.757
-     - 0.961 to 1.097
-     - 0.784 to 0.983
-     - 0.850 to 1.048
+     - 0.523 to 0.699
+     - 0.878 to 1.054
+     - 0.790 to 0.996
+     - 0.849 to 1.055
    * - fast
-     - 0.450 to 0.547
-     - 0.695 to 0.792
-     - 0.502 to 0.644
-     - 0.567 to 0.709
+     - 0.355 to 0.485
+     - 0.619 to 0.746
+     - 0.510 to 0.665
+     - 0.564 to 0.719
 
 The clock pins sit over the west logic column, so the tree runs about 1.6 mm
-to its farthest registers; insertion is 1.321 ns at most in function mode at
-the slow corner (base 1.248 ns), with 0.154 ns of clk_core register skew.
+to its farthest registers; insertion is 1.339 ns at most in function mode at
+the slow corner (base 1.268 ns), with 0.243 ns of clk_core register skew.
 With the kit's standard-cell Liberty (revision 0.1.4), as the hand-off check
-reads it, the compact's worst slack is +0.618 ns setup at the slow corner in
-function mode and +0.028 ns hold at the fast corner in scan shift (+0.042 ns
-in function mode), against +0.874 and +0.091 ns with the platform's copy
-that the sign-off reads (run 34).
+reads it, the compact's worst slack is +0.408 ns setup at the slow corner in
+function mode and +0.041 ns hold at the fast corner in scan shift (+0.062 ns
+in function mode), against +0.548 and +0.070 ns with the platform's copy
+that the sign-off reads (run 41).
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-The compact's power figure is 46.0 mW at 137.5 MHz in the workload of its
-testbench at the typical corner (run 34), against 45.5 mW for the base: its
-longer wires take more repair and hold buffers, about 21,000 um2 of cells
-more (549,108 um2 and 34,234 placed cells against 528,170 um2 and 32,187). The figure carries the modelling limits of Power figure: modelling
+The compact's power figure is 46.3 mW at 137.5 MHz in the workload of its
+testbench at the typical corner (run 41), against 45.1 mW for the base: its
+longer wires take more repair and hold buffers, about 6,500 um2 of cells
+more (536,357 um2 and 32,915 placed cells against 529,848 um2 and 32,290). The figure carries the modelling limits of Power figure: modelling
 limits, which apply to it as to the base: a register's clock pin is charged
 twice when its data holds, and the SRAM enables are priced as independent
 signals. No corrected figure is given. The static drop from the TopMetal1
-pins with ideal supplies is 0.06% (0.68 mV on VDD, 0.64 mV on VSS), so your
-grid keeps 1.92% of the supply.
+pins with ideal supplies is 0.06% (0.78 mV on VDD, 0.76 mV on VSS), so your
+grid keeps 1.93% of the supply.
 
 Density
 ~~~~~~~
 
 The compact, measured as the other layouts are (``make density-report``,
-run 34), draws Activ on 35.09% of its die, above the kit's global 35%,
-where the base draws 34.02%: its rows and SRAMs cover more of a smaller die.
-Every 800 um Activ window is met (34.88% at worst), and GatPoly is at
-22.57%. The metals stay under their minimums before your fill, as on the
-other layouts: Metal1 27.92%, Metal2 18.03%, Metal3 22.12%, Metal4 19.68%,
-Metal5 11.14% and TopMetal1 8.22% of the die, with 8, 4, 7 and 8 of the 8
+run 41), draws Activ on 35.01% of its die, above the kit's global 35%,
+where the base draws 34.03%: its rows and SRAMs cover more of a smaller die.
+Every 800 um Activ window is met (34.80% at worst), and GatPoly is at
+22.72%. The metals stay under their minimums before your fill, as on the
+other layouts: Metal1 27.73%, Metal2 17.95%, Metal3 22.07%, Metal4 19.71%,
+Metal5 11.39% and TopMetal1 8.22% of the die, with 8, 4, 7 and 8 of the 8
 windows under 25% on Metal2 to Metal5; by the estimate of the report, fill
 can lift each layer and each window over its minimum. The full table is
 ``build/density/compact/density.rst``.
@@ -1054,15 +1057,15 @@ can lift each layer and each window over its minimum. The full table is
 Runs
 ~~~~
 
-* Run 32: the arrangements judged at placement and global route (run record
-  Compact floorplan).
-* Run 33: the first layout to GDS and its first sign-off.
-* Run 34: the sign-off with ``--record``, the own checks, the per-interface
-  figures (``runs/figures-compact.rst``), the hand-off views and their
-  checks, and the density report, on the layout of run 33.
-* Run 35: the kit's extra DRC rules on that layout, 862 rules, 0 markers.
-* The release run of release 1.5 repeats all of it from a clean checkout
-  (release notes).
+* Run 41: the current layout, laid out again after the start-write fix of
+  the history writer (run record Start write of the history writer). From
+  commit ``cad7e50`` it ran the sign-off with ``--record``, the own
+  checks, the per-interface figures (``runs/figures-compact.rst``), the
+  hand-off views and their checks, and the density report. The kit's extra
+  DRC rules ran on the same layout: 862 rules, 0 markers. Run 41 has not
+  been repeated from a clean checkout.
+* Runs 32 to 35 chose the floorplan and signed off its first layout (run
+  record Compact floorplan).
 
 Deeper-memory derivative
 ------------------------
@@ -1106,14 +1109,14 @@ What changes for the chip
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
-The SRAM clock pins come 0.32 to 0.41 ns ahead of the mean of the clk_core
-registers at the slow corner (0.357 ns on average, planned 0.35 +/- 0.1 ns)
-and 0.13 to 0.17 ns at the fast corner, with 0.141 ns of slew at most, since
+The SRAM clock pins come 0.33 to 0.50 ns ahead of the mean of the clk_core
+registers at the slow corner (0.379 ns on average, planned 0.35 +/- 0.1 ns)
+and 0.13 to 0.22 ns at the fast corner, with 0.140 ns of slew at most, since
 the 512x16's read data needs the fast clock edge (SRAM timing of the
-derivative). The clk_core registers spread by 0.204 ns and the insertion is
-1.271 ns at most in function mode at the slow corner. The clock latency that
+derivative). The clk_core registers spread by 0.198 ns and the insertion is
+1.287 ns at most in function mode at the slow corner. The clock latency that
 the Liberty views carry, in ns, as ``make check-handoff GRADE=w128`` prints
-it:
+it (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -1125,30 +1128,31 @@ it:
      - clk_cfg min
      - clk_cfg max
    * - slow
-     - 0.731 to 0.986
-     - 1.292 to 1.547
-     - 1.150 to 1.424
-     - 1.219 to 1.493
+     - 0.660 to 0.918
+     - 1.302 to 1.558
+     - 1.330 to 1.604
+     - 1.373 to 1.647
    * - typical
-     - 0.484 to 0.673
-     - 0.824 to 1.013
-     - 0.700 to 0.906
-     - 0.764 to 0.969
+     - 0.430 to 0.621
+     - 0.831 to 1.018
+     - 0.822 to 1.026
+     - 0.852 to 1.056
    * - fast
-     - 0.340 to 0.478
-     - 0.552 to 0.690
-     - 0.438 to 0.591
-     - 0.507 to 0.660
+     - 0.302 to 0.439
+     - 0.570 to 0.706
+     - 0.534 to 0.682
+     - 0.562 to 0.709
 
 With the platform's standard-cell Liberty that the sign-off reads, the
-derivative's worst slack is +0.125 ns setup at the slow corner and
-+0.066 ns hold at the fast corner. With the kit's standard-cell Liberty
+derivative's worst slack is +0.049 ns setup at the slow corner and
++0.061 ns hold at the fast corner. With the kit's standard-cell Liberty
 (revision 0.1.4), as the hand-off check reads it, the worst setup slack at the
-slow corner in function mode is -0.154 ns, on the missing-history decision
-into an SRAM read-address register, and the worst hold +0.030 ns at the fast
-corner in scan shift (+0.050 ns in function mode). If your top level is timed
+slow corner in function mode is -0.251 ns, on the missing-history decision
+into an SRAM read-address register, and the worst hold +0.041 ns at the fast
+corner in function mode and in scan shift (run 41). If your top level is timed
 with the kit's copy, that path of the block shows as a setup miss of about
-0.15 ns. The block's other layouts keep positive slack with the kit's copy.
+0.25 ns. The block's other layouts keep positive slack with the kit's copy,
+except the 160 MHz grade in setup (see 160 MHz grade).
 Repairing the flow to 0.4 ns beyond the uncertainty instead of 0.2 ns did not
 move it (run record Deeper-memory floorplan, run 37d): the path is set by
 its logic, the 32-slot completeness test.
@@ -1156,42 +1160,41 @@ its logic, the 32-slot completeness test.
 Power and drop
 ~~~~~~~~~~~~~~
 
-The derivative's power figure is 46.9 mW at 137.5 MHz in the workload of its
-testbench at the typical corner (run 39), against 45.5 mW for the base: its
-larger SRAMs and 48,000 um2 more standard cells (576,155 um2 and 35,794
-placed cells, against 528,170 um2 and 32,187) take the difference. The
+The derivative's power figure is 47.2 mW at 137.5 MHz in the workload of its
+testbench at the typical corner (run 41), against 45.1 mW for the base: its
+larger SRAMs and 49,000 um2 more standard cells (578,427 um2 and 36,068
+placed cells, against 529,848 um2 and 32,290) take the difference. The
 figure carries the modelling limits of Power figure: modelling limits, which
 apply to it as to the base: a register's clock pin is charged twice when its
 data holds, and the SRAM enables are priced as independent signals. No
 corrected figure is given. The static drop from the TopMetal1 pins with ideal
-supplies is 0.07% (0.83 mV on VDD, 0.82 mV on VSS), so your grid keeps 1.93%
+supplies is 0.07% (0.78 mV on VDD, 0.70 mV on VSS), so your grid keeps 1.93%
 of the supply.
 
 Density
 ~~~~~~~
 
-Measured as the other layouts are (``make density-report``), the derivative
-draws Activ on 33.69% of its die, below the kit's global 35% as the base's
-34.02% is; its larger SRAMs draw 39.93% in their area and the rows 32.61%.
-Every 800 um Activ window is met (32.64% at worst), and GatPoly is at
-24.82%. The metals stay under their minimums before your fill, as on the
-other layouts: Metal1 25.13%, Metal2 16.09%, Metal3 20.21%, Metal4 18.40%,
-Metal5 8.72% and TopMetal1 8.25% of the die, with 1, 16, 10, 11 and 18 of the
-18 windows under 25% on Metal1 to Metal5; by the estimate of the report, fill
-can lift each layer and each window over its minimum. The full table is
-``build/density/w128/density.rst``.
+Measured as the other layouts are (``make density-report``, run 41), the
+derivative draws Activ on 33.70% of its die, below the kit's global 35% as
+the base's 34.03% is. Its larger SRAMs draw 39.93% in their area and the
+rows 32.62%. Every 800 um Activ window is met (32.86% at worst), and GatPoly
+is at 24.79%. The metals stay under their minimums before your fill, as on
+the other layouts: Metal1 25.15%, Metal2 16.12%, Metal3 20.31%, Metal4
+18.46%, Metal5 8.73% and TopMetal1 8.25% of the die, with 1, 17, 10, 11 and
+18 of the 18 windows under 25% on Metal1 to Metal5. By the estimate of the
+report, fill can lift each layer and each window over its minimum. The full
+table is ``build/density/w128/density.rst``.
 
 Runs
 ~~~~
 
-* Runs 37a to 37d and 38a: the outline at RTL freeze, the arrangement judged
-  at global route, the setup margin and the columns tried (run record
-  Deeper-memory floorplan).
-* Run 39: the sign-off with ``--record`` (commit ``54492bd``), the own
-  checks, the floorplan and pin check, the SRAM paths, the per-interface
-  figures (``runs/figures-w128.rst``), the hand-off views and their checks,
-  and the density report, on the layout of run 37c, which it rebuilt byte
-  for byte. The kit's extra DRC rules ran on the same layout: 862 rules,
-  0 markers.
-* Run 40, the release run of release 1.6 (commit ``65fd86a``), repeats all
-  of it from a clean checkout (release notes).
+* Run 41: the current layout, laid out again after the start-write fix of
+  the history writer (run record Start write of the history writer). From
+  commit ``7482d48`` it ran the sign-off with ``--record``, the own checks,
+  the floorplan and pin check, the per-interface figures
+  (``runs/figures-w128.rst``), the hand-off views and their checks, and the
+  density report. The SRAM paths (``make sram-paths``) were measured on the
+  same layout, and the kit's extra DRC rules ran on it: 862 rules,
+  0 markers. Run 41 has not been repeated from a clean checkout.
+* Runs 37a to 37d and 38a chose the floorplan (run record Deeper-memory
+  floorplan), and runs 39 and 40 signed off its first layout.

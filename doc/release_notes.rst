@@ -1,6 +1,47 @@
 Scan integrator release notes
 =============================
 
+After release 1.6: start write of the history writer
+----------------------------------------------------
+
+This state is not a release: its eight layouts are signed off in run 41
+(``--record``), but no release run from a clean checkout has been made of
+it. Release 1.6 stays commit ``65fd86a``, and its layouts, like every
+earlier release's, carry the conflict below.
+
+* A beat that starts the history writer at a new row is written one cycle
+  after it used to be, in the cycle in which ``hist_ready`` is low after it
+  (``start_write`` in the history writer). Written at once, its write met
+  the last read group of the cell accepted one period before the cell that
+  opened the start, on the same SRAM word, with a start beat at the edge
+  after that cell. Rule 4's edge, the latency and the cell rate are
+  unchanged (Scan integrator specification, Memories and address map;
+  review row S11). ``scan_integrator_w128`` carries the same change through
+  ``w128/rtl.patch``.
+* The locked testbench holds the case in its window run
+  (``start_slot_case``). ``w128/bench.patch`` gives the case the
+  derivative's window, and prints what the locked bench prints at the
+  block's values.
+* ``check-window-seeds`` fails a run that reports a simulator error, such
+  as the SRAM wrapper's assertion, which the simulator of the own checks
+  reports and runs on past. Its bad twin rejects the start written at once.
+* The miter of the beat-gate proof carries the start write in its
+  invariant.
+* Every layout was laid out again from its netlist by the committed flow,
+  and the ECO and the three metal-only revisions ran again on the new
+  starts. The metal-only plan now takes the nearest spare that its group's
+  budget allows, and keeps every net of the start within the Liberty's
+  fanout limit by moving a new input to another net of the same buffer
+  tree. Both were needed on the new layouts (run record 41).
+* The compact's edge-pin table is written again from the new base DEF; its
+  pins are unchanged.
+* ``make signoff`` compares the DEFs with a list only where
+  ``RELEASED_DEFS`` names one.
+* The interface states the first refresh after a core reset as 7 or 8
+  clk_core cycles, and eleven outcomes that it left open (Scan integrator
+  interface, Copy handshake, Requests that meet, Resets, Enable and
+  configuration copy, History window).
+
 Release 1.6
 -----------
 

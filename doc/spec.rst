@@ -280,6 +280,14 @@ that port A writes in the same cycle, and the macro has no conflict handling.
 The SRAM wrapper asserts in simulation that a write and a read never meet on
 one word.
 
+A beat is written at the edge after it is accepted. A beat that starts the
+writer at a new row (Scan integrator interface, History stream rules 1 and
+4) is written one edge later. Its row comes from its own tags, so the ready
+limit has not judged its slot, and the cell accepted P cycles before the cell
+that opened the start can still read that slot in its last read group at the
+edge after the start is accepted. ``hist_ready`` is low in the cycle after a
+new start, so the write port is free for it and the beat registers hold it.
+
 Read schedule
 -------------
 
@@ -1145,15 +1153,18 @@ the equivalence checks of each revision hold the whole netlist to the patched
 RTL. The list gives its budget by group: ``pcfg`` a register and a mux,
 ``pres`` a mux, and other groups at most two registers, a mux, a NAND2, a
 NOR2, seven inverters, an OR-AND-invert gate and four buffers. The three
-layouts take 16 to 18 spares.
+layouts take 16 spares each.
 
 The mapping is two steps. ``eco/metal/plan.py`` reads the list and the
 start's DEF, finds the decodes, places each gate of the list at the middle of
 the cells it joins, takes the nearest free spare of its kind (a register of
-the right clock), repeats each listed wire about every 350 um with the
-nearest spare buffer or inverter pair, and writes the plan. It stops, before
-any routing, when a kind runs out or a group is asked for more than its
-budget. ``eco/metal/apply.tcl`` cuts the spares' inputs from their ties, puts
+the right clock) in a group whose budget still allows one, repeats each
+listed wire about every 350 um with the nearest spare buffer or inverter
+pair, and writes the plan. A new input that would load a net of the start
+past the Liberty's fanout limit of 8 goes on the nearest net of the same
+buffer tree with room, which for a register's reset is the same reset. It
+stops, before any routing, when a kind runs out, a group is asked for more
+than its budget, or a buffer tree has no room. ``eco/metal/apply.tcl`` cuts the spares' inputs from their ties, puts
 the register resets on their domain's reset, makes the connections, routes
 the changed nets again on Metal1 to Metal5, holds them to the start's
 transition limit with the flow's margin, repairs antennas with the groups'
