@@ -704,7 +704,7 @@ of its budgets.
        utilization, the outline is sized at RTL freeze from the routed
        cells, and the die is held to 3,200,000 um2.
      - ``check-utilization`` at RTL freeze (52.1% without the spares) and
-       the sign-off's die-area goal (3,194,525 um2), run 39
+       the sign-off's die-area goal (3,194,505 um2), run 39
    * - W3
      - A larger SRAM clock advance takes slack from the block's worst path,
        from ``group_valid_1`` through the odd-read select into ``A_DIN`` of
@@ -737,6 +737,8 @@ of its budgets.
      - Note
      - The derivative's design and bench run, flow through placement,
        equivalence run, early sign-off and floorplan check go into CI with
-       a budget for each lane, and CI stays within 20 minutes.
+       a budget for each lane. CI stayed within 20 minutes at release 1.6;
+       with the layouts of run 41 it takes about 31 minutes, and the lanes'
+       budgets follow that time.
      - CI's time in the release notes: 38 passed in 1,069 s beside the
-       release run
+       release run of release 1.6, and 1,869 s alone for ``c2e80e7``

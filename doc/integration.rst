@@ -1083,7 +1083,7 @@ block's file names, and ``make check-handoff GRADE=w128`` checks them.
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The outline: 2,515.20 by 1,270.08 um (3,194,525 um2), against 2,174.88 by
+* The outline: 2,515.20 by 1,270.08 um (3,194,505 um2), against 2,174.88 by
   1,099.98 um for the block. The SRAMs stand in the block's rows by age with
   a spine of 884.60 um between them.
 * The west and east pins keep their layer (Metal3), order and pitch (1.68 um)

@@ -41,6 +41,14 @@ earlier release's, carry the conflict below.
   clk_core cycles, and eleven outcomes that it left open (Scan integrator
   interface, Copy handshake, Requests that meet, Resets, Enable and
   configuration copy, History window).
+* Run 41 (``--record``) gave ``SIGNOFF PASS`` for all eight layouts, with
+  every own check and bad-input check passing, the hand-off views built and
+  checked and 0 markers in the kit's 862 extra DRC rules on the base, the
+  ECO revision, the grade, the compact and the derivative. With the kit's
+  Liberty copy the grade now misses setup by 0.020 ns and the derivative by
+  0.251 ns (integration notes).
+* CI takes about 31 minutes against its aim of 20, and the lanes' budgets
+  follow the CI run of ``c2e80e7`` (1,869 s alone on the machine). CI_RESULT
 
 Release 1.6
 -----------
@@ -88,7 +96,7 @@ Changes since release 1.5
   revision's bars) and sign-off configuration are its own, and
   ``GRADE=w128`` builds it.
 * The outline was sized at RTL freeze from the routed cells: 557,852 um2 at
-  52% gives a die of 2,515.20 by 1,270.08 um, 3,194,525 um2 within the limit
+  52% gives a die of 2,515.20 by 1,270.08 um, 3,194,505 um2 within the limit
   of 3,200,000 um2 (W2). The block's rows by age were kept over the
   compact's columns, which overflowed more and lost 0.5 and 0.1 ns on the
   write-data and read-data paths at global route (runs 37 and 38, run
@@ -155,7 +163,7 @@ extracted parasitics for setup, all corners and both modes for hold.
      - 0.98%
    * - Die
      - 3,200,000 um2 at most
-     - 3,194,525 um2
+     - 3,194,505 um2
    * - Utilization at RTL freeze
      - 52%
      - 52.1% without spares, 52.6% with

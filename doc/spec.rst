@@ -1831,7 +1831,7 @@ as the base's was (``w128/flow/config.mk``):
      - 2,495.04 by 1,247.40 um (5,198 sites by 330 rows), 3,112,313 um2
    * - Die, with the base's margins of 10.08 um at the sides and 11.34 um at
        top and bottom
-     - 2,515.20 by 1,270.08 um, 3,194,525 um2
+     - 2,515.20 by 1,270.08 um, 3,194,505 um2
 
 The first routed layout of the frozen RTL (run record Deeper-memory
 floorplan, run 37a) was placed on the core of the plan's estimate and held

@@ -91,7 +91,7 @@ The estimate was 21,000 um2 short, about what the 32-slot tags and
 completeness bits of the history writer add to the plan's 17,000 um2 once
 scan and repair have taken their share. At 52% the core is 2,495.04 by
 1,247.40 um (5,198 sites by 330 rows) and the die 2,515.20 by 1,270.08 um,
-3,194,525 um2, within the 3,200,000 um2 of the limits. Run 37b is that
+3,194,505 um2, within the 3,200,000 um2 of the limits. Run 37b is that
 outline.
 
 Arrangement (37a to 37c, 38a)

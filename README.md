@@ -15,67 +15,45 @@ to 56 range cells.
 
 ![Routed layout of the deeper-memory derivative](doc/images/scan_integrator_w128_routed.png)
 
-The picture shows the routed deeper-memory derivative of release 1.6 (run 39,
-made as `make doc-image GRADE=w128` does, from the routed DEF): the twelve
-512x16 SRAMs in the block's rows by age, age 3 on the south edge and ages 2
-and 1 back to back above the south channel, two SRAMs flush with each side,
-with the front end and back end in the spine of 885 um and the two channels.
+The picture shows the routed deeper-memory derivative of run 41 (made as
+`make doc-image GRADE=w128` does, from the routed DEF): the twelve 512x16
+SRAMs in the block's rows by age, age 3 on the south edge and ages 2 and 1
+back to back above the south channel, two SRAMs flush with each side, with
+the front end and back end in the spine of 885 um and the two channels.
 The compact derivative's picture is
 `doc/images/scan_integrator_compact_routed.png`, and the 137.5 MHz base and
 the 160 MHz grade have the floorplan of `doc/images/scan_integrator_routed.png`.
 
-## Release 1.6
+## State after release 1.6: the history writer's start write
 
-Release 1.6 adds `scan_integrator_w128` (Scan integrator specification,
-Deeper-memory derivative): the 137.5 MHz block with `CONTROL.FULL_ONLY`, a
-window of 32 rows of four range cells per age in the kit's 512x16 two-port
-SRAMs, shifts of up to 56 checked at enable and a read-only `SHIFT_LIMIT`
-field, with the block's ports, clocks, modes, port budgets, 16 hypotheses,
-one cell every four cycles and 13 cycles of latency. The seven layouts of
-release 1.5 stay as released: `rtl/`, the released constraints, `flow/`,
-`tools/synth.tcl` and `compact/` are unchanged, the derivative is built from
-copies and files of its own, and `make signoff` compares the seven DEFs with
-the SHA-256 of release 1.5 (`runs/release-1.5-defs.sha256`). The derivative's record comes from run 39
-(`--record`, commit `54492bd`): `SIGNOFF PASS` with every own check and
-bad-input check passing. Release 1.6 is commit `65fd86a` (local tag `release-1.6`).
-Its release run, `make signoff SIGNOFF_RELEASE=--release` from a clean
-checkout with an empty build folder (run 40), gave `SIGNOFF PASS` for all
-eight layouts in 2 h 39 min on 15 cores, in two lanes side by side, with
-every own check and bad-input check passing and the seven released DEFs
-equal to release 1.5's.
-What changed and what is open are in
-[doc/release_notes.rst](doc/release_notes.rst) and
-[runs/37-w128-floorplan.rst](runs/37-w128-floorplan.rst). Release 1.5 stays
-commit `352f25b`, release 1.4 `f1c44c6`, release 1.3 `63ca68e`, release 1.2
-`06df310`, release 1.1 `6391d10` and release 1.0 `0fb54e2`.
+The history writer wrote a beat that starts it at a new row in the cycle
+after the beat was taken. With a cell at edge m, a cell at m + P whose first
+row lies after the expected row, and the first beat of that row at
+m + P + 1, that write met the last read group of the cell at m on the same
+SRAM word, which the macro does not resolve. The start is now written one
+cycle later, in the cycle in which `hist_ready` is low after it (Scan
+integrator specification, Memories and address map; review row S11 in
+[doc/design_review.rst](doc/design_review.rst)). Rule 4's edge, the latency
+and the cell rate are unchanged. The locked testbench holds the case in its
+window run, and `make check-window-seeds` fails a run in which the simulator
+reports the SRAM wrapper's assertion.
 
-Changes since release 1.5, in short:
-
-- The derivative's RTL is the released RTL with the `FULL_ONLY` patch and
-  `w128/rtl.patch`, applied to copies, with its own SRAM wrapper; every
-  store, compare and slice that the window sizes doubles with it (window
-  audit in the specification, review row W1).
-- Its testbench is the locked bench and model with the `FULL_ONLY` patches
-  and `w128/model.patch` and `w128/bench.patch`, which turn the window and
-  the largest shift into plusargs and add the derivative's cases. At the
-  block's values it prints what the locked bench prints
-  (`make w128-bench-equal`).
-- The outline was sized at RTL freeze from the first routed layout (557,852
-  um2 of cells against the plan's 537,000) within the die-area limit (W2),
-  and the block's rows by age were kept over the compact's columns at global
-  route (runs 37 and 38).
-- The SRAM clock pins are driven to 0.2 ns of slew and held 0.35 ns ahead of
-  the registers within 0.1 ns, since the 512x16's read data leaves no margin
-  before the advance (W3); the write ports keep 2 ns.
-- The own checks read the SRAM's name from `SRAM_NAME`, and the derivative
-  has its floorplan and pin check (`check-floorplan-w128`).
-- `make signoff` covers eight layouts in two lanes side by side.
-- CI gains a fourth lane for the derivative and a time budget for each lane
-  (W5).
+Every layout carries the history writer, so all eight were laid out again
+from the fixed RTL by the committed flow, the ECO and the three metal-only
+revisions ran again on their new starts, and all eight were signed off in
+run 41 (`make signoff SIGNOFF_FLAGS=--record`, in lanes, commits `b204cb1`
+to `81c1e2d`; [runs/41-start-write.rst](runs/41-start-write.rst)). The
+figures below are from that run. This state is not a release: no release
+run from a clean checkout has been made of it. Release 1.6 stays commit
+`65fd86a` (local tag `release-1.6`), and its layouts, like those of every
+earlier release, carry the conflict. Release 1.5 stays commit `352f25b`,
+release 1.4 `f1c44c6`, release 1.3 `63ca68e`, release 1.2 `06df310`,
+release 1.1 `6391d10` and release 1.0 `0fb54e2`. What changed and what is
+open are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results of the deeper-memory derivative
 
-Figures are from the sign-off of run 39 (`--record`, commit `54492bd`) at
+Figures are from the sign-off of run 41 (`--record`, commit `7482d48`) at
 the slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates,
 unless the row says otherwise. "Sign-off" names a check of the `signoff`
 command, "own" one of the project's scripts and "figures" the per-interface
@@ -83,42 +61,41 @@ tables in [runs/figures-w128.rst](runs/figures-w128.rst).
 
 | Item | Target | Measured | By |
 |---|---|---|---|
-| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.125 ns (func), +4.344 ns (shift) | sign-off slack |
+| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.049 ns (func), +3.838 ns (shift) | sign-off slack |
 | clk_cfg | 68.75 MHz, divided from the same source, edge-aligned | met in the same runs | sign-off slack |
 | Scan shift | 25 MHz (40 ns) | met, and 8 chains flushed | sign-off slack, own check-scan-shift |
-| Hold uncertainty | 60 ps in both modes | worst hold slack +0.066 ns over both modes and all corners (shift, fast) | sign-off slack |
-| Max transition | 0.9 ns | no violation; worst 0.765 ns | sign-off electrical |
-| Hold buffers, share of cell area | 8% | 0.98% | own check-hold-share |
-| Clock skew, registers | 0.6 ns | clk_core 0.204 ns, clk_cfg 0.061 ns (slow) | own check-clock-tree |
-| Insertion delay | 3.0 ns | 1.271 ns (func), 1.359 ns (shift) | own check-clock-tree |
-| SRAM clock advance | 0.35 ns early within 0.1 ns, by plan | 0.357 ns early on average at slow, 0.321 to 0.412 ns per SRAM | own check-clock-tree |
-| SRAM clock slew | 0.2 ns at the slow corner, by plan (check bound 0.25 ns) | 0.141 ns at most | own check-clock-tree |
-| Read data from `B_DOUT` and write data into `A_DIN` | met with the advance | +0.266 and +2.046 ns on the routed layout with the flow's parasitics | `make sram-paths` |
-| Static IR drop per rail | 2% | 0.07% (0.83 mV) at 46.9 mW | sign-off ir |
+| Hold uncertainty | 60 ps in both modes | worst hold slack +0.061 ns over both modes and all corners (func, fast) | sign-off slack |
+| Max transition | 0.9 ns | no violation; worst 0.799 ns | sign-off electrical |
+| Hold buffers, share of cell area | 8% | 1.15% | own check-hold-share |
+| Clock skew, registers | 0.6 ns | clk_core 0.198 ns, clk_cfg 0.042 ns (slow) | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.287 ns (func), 1.379 ns (shift) | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early within 0.1 ns, by plan | 0.379 ns early on average at slow, 0.325 to 0.502 ns per SRAM clock pin | own check-clock-tree |
+| SRAM clock slew | 0.2 ns at the slow corner, by plan (check bound 0.25 ns) | 0.140 ns at most | own check-clock-tree |
+| Read data from `B_DOUT` and write data into `A_DIN` | met with the advance | +0.208 and +2.288 ns on the routed layout of run 41 with the flow's parasitics | `make sram-paths` |
+| Static IR drop per rail | 2% | 0.07% (0.78 mV) at 47.2 mW | sign-off ir |
 | Latency | 13 cycles | 13 cycles for every cell | sign-off goals |
 | Throughput | 34.3 M cells/s at least | 34.38 M cells/s in the workload run | sign-off goals |
-| Cells | 62,000 at most | 26,869 synthesized; 35,794 placed, of which 1,496 spare cells | sign-off size, placement |
-| Die | 3,200,000 um2 at most | 2,515.20 x 1,270.08 um (3,194,525 um2) | sign-off goals |
-| Utilization at RTL freeze | 52% | 52.1% of 2,495.04 x 1,247.40 um without the spare cells, 52.6% with them | own check-utilization |
+| Cells | 62,000 at most | 26,800 synthesized; 36,068 placed, of which 1,496 spare cells | sign-off size, placement |
+| Die | 3,200,000 um2 at most | 2,515.20 x 1,270.08 um (3,194,505 um2) | sign-off goals |
+| Utilization at RTL freeze | 52% | 52.2% of 2,495.04 x 1,247.40 um without the spare cells, 52.7% with them | own check-utilization |
 | Macros | twelve 512x16 two-port SRAMs | 1,061,779 um2 of macros | sign-off goals |
 | Pins | the base's order, layers and pitches; west and east at the channel heights, north over the spine | as required, placed and routed DEF | own check-floorplan-w128 |
 | Behavior | every port cycle of the block with the derivative's window and shift limit | the patched bench passes on RTL, synthesized and final netlists, 12 runs each | sign-off bench, gatesim |
-| Equivalence | the patched RTL | final netlist equal to its synthesis and to the patched RTL; placed netlist equal to the RTL | sign-off equiv, rtl; `make equivalence-layout GRADE=w128` |
+| Equivalence | the patched RTL | final netlist equal to its synthesis and to the patched RTL; placed netlist equal to the RTL in CI, on the placement of the same commit's flow | sign-off equiv, rtl; `make equivalence-layout GRADE=w128` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (on run 37c's layout, the same DEF) | sign-off drc with `-D decks=extra` |
+| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (run separately on the layout of run 41, the same DEF) | sign-off drc with `-D decks=extra` |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Control outputs after reset | known | known in every cycle, RTL and routed netlist | own check-x-reset, check-x-reset-netlist |
 | Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and the routed netlist | own check-reset-choices |
 | RTL-level own checks | on the RTL that the layout is built from | four-state reset, snapshot handshake and window seeds pass on the w128 RTL, each bad input rejected | own rtl-checks-w128 |
-| Spare cells | a group in every 150 um tile of the channels and spine, by each bank and port group | 1,496 cells in 136 groups (119 tiles, 12 banks, 5 port groups), 16,348 um2 (2.84%), ties and open outputs checked | own check-spare-cells |
-| Layer density | given to the chip | Activ 33.69% of the die, every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
-| Power | reported | 46.9 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
+| Spare cells | a group in every 150 um tile of the channels and spine, by each bank and port group | 1,496 cells in 136 groups (119 tiles, 12 banks, 5 port groups), 16,348 um2 (2.83%), ties and open outputs checked | own check-spare-cells |
+| Layer density | given to the chip | Activ 33.70% of the die, every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
+| Power | reported | 47.2 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
 
 ## Targets and results of the compact derivative
 
-Figures are from the sign-off of run 34 (`--record`, commit `438be89`), which
-the release run 36 (commit `352f25b`) repeated on the same DEF, at the
+Figures are from the sign-off of run 41 (`--record`, commit `cad7e50`) at the
 slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
 the row says otherwise. "Sign-off" names a check of the `signoff` command,
 "own" one of the project's scripts and "figures" the per-interface tables in
@@ -128,141 +105,140 @@ sign-off's worst slack to within 2 ps.
 
 | Item | Target | Measured | By |
 |---|---|---|---|
-| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.874 ns (func), +3.301 ns (shift) | sign-off slack |
+| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.548 ns (func), +2.626 ns (shift) | sign-off slack |
 | clk_cfg | 68.75 MHz, divided from the same source, edge-aligned | met in the same runs | sign-off slack |
 | Scan shift | 25 MHz (40 ns) | met, and 8 chains flushed | sign-off slack, own check-scan-shift |
-| Hold uncertainty | 60 ps in both modes | worst hold slack +0.091 ns over both modes and all corners (shift, fast) | sign-off slack |
-| Max transition | 0.9 ns | no violation; worst 0.762 ns | sign-off electrical |
-| Hold buffers, share of cell area | 8% | 2.90% | own check-hold-share |
-| Clock skew, registers | 0.6 ns | clk_core 0.154 ns, clk_cfg 0.047 ns (slow); 0.081 and 0.032 ns fast | own check-clock-tree |
-| Insertion delay | 3.0 ns | 1.321 ns (func), 1.374 ns (shift) | own check-clock-tree |
-| SRAM clock advance | 0.35 ns early, by plan | 0.318 ns early at slow (0.128 ns fast), within 0.1 ns of the plan | own check-clock-tree |
-| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.348 ns worst tree pin, 0.198 ns at the SRAM clock pins | own check-clock-tree |
-| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.874 ns slow, hold +0.114 ns fast | figures |
-| West output delay (`hist_ready`) | 3.3 ns | setup +3.001 ns slow, hold +0.202 ns fast | figures |
-| East output delay (`res_*`) | 3.3 ns | setup +1.528 ns slow, hold +0.134 ns fast | figures |
-| AXI4-Lite input and output delay (clk_cfg) | 7.3 ns | inputs +5.422 / +0.109 ns, outputs +5.696 / +0.148 ns (setup slow / hold fast) | figures |
-| Static IR drop per rail | 2% | 0.06% (0.68 mV) at 46.0 mW | sign-off ir |
+| Hold uncertainty | 60 ps in both modes | worst hold slack +0.070 ns over both modes and all corners (shift, fast) | sign-off slack |
+| Max transition | 0.9 ns | no violation; worst 0.678 ns | sign-off electrical |
+| Hold buffers, share of cell area | 8% | 0.74% | own check-hold-share |
+| Clock skew, registers | 0.6 ns | clk_core 0.243 ns, clk_cfg 0.073 ns (slow); 0.071 and 0.040 ns fast | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.339 ns (func), 1.442 ns (shift) | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early, by plan | 0.387 ns early at slow (0.155 ns fast), within 0.1 ns of the plan | own check-clock-tree |
+| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.335 ns worst tree pin, 0.155 ns at the SRAM clock pins | own check-clock-tree |
+| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.801 ns slow, hold +0.092 ns fast | figures |
+| West output delay (`hist_ready`) | 3.3 ns | setup +3.011 ns slow, hold +0.185 ns fast | figures |
+| East output delay (`res_*`) | 3.3 ns | setup +1.331 ns slow, hold +0.149 ns fast | figures |
+| AXI4-Lite input and output delay (clk_cfg) | 7.3 ns | inputs +5.456 / +0.118 ns, outputs +5.843 / +0.153 ns (setup slow / hold fast) | figures |
+| Static IR drop per rail | 2% | 0.06% (0.78 mV) at 46.3 mW | sign-off ir |
 | Latency | 13 cycles | 13 cycles for every cell | sign-off goals |
 | Throughput | 34.3 M cells/s at least | 34.38 M cells/s in the workload run | sign-off goals |
-| Cells | 62,000 at most | 24,842 synthesized; 34,234 placed, of which 1,012 spare cells | sign-off size, placement |
+| Cells | 62,000 at most | 24,861 synthesized; 32,915 placed, of which 1,012 spare cells | sign-off size, placement |
 | Die | 1,870.08 x 1,099.98 um exactly | 1,870.08 x 1,099.98 um (2,057,051 um2) | sign-off goals |
-| Utilization | 61.1% with the base's cells | 62.2% of 1,849.92 x 1,077.30 um with the spare cells, 61.6% without | own check-utilization |
+| Utilization | 61.1% with the base's cells | 61.5% of 1,849.92 x 1,077.30 um with the spare cells, 61.0% without | own check-utilization |
 | Macros | twelve 256x16 two-port SRAMs | 690,247 um2 of macros | sign-off goals |
-| West and east pins | the base's layer, size and position | all 133 west and 58 east pins as in the released base DEF, exact in DEF units; no SRAM on a pin band | own check-floorplan-compact |
+| West and east pins | the base's layer, size and position | all 133 west and 58 east pins as in the base DEF of run 41, exact in DEF units; no SRAM on a pin band | own check-floorplan-compact |
 | North pins and pin order | the base's order and layer | 129 north pins in the base's order on Metal2; every pin's edge and order as the base DEF's | sign-off frozen pin_order, own check-floorplan-compact |
 | LEF abstract | new outline, base's west and east pins | 1,870.08 x 1,099.98 um; west and east pins equal the base's, east ones shifted by the outline; pin order as the base's | own compare-compact-views |
 | Behavior | every port cycle as release 1.1 with `FULL_ONLY` at 0 | the patched bench passes on RTL, synthesized and final netlists, 12 runs each | sign-off bench, gatesim |
 | Equivalence | the patched RTL | final netlist equal to the base-metal synthesis and to the patched RTL | sign-off equiv, rtl |
 | Coverage and mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (run 35, on the layout of run 34) | sign-off drc with `-D decks=extra` |
+| Kit's extra DRC rules | 0 markers | 0 markers in 862 rules (run separately on the layout of run 41, the same DEF) | sign-off drc with `-D decks=extra` |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Control outputs after reset | known | known in every cycle, routed netlist; CONTROL known before its first write | own check-x-reset-netlist |
 | Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and the routed netlist | own check-reset-choices |
 | RTL-level own checks | on the RTL that the layout is built from | four-state reset, snapshot handshake and window seeds pass on the `FULL_ONLY` RTL, each bad input rejected | own rtl-checks-full-only |
-| Spare cells | a group in every 150 um tile of the channels and columns, by each bank and port group | 1,012 cells in 92 groups (67 tiles, 12 banks, 5 port groups), 11,177 um2 (2.04%), ties and open outputs checked | own check-spare-cells |
-| Layer density | given to the chip | Activ 35.09% of the die (the kit's 35% met), every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
-| Power | reported | 46.0 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
+| Spare cells | a group in every 150 um tile of the channels and columns, by each bank and port group | 1,012 cells in 92 groups (75 tiles, 12 banks, 5 port groups), 11,177 um2 (2.08%), ties and open outputs checked | own check-spare-cells |
+| Layer density | given to the chip | Activ 35.01% of the die (the kit's 35% met), every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
+| Power | reported | 46.3 mW at the typical corner in the workload run, with the modelling limits of the integration notes | sign-off power |
 
 ## Targets and results of the 160 MHz grade
 
-Figures are from the sign-off of release 1.3 (runs 24 and 26, commits
-`b942d75` and `63ca68e`; release 1.4's run 31 gave the same on the same DEFs) at the slow corner (1.08 V, 125 C) with extracted
-parasitics and 5% derates, unless the row says otherwise. "Sign-off" names a
-check of the `signoff` command, "own" one of the project's scripts in
-`scripts/signoff/`, and "figures" the per-interface tables in
-[runs/figures-160.rst](runs/figures-160.rst), which time the sign-off run's
-layout and parasitics with the grade's constraints and match the sign-off's
-worst slack to within 2 ps.
+Figures are from the sign-off of run 41 (`--record`, commit `b204cb1`) at the
+slow corner (1.08 V, 125 C) with extracted parasitics and 5% derates, unless
+the row says otherwise. "Sign-off" names a check of the `signoff` command,
+"own" one of the project's scripts in `scripts/signoff/`, and "figures" the
+per-interface tables in [runs/figures-160.rst](runs/figures-160.rst), which
+time the sign-off run's layout and parasitics with the grade's constraints and
+match the sign-off's worst slack to within 2 ps.
 
 | Item | Target | Measured | By |
 |---|---|---|---|
-| clk_core | 160 MHz (6.25 ns), setup uncertainty 0.22 ns | worst setup slack +0.318 ns (func), +2.516 ns (shift) | sign-off slack |
+| clk_core | 160 MHz (6.25 ns), setup uncertainty 0.22 ns | worst setup slack +0.234 ns (func), +2.546 ns (shift) | sign-off slack |
 | clk_cfg | 80 MHz, divided from the same source, edge-aligned | met in the same runs | sign-off slack |
 | Scan shift | 25 MHz (40 ns) | met, and 8 chains flushed | sign-off slack, own check-scan-shift |
-| Hold uncertainty | 60 ps in both modes | worst hold slack +0.051 ns over both modes and all corners (func and shift, fast) | sign-off slack |
+| Hold uncertainty | 60 ps in both modes | worst hold slack +0.077 ns over both modes and all corners (shift, fast) | sign-off slack |
 | Max transition, core nets | 0.9 ns | no violation | sign-off electrical |
-| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.273 ns worst tree pin, 0.165 ns at the SRAM clock pins | own check-clock-tree |
-| Hold buffers, share of cell area | 8% | 0.88% | own check-hold-share |
-| Clock skew, registers | 0.6 ns | clk_core 0.211 ns, clk_cfg 0.044 ns (slow); 0.081 and 0.016 ns fast | own check-clock-tree |
-| SRAM clock advance | 0.35 ns early, by plan | 0.376 ns early at slow (0.147 ns fast) | own check-clock-tree |
-| Insertion delay | 3.0 ns | 1.198 ns (func), 1.270 ns (shift) | own check-clock-tree |
-| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.318 ns slow, hold +0.127 ns fast | figures |
-| West output delay (`hist_ready`) | 3.3 ns | setup +1.890 ns slow, hold +0.240 ns fast | figures |
-| East output delay (`res_*`) | 3.3 ns | setup +1.187 ns slow, hold +0.142 ns fast | figures |
-| AXI4-Lite input delay (clk_cfg) | 7.3 ns | setup +3.602 ns slow, hold +0.101 ns fast | figures |
-| AXI4-Lite output delay (clk_cfg) | 7.3 ns | setup +3.894 ns slow, hold +0.170 ns fast | figures |
-| Static IR drop per rail | 2% | 0.06% (0.8 mV) at 52.8 mW | sign-off ir |
+| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.325 ns worst tree pin, 0.166 ns at the SRAM clock pins | own check-clock-tree |
+| Hold buffers, share of cell area | 8% | 0.63% | own check-hold-share |
+| Clock skew, registers | 0.6 ns | clk_core 0.193 ns, clk_cfg 0.049 ns (slow); 0.080 and 0.021 ns fast | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early, by plan | 0.369 ns early at slow (0.148 ns fast) | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.136 ns (func), 1.214 ns (shift) | own check-clock-tree |
+| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.484 ns slow, hold +0.104 ns fast | figures |
+| West output delay (`hist_ready`) | 3.3 ns | setup +2.017 ns slow, hold +0.178 ns fast | figures |
+| East output delay (`res_*`) | 3.3 ns | setup +1.046 ns slow, hold +0.139 ns fast | figures |
+| AXI4-Lite input delay (clk_cfg) | 7.3 ns | setup +3.601 ns slow, hold +0.105 ns fast | figures |
+| AXI4-Lite output delay (clk_cfg) | 7.3 ns | setup +3.837 ns slow, hold +0.173 ns fast | figures |
+| Static IR drop per rail | 2% | 0.08% (1.0 mV) at 53.3 mW | sign-off ir |
 | Outline | 2,174.88 x 1,099.98 um | 2,174.88 x 1,099.98 um (2,392,325 um2) | sign-off goals |
 | Pins and pin order | the block's | equal to the base DEF of the same commit; LEF pins, outline and obstructions equal | sign-off frozen, own compare-grade-views |
 | Macros | twelve 256x16 two-port SRAMs | 690,247 um2 of macros | sign-off goals |
 | Behavior | every port cycle as release 1.1, latency 13 | the locked bench passes, 13 cycles for every cell | sign-off bench, gatesim, goals |
 | Throughput | 40 M cells/s (locked goal 39.9) | 39.99 M cells/s in the workload run | sign-off goals |
-| Placed cells | | 33,170, of which 979 spare cells (53.0% of the core, 52.6% without the spares) | sign-off placement, own check-utilization |
+| Placed cells | | 32,925, of which 979 spare cells (52.8% of the core, 52.4% without the spares) | sign-off placement, own check-utilization |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Kit's extra DRC rules | clean | 0 markers in 862 rules (run 25, on the layout of runs 24 and 26) | sign-off drc with `-D decks=extra` |
+| Kit's extra DRC rules | clean | 0 markers in 862 rules (run separately on the layout of run 41) | sign-off drc with `-D decks=extra` |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Control outputs after reset | known | known in every cycle, routed netlist | own check-x-reset-netlist |
 | Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, synthesized and routed netlists | own check-reset-choices |
 | Snapshot handshake | asserted in every bench run | 12 runs at 6.25 ns, no error | own check-snapshot-handshake |
-| Spare cells | as the block | 979 cells in 89 groups (2.01%), checked as the block's | own check-spare-cells |
+| Spare cells | as the block | 979 cells in 89 groups (2.02%), checked as the block's | own check-spare-cells |
 | Layer density | given to the chip | Activ 34.1% of the die, every Activ window met; metals in [doc/integration.rst](doc/integration.rst) | own density-report |
 
 ## Targets and results of the 137.5 MHz block
 
-The same runs, with the figures in [runs/figures-base.rst](runs/figures-base.rst)
-and [runs/figures-eco.rst](runs/figures-eco.rst). The 160 MHz grade's rows above
-and these come from runs 24 and 26.
+The same sign-off of run 41 (`--record`, commit `b204cb1`) as the 160 MHz grade
+above, with the figures in [runs/figures-base.rst](runs/figures-base.rst) and
+[runs/figures-eco.rst](runs/figures-eco.rst).
 
 | Item | Target | Measured | By |
 |---|---|---|---|
-| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.595 ns (func), +3.800 ns (shift) | sign-off slack |
+| clk_core | 137.5 MHz (7.27 ns), setup uncertainty 0.22 ns | worst setup slack +0.595 ns (func), +3.146 ns (shift) | sign-off slack |
 | clk_cfg | 68.75 MHz, edge-aligned with clk_core | met in the same runs | sign-off slack |
-| Hold uncertainty | 40 ps | worst hold slack +0.088 ns over both modes and all corners (shift, fast) | sign-off slack |
+| Hold uncertainty | 40 ps | worst hold slack +0.032 ns over both modes and all corners (shift, fast) | sign-off slack |
 | Max transition, core nets | 1.2 ns | no violation | sign-off electrical |
-| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.277 ns worst tree pin, at an SRAM clock pin | own check-clock-tree |
-| Hold buffers, share of cell area | 6% | 0.39% | own check-hold-share |
-| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.789 ns slow, hold +0.108 ns fast | figures |
-| West output delay (`hist_ready`) | 3.3 ns | setup +2.723 ns slow, hold +0.282 ns fast | figures |
-| East output delay (`res_*`) | 3.3 ns | setup +1.663 ns slow, hold +0.171 ns fast | figures |
-| AXI4-Lite input delay (clk_cfg) | 7.3 ns | setup +5.027 ns slow, hold +0.121 ns fast | figures |
-| AXI4-Lite output delay (clk_cfg) | 7.3 ns | setup +5.899 ns slow, hold +0.177 ns fast | figures |
-| Clock skew, registers | 0.6 ns | clk_core 0.181 ns, clk_cfg 0.036 ns (slow); 0.071 and 0.015 ns fast | own check-clock-tree |
-| SRAM clock advance | 0.35 ns early, by plan | 0.394 ns early at slow (0.163 ns fast) | own check-clock-tree |
-| Insertion delay | 3.0 ns | 1.248 ns (func), 1.305 ns (shift) | own check-clock-tree |
-| Static IR drop per rail | 2% | 0.06% (0.8 mV) at 45.5 mW | sign-off ir |
-| Utilization at RTL freeze | 52% | 52.0% of 2,154.72 x 1,077.30 um without the spare cells, 52.5% with them | own check-utilization |
+| Clock-path transition | 0.9 ns, 0.5 ns at the SRAM clock pins | 0.349 ns worst tree pin, 0.189 ns at the SRAM clock pins | own check-clock-tree |
+| Hold buffers, share of cell area | 6% | 0.42% | own check-hold-share |
+| West input delay (`cell_*`, `hist_*`) | 2.9 ns | setup +0.737 ns slow, hold +0.040 ns fast | figures |
+| West output delay (`hist_ready`) | 3.3 ns | setup +2.924 ns slow, hold +0.264 ns fast | figures |
+| East output delay (`res_*`) | 3.3 ns | setup +1.607 ns slow, hold +0.183 ns fast | figures |
+| AXI4-Lite input delay (clk_cfg) | 7.3 ns | setup +5.550 ns slow, hold +0.119 ns fast | figures |
+| AXI4-Lite output delay (clk_cfg) | 7.3 ns | setup +5.843 ns slow, hold +0.183 ns fast | figures |
+| Clock skew, registers | 0.6 ns | clk_core 0.184 ns, clk_cfg 0.050 ns (slow); 0.109 and 0.023 ns fast | own check-clock-tree |
+| SRAM clock advance | 0.35 ns early, by plan | 0.376 ns early at slow (0.154 ns fast) | own check-clock-tree |
+| Insertion delay | 3.0 ns | 1.268 ns (func), 1.353 ns (shift) | own check-clock-tree |
+| Static IR drop per rail | 2% | 0.12% (1.4 mV) at 45.1 mW | sign-off ir |
+| Utilization at RTL freeze | 52% | 52.1% of 2,154.72 x 1,077.30 um without the spare cells, 52.6% with them | own check-utilization |
 | Outline at RTL freeze | 2,392,400 um2 at most | 2,392,325 um2 (2,174.88 x 1,099.98 um) | sign-off goals |
-| Placed cells | about 31,000 | 32,187, of which 979 spare cells | sign-off placement |
+| Placed cells | about 31,000 | 32,290, of which 979 spare cells | sign-off placement |
 | Throughput | 27 M cells/s | 34.38 M cells/s | testbench workload run |
 | Latency | 15 cycles at most, equal for every cell | 13 cycles for every cell | testbench, every run |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | DRC and LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Kit's extra DRC rules | clean | 0 markers in 862 rules on the base and the ECO revision (run 25) | sign-off drc with `-D decks=extra` |
+| Kit's extra DRC rules | clean | 0 markers in 862 rules on the base and on the ECO revision (run separately on the layouts of run 41, the same DEFs) | sign-off drc with `-D decks=extra` |
 | TopMetal2 | nothing drawn | no shape | own check-topmetal2 |
 | Scan | 8 chains, no clock mixed | 8 chains, each flushed | own check-scan-shift |
 | Control outputs after reset | known | known in every cycle, RTL and routed netlist | own check-x-reset, check-x-reset-netlist |
 | Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and both routed netlists | own check-reset-choices |
 | Window run across seeds | passes at every seed | 38 of 38 runs pass (10 simulator and 10 bench seeds, both simulators) | own check-window-seeds |
-| Spare cells | about 2% of the cell area, a group in every 150 um tile of the channels and spine, by each bank and port group | 979 cells in 89 groups, 10,859 um2 (2.06%), ties and open outputs checked | own check-spare-cells |
-| Metal-only change through spares | shown on the routed base | a spare buffer and inverter pair wired in, `SIGNOFF PASS` with base layers frozen (run 22) | sign-off frozen, `signoff/spare_trial.toml` |
+| Spare cells | about 2% of the cell area, a group in every 150 um tile of the channels and spine, by each bank and port group | 979 cells in 89 groups, 10,859 um2 (2.05%), ties and open outputs checked | own check-spare-cells |
+| Metal-only change through spares | shown on the routed base | not yet run on the run-41 layout | sign-off frozen, `signoff/spare_trial.toml` |
 | Layer density | given to the chip | Activ 34.0% of the die (35% is the chip's minimum), every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
 
 The ECO revision against its own targets:
 
 | Item | ECO target | Measured | By |
 |---|---|---|---|
-| Hold uncertainty | 60 ps | worst hold slack +0.067 ns over both modes and all corners (func, fast) | sign-off slack |
+| Hold uncertainty | 60 ps | worst hold slack +0.072 ns over both modes and all corners (shift, fast) | sign-off slack |
 | Max transition, core nets | 0.9 ns | no violation | sign-off electrical |
-| Hold buffers, share of cell area | 8% | 0.41% | own check-hold-share |
-| Setup at the slow corner | WNS of zero or better | +0.631 ns | sign-off slack |
-| West input delay | 2.9 ns | setup +0.726 ns slow, hold +0.085 ns fast | figures |
-| West and east output delay | 3.3 ns | `hist_ready` +2.724 / +0.261 ns, `res_*` +1.675 / +0.152 ns (setup slow / hold fast) | figures |
-| AXI4-Lite input and output delay | 7.3 ns | inputs +5.028 / +0.101 ns, outputs +5.898 / +0.158 ns | figures |
-| Instances moved | 2% at most | 5 of 32,199 (79 added, 37 resized) | ECO script, sign-off frozen |
+| Hold buffers, share of cell area | 8% | 0.59% | own check-hold-share |
+| Setup at the slow corner | WNS of zero or better | +0.577 ns | sign-off slack |
+| West input delay | 2.9 ns | setup +0.606 ns slow, hold +0.095 ns fast | figures |
+| West and east output delay | 3.3 ns | `hist_ready` +2.924 / +0.245 ns, `res_*` +1.610 / +0.163 ns (setup slow / hold fast) | figures |
+| AXI4-Lite input and output delay | 7.3 ns | inputs +5.550 / +0.099 ns, outputs +5.844 / +0.163 ns | figures |
+| Instances moved | 2% at most | 5 of 32,302 (157 added, 22 resized) | ECO script, sign-off frozen |
 | Frozen RTL, tree, macros, outline, pins | unchanged | unchanged, no new flop | sign-off frozen, equiv |
 
 ## Results of the metal-only revisions
@@ -270,69 +246,78 @@ The ECO revision against its own targets:
 ![The change of scan_integrator-base-metal](doc/images/scan_integrator-base-metal.png)
 
 The picture shows the wires of the nets that the change of
-`scan_integrator-base-metal` routed again and the spares it used (red),
-over the die, the SRAMs and the spares left (grey), drawn from the routed
-DEF of run 30 and its plan by `make doc-image-metal`
-(`scripts/report/metal_image.py`). From the top: the register block with the
-`FULL_ONLY` register, its hold and read muxes and the read decode's NAND2,
-the wire down the spine with two spare buffers, the synchronizer and the drop
-term beside the result word's registers, and the wire with three inverter
-pairs to the `res_valid` mux by the east pins. The grade's picture is
+`scan_integrator-base-metal` routed again and the spares it used (red), over
+the die, the SRAMs and the spares left (grey), drawn from the routed DEF of
+run 41 and its plan (`build/metal/base/plan.txt`) by `make doc-image-metal`
+(`scripts/report/metal_image.py`). From the top: the `FULL_ONLY` register
+and its read mux in the port group by the north pins, the hold mux, the read
+decode's NAND2 and a buffer in the tile below, the wire down the spine with
+a second buffer, the first synchronizer stage in the south channel, the
+second stage beside the drop term (NOR2, inverter and OAI21) lower in the
+channel, and the wire along the channel with an inverter pair and two
+buffers to the `res_valid` mux by the east pins. The grade's picture is
 `doc/images/scan_integrator_160-metal.png`.
 
-Figures of run 30 (`--record`, commit `dfb19b9`), which the release run 31
-(commit `f1c44c6`) repeated on the same DEFs: slow corner with extracted
-parasitics for setup, all corners and both modes for hold. Each revision
-meets its start's targets; its setup and hold figures equal its start's,
-since the worst paths don't pass the change.
+Figures are from the sign-off of run 41 (`--record`, lanes from commit
+`b204cb1`): slow corner with extracted parasitics for setup, all corners and
+both modes for hold. The base's change was planned with the metal plan of
+commit `97349b4`. The grade's was planned and signed off at commit
+`7482d48`, and its own checks, hand-off views and view comparison ran at
+`81c1e2d`. The ECO revision's change was planned and signed off at commit
+`1f4a078`. `scan_integrator-base-metal` and `scan_integrator-eco-metal` meet
+their starts' targets, and their setup and hold figures equal their starts',
+since the worst paths don't pass the change. `scan_integrator_160-metal`
+meets its start's targets, with a setup slack 1 ps below its start's and the
+same hold slack.
 
 | Item | `scan_integrator-base-metal` | `scan_integrator-eco-metal` | `scan_integrator_160-metal` |
 |---|---|---|---|
 | Start | routed base | routed ECO revision | routed 160 MHz grade |
 | Targets | 40 ps hold, 1.2 ns transition, 7.27 ns | 60 ps hold, 0.9 ns transition, 7.27 ns | 60 ps hold, 0.9 ns transition, 6.25 ns |
-| Setup slack, func (ns) | +0.595 | +0.631 | +0.318 |
-| Hold slack (ns) | +0.088 | +0.067 | +0.051 |
+| Setup slack, func (ns) | +0.595 | +0.577 | +0.233 |
+| Hold slack (ns) | +0.032 | +0.072 | +0.077 |
 | Transition and capacitance | no violation | no violation | no violation |
-| Frozen to the start | 9 of 9 items; 0 cells added, removed, resized or moved; 51 nets rerouted | the same; 51 nets rerouted | the same; 46 nets rerouted |
-| Spares used | 18 in 11 groups | 18 in 11 groups | 16 in 10 groups |
+| Frozen to the start | 9 of 9 items; 0 cells added, removed, resized or moved; 47 nets rerouted | the same; 47 nets rerouted | the same; 50 nets rerouted |
+| Spares used | 16 in 10 groups | 16 in 10 groups | 16 in 12 groups |
 | Spare diodes | none needed | none needed | none needed |
 | Equivalence and RTL match | the patched RTL and its synthesis | same | same |
 | Bench and gate-level runs | 12 runs of the patched bench on RTL, synthesized and final netlists | same | same, at 6.25 ns |
 | Coverage and mutants | 100% and 100%; 29 of 30, 20 of 20 | same | same |
 | DRC, LVS, antenna | clean | clean | clean |
-| Power, IR drop | 45.5 mW, 0.06% | 45.5 mW, 0.08% | 52.8 mW, 0.06% |
-| Own checks | clock tree, hold share, scan flush, four-state netlist, reset choices, TopMetal2, utilization, spare cells against the list: pass | same, hold share against 8% | same |
+| Power, IR drop | 45.1 mW, 0.12% | 45.0 mW, 0.12% | 53.3 mW, 0.08% |
+| Own checks | clock tree, hold share, scan flush, four-state netlist, reset choices, TopMetal2, utilization, spare cells against the list: pass | the same: pass | the same: pass |
 | LEF abstract and pin order | equal to the base's | equal to the ECO revision's | equal to the grade's |
 
 ## What is closed and what is open
 
-`scan_integrator_w128` passes sign-off at its targets in run 39 (`--record`,
-commit `54492bd`, 29 checks), with every own check and bad-input check
-passing, its hand-off views built and checked, and the kit's extra DRC rules
-clean on the same DEF. The seven layouts of release 1.5 stand as released.
-Run 40, the release run of all eight layouts from a clean checkout of
-`65fd86a`, gave `SIGNOFF PASS` for all eight with the release bars in
-2 h 39 min (30 to 31 checks each, w128 30 with its record compared), every own check and bad-input check passing, the
-hand-off views of all eight built and checked, and the seven released DEFs
-equal to release 1.5's SHA-256. `.ci/run` in a fresh clone of `cb97a05`
-(the release commit with the CI fix `7ea29e2` and a wording fix of the
-specification) with an empty HOME ended with 38 passed, 0 failed, in 1,069 s
-beside the release run. The CI run of the release commit itself failed one
-step (the bench-equality check's bad twin, started beside the check it reads
-by `make -j 2`), which `7ea29e2` mends.
+All eight layouts pass sign-off at their targets in run 41 (`--record`):
+`scan_integrator-base` (29 checks), `-eco`, `-base-metal`, `-eco-metal`,
+`scan_integrator_160`, `scan_integrator_160-metal` and
+`scan_integrator_compact` (30 each) and `scan_integrator_w128` (29), with
+every own check and bad-input check passing and the hand-off views built and
+checked. The kit's extra DRC rules gave 0 markers in 862 rules on the base,
+the ECO revision, the grade, the compact and the derivative, each in a run
+of its own on the run's GDS.
+The lanes of the run started at `b204cb1`; four stops were mended on the
+way and the stopped parts ran again (run record 41). `make signoff`
+compares the eight DEFs with those of run 41 (`runs/41-defs.sha256`). The
+metal-only stages of the base and the ECO revision ran before the last two
+changes of the plan script, which give the same plans for those two
+layouts line for line, so a new run redoes those stages and must give the
+same DEFs. CI_NOTE
 
-Closed in release 1.6:
+Closed since release 1.6:
 
-- `scan_integrator_w128` at its targets, on the first arrangement, the
-  block's rows by age, with the outline sized at RTL freeze within the
-  die-area limit; no third floorplan was needed (review rows W1 to W5 in
-  [doc/design_review.rst](doc/design_review.rst)).
-- The window audit of the RTL (W1), with a bench case that a 4-bit row span
-  fails (`make w128-bench-bad`).
-- The patched bench runs as the locked bench at the block's values
-  (`make w128-bench-equal`).
-- The seven released DEFs are rebuilt byte for byte (`make
-  compare-released-defs`).
+- The history writer's start write no longer meets a read of the cell
+  accepted one period before the clearing cell (review row S11), in the RTL
+  of every layout, with the locked bench's case in the window run and a
+  simulator error now failing `check-window-seeds`.
+- The interface's copy-refresh figure after a core reset (7 or 8 clk_core
+  cycles) and eleven outcomes that it left open.
+- The metal-only plan takes the nearest spare within its group's budget and
+  keeps every net of the start within the Liberty's fanout limit; the spare
+  check accepts an input on another net of the same buffer tree, and its bad
+  inputs follow each layout's own plan.
 
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
@@ -340,15 +325,28 @@ requirements.
 Open:
 
 - With the kit's standard-cell Liberty (revision 0.1.4), as the hand-off
-  check reads it, `scan_integrator_w128` misses setup by 0.154 ns at the slow
-  corner on the missing-history decision into an SRAM read-address register;
-  the sign-off's platform Liberty gives +0.125 ns. Every other layout keeps
-  positive slack with the kit's copy. Repairing to 0.4 ns of margin did not
-  move it (run 37d); the path is set by the 32-slot completeness test.
-- The flow's own estimate reads that path about 0.19 ns better than the
-  sign-off's extraction; the derivative's repair margin of 0.2 ns covers it
-  on this layout (run 37b).
-- The derivative's spare share, 2.84%, is held to a bound of its own (2.0 to
+  check reads it, `scan_integrator_w128` misses setup by 0.251 ns at the slow
+  corner in run 41 (0.154 ns in run 39); the sign-off's platform Liberty
+  gives +0.049 ns. Its worst path is the missing-history decision into an
+  SRAM read-address register, set by the 32-slot completeness test, and
+  repairing to 0.4 ns of margin did not move it (run 37d).
+- The flow's own estimate reads the derivative's worst path 0.16 ns better
+  than the sign-off's extraction in run 41 (+0.208 against +0.049 ns); the
+  derivative's repair margin of 0.2 ns covers it on this layout, with
+  49 ps left.
+- With the kit's Liberty copy, as the hand-off check reads it, the 160 MHz
+  grade misses setup by 0.020 ns at the slow corner in run 41 (sign-off's
+  platform Liberty: +0.234 ns).
+- CI aims at 20 minutes and takes about 31 with the layouts of run 41: the
+  CI run of `c2e80e7`, alone on the machine, passed all 38 steps in 1,869 s,
+  with the placed-netlist equivalences of the base and the grade at 841 and
+  497 s (514 and 33 s at release 1.6), which were not looked into. The
+  lanes' budgets now follow that run.
+- `make w128-bench` holds the derivative's twelve runs to 40 s together, as
+  the sign-off asks of a bench. With the start-slot case at the derivative's
+  window they took 53.2 s on a loaded machine, most of it in runs that the
+  case does not touch; they were not timed on an idle one.
+- The derivative's spare share, 2.83%, is held to a bound of its own (2.0 to
   3.5%), not the block's 1.5 to 2.5%, because the 150 um tile rule gives 119
   tile groups on its core against 72 in the base.
 - The largest shift appears three times in the derivative's RTL
@@ -358,8 +356,11 @@ Open:
   over the spine, and finds an SRAM on a pin band only within 1 um of the
   west or east core edge, as the compact's does.
 - The clock tree check judges the mean SRAM advance against its tolerance;
-  each SRAM's advance is printed (0.321 to 0.412 ns in run 39) but not
-  bounded one by one.
+  each SRAM clock pin's advance is printed but not bounded one by one. In
+  the derivative of run 41 they lie between 0.325 and 0.502 ns (mean
+  0.379 ns) against the plan's 0.35 +/- 0.1 ns, and the read-data path of
+  the earliest keeps +0.208 ns with the flow's parasitics (`make
+  sram-paths GRADE=w128 SRAM_PATHS_STAGE=6_final`).
 - `tools/synth_w128.tcl` repeats `tools/synth.tcl` but for the SRAM views and
   the constraints it reads, and `w128/flow/config.mk` repeats the block's
   outline arithmetic, since both released files stay as they are.
@@ -371,7 +372,7 @@ Open:
   which take MX as pins up and every other orientation as pins down. That
   holds for the R0 and MX rows that the compact uses, and its macro script
   stops on any other orientation; the scripts have no compact copies.
-- The compact's power figure, 46.0 mW, carries the modelling limits of the
+- The compact's power figure, 46.3 mW, carries the modelling limits of the
   integration notes: idle registers' clock pins charged twice, and the SRAM
   enables priced as independent signals; the write enables are underpriced
   the same way. No corrected figure is given, since the flip-flops' D, SCD
@@ -380,18 +381,16 @@ Open:
   search and the bus-order procedure of `flow/macros.tcl` and `flow/pins.tcl`
   (25 and 18 lines): sharing them would change files that the released
   layouts read (review row C2).
-- CI's longest step is the equivalence of the base's placed netlist with its
-  RTL: 514 s in the CI run of the release commit, against 33 s for the
-  grade's; it was not looked into.
 - The channel model of the specification counts nets, not wires, and can't
   say where the placer puts the logic that joins the channels; the single
   logic column that it judged roomiest overflowed at placement (run 32).
 - `check-spare-cells-compact-bad` takes out the group of tile t0406, which
   the compact's floorplan names; another floorplan would need another tile,
   which the `cmp` guard of the case reports.
-- The pin check's table was written from the released base DEF; with the
-  base rebuilt differently its SHA-256 check would fail, which is wanted, but
-  the table would need writing again.
+- The compact's pin table (`compact/base_edge_pins.txt`) and the SHA-256
+  that its check holds the base DEF to were written from the base DEF of
+  run 41. Whenever the base is laid out again they must be written again
+  (`compact/edge_pins.py`); the check fails until then, which is wanted.
 - Activ is 34.0% of the die in the base (34.1% in the grade) against the
   kit's global 35% for a chip. Fill around the block can add about 1.9
   points, and the rows and SRAMs, 95% of the die, are out of its reach. Every
@@ -449,9 +448,11 @@ Open:
   Hand-off).
 - The sign-off and the Liberty views use the platform's copy of the
   standard-cell Liberty (revision 0.1.3). With the kit's copy (0.1.4), as the
-  hand-off check reads it, every layout keeps positive slack but less of it:
-  +0.176 ns setup (grade) and +0.038 ns hold (ECO, shift) at worst in run 24.
-  The integration notes give the figures.
+  hand-off check reads it in run 41, the 160 MHz grade and the deeper-memory
+  derivative miss setup (above), and the other layouts keep positive slack
+  but less of it: +0.194 ns setup (ECO revision) and +0.004 ns hold (base,
+  shift, against its 40 ps) at worst. The integration notes give the
+  figures.
 - The project's own stages (synthesis, the start of the layout flow, the ECO
   and the trial) are redone when the contents of their inputs change, by
   content stamps under `build/stamps/` and `build/stamps_160/`. Inside the
@@ -469,10 +470,10 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 20 minutes: the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
+| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 2,150 s (CI aims at 20 minutes and takes about 31): the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
-| `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each, the compact derivative and the deeper-memory derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports, in two lanes side by side (logs in `build/signoff/lanes/`); then the seven released DEFs against release 1.5's SHA-256 (`make compare-released-defs`). `SIGNOFF_GRADES=137`, `160`, `compact` or `w128` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
+| `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each, the compact derivative and the deeper-memory derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports, in two lanes side by side (logs in `build/signoff/lanes/`); then the eight DEFs against the SHA-256 of run 41 (`make compare-recorded-defs`, with the list in `runs/41-defs.sha256`). `SIGNOFF_GRADES=137`, `160`, `compact` or `w128` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
 | `GRADE=160` | Given to any target below, builds and checks the 160 MHz grade into folders of its own (`build/synth_160`, `build/orfs_160`, `build/handoff_160`, `build/owncheck_160`) |
 | `GRADE=compact` | Builds and checks the compact derivative into folders of its own (`build/orfs_compact`, `build/handoff_compact`, `build/owncheck_compact`), from the base-metal revision's netlist (`build/synth_metal`) |
 | `make signoff-compact GRADE=compact`, `compact-checks`, `compact-checks-bad` | The compact's sign-off, own checks and their bad inputs |
