@@ -48,7 +48,9 @@ earlier release's, carry the conflict below.
   Liberty copy the grade now misses setup by 0.020 ns and the derivative by
   0.251 ns (integration notes).
 * CI takes about 31 minutes against its aim of 20, and the lanes' budgets
-  follow the CI run of ``c2e80e7`` (1,869 s alone on the machine). CI_RESULT
+  follow the CI run of ``c2e80e7`` (1,869 s alone on the machine).
+  ``.ci/run`` in a fresh clone of ``d715e42`` with an empty HOME: 38
+  passed, 0 failed in 1,944 s.
 
 Release 1.6
 -----------

@@ -187,6 +187,11 @@ its repair keeps. The kit's extra DRC rules (862) gave 0 markers on the
 new base, ECO revision, grade, compact and derivative (``signoff run -D
 decks=extra --only drc -j 3``, one layout each, beside the lanes).
 
+CI (``.ci/run``, fresh clone, empty HOME): at ``c2e80e7`` 38 passed,
+0 failed, but in 1,869 s against the budget of 1,200 s, so the run failed;
+at ``d715e42``, with the lanes budgeted for those times, 38 passed, 0 failed
+in 1,944 s.
+
 What was not done: no release run from a clean checkout, and no CI run of
 the intermediate commits. The spare trial (``make spare-trial``) was not run
 on the new base; its record in ``runs/signoff.csv`` is still that of run 22
