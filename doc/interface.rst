@@ -589,8 +589,8 @@ core. That refresh can be one clk_core cycle older than in steady operation
 (r - s from 7 to 21). Later refreshes keep the steady timing, at a phase
 that may differ from the one before the reset. During a register reset the
 copy reads zero. The first refresh after it comes at the sixth clk_cfg edge
-after the first clk_cfg edge at which ``rst_cfg_n`` is seen high, with the
-steady timing from then on.
+(the fourth with ``test_mode`` at 1) after the first clk_cfg edge at which
+``rst_cfg_n`` is seen high, with the steady timing from then on.
 
 Requests that meet
 ------------------
@@ -690,7 +690,8 @@ reset.
 
 No port accepts a transfer while the logic behind it is in reset. A request
 that the master holds through a register reset is taken at the third clk_cfg
-edge after the first clk_cfg edge at which ``rst_cfg_n`` is seen high.
+edge (the first with ``test_mode`` at 1) after the first clk_cfg edge at which
+``rst_cfg_n`` is seen high.
 
 ``test_mode`` chooses, for each domain, between its reset pin and its
 synchronizer's output, and the choice is built of plain gates. With both at

@@ -38,9 +38,10 @@ earlier release's, carry the conflict below.
 * ``make signoff`` compares the DEFs with a list only where
   ``RELEASED_DEFS`` names one.
 * The interface states the first refresh after a core reset as 7 or 8
-  clk_core cycles, and eleven outcomes that it left open (Scan integrator
-  interface, Copy handshake, Requests that meet, Resets, Enable and
-  configuration copy, History window).
+  clk_core cycles, the register-reset figures with ``test_mode`` at 1, and
+  eleven outcomes that it left open (Scan integrator interface, Copy
+  handshake, Requests that meet, Resets, Enable and configuration copy,
+  History window).
 * Run 41 (``--record``) gave ``SIGNOFF PASS`` for all eight layouts, with
   every own check and bad-input check passing, the hand-off views built and
   checked and 0 markers in the kit's 862 extra DRC rules on the base, the

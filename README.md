@@ -24,32 +24,17 @@ The compact derivative's picture is
 `doc/images/scan_integrator_compact_routed.png`, and the 137.5 MHz base and
 the 160 MHz grade have the floorplan of `doc/images/scan_integrator_routed.png`.
 
-## State after release 1.6: the history writer's start write
+## State after release 1.6
 
-The history writer wrote a beat that starts it at a new row in the cycle
-after the beat was taken. With a cell at edge m, a cell at m + P whose first
-row lies after the expected row, and the first beat of that row at
-m + P + 1, that write met the last read group of the cell at m on the same
-SRAM word, which the macro does not resolve. The start is now written one
-cycle later, in the cycle in which `hist_ready` is low after it (Scan
-integrator specification, Memories and address map; review row S11 in
-[doc/design_review.rst](doc/design_review.rst)). Rule 4's edge, the latency
-and the cell rate are unchanged. The locked testbench holds the case in its
-window run, and `make check-window-seeds` fails a run in which the simulator
-reports the SRAM wrapper's assertion.
-
-Every layout carries the history writer, so all eight were laid out again
-from the fixed RTL by the committed flow, the ECO and the three metal-only
-revisions ran again on their new starts, and all eight were signed off in
-run 41 (`make signoff SIGNOFF_FLAGS=--record`, in lanes, commits `b204cb1`
-to `81c1e2d`; [runs/41-start-write.rst](runs/41-start-write.rst)). The
-figures below are from that run. This state is not a release: no release
-run from a clean checkout has been made of it. Release 1.6 stays commit
-`65fd86a` (local tag `release-1.6`), and its layouts, like those of every
-earlier release, carry the conflict. Release 1.5 stays commit `352f25b`,
-release 1.4 `f1c44c6`, release 1.3 `63ca68e`, release 1.2 `06df310`,
-release 1.1 `6391d10` and release 1.0 `0fb54e2`. What changed and what is
-open are in [doc/release_notes.rst](doc/release_notes.rst).
+This state is not a release: no release run from a clean checkout has been
+made of it. Its figures are those of run 41
+([runs/41-start-write.rst](runs/41-start-write.rst)). Release 1.6 is commit
+`65fd86a` (local tag `release-1.6`). Its layouts, like those of every
+earlier release, carry the history writer's conflict of review row S11 in
+[doc/design_review.rst](doc/design_review.rst). Release 1.5 is commit
+`352f25b`, release 1.4 `f1c44c6`, release 1.3 `63ca68e`, release 1.2
+`06df310`, release 1.1 `6391d10` and release 1.0 `0fb54e2`. What changed and
+what is open are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results of the deeper-memory derivative
 
@@ -314,7 +299,8 @@ Closed since release 1.6:
   of every layout, with the locked bench's case in the window run and a
   simulator error now failing `check-window-seeds`.
 - The interface's copy-refresh figure after a core reset (7 or 8 clk_core
-  cycles) and eleven outcomes that it left open.
+  cycles), its register-reset figures with `test_mode` at 1, and eleven
+  outcomes that it left open.
 - The metal-only plan takes the nearest spare within its group's budget and
   keeps every net of the start within the Liberty's fanout limit; the spare
   check accepts an input on another net of the same buffer tree, and its bad
