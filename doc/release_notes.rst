@@ -35,8 +35,8 @@ earlier release's, carry the conflict below.
   tree. Both were needed on the new layouts (run record 41).
 * The compact's edge-pin table is written again from the new base DEF; its
   pins are unchanged.
-* ``make signoff`` compares the DEFs with a list only where
-  ``RELEASED_DEFS`` names one.
+* ``make signoff`` compares the eight DEFs with those of run 41
+  (``RECORDED_DEFS``, ``runs/41-defs.sha256``).
 * The interface states the first refresh after a core reset as 7 or 8
   clk_core cycles, the register-reset figures with ``test_mode`` at 1, and
   eleven outcomes that it left open (Scan integrator interface, Copy
