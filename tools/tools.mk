@@ -134,11 +134,17 @@ equivalence: $(EQCHECK_NETLIST) design.json $(RTL_FILES)
 # chains are stitched, are taken off both sides.
 LAYOUT_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 EQCHECK_LAYOUT_DIR = $(CURDIR)/build/eqcheck_layout$(GRADE_SUFFIX)
+# The stages of the synthesis run whose netlist the layout was made from guide the search. The checker believes
+# nothing in them, so the claim is the same; without them the search for the 160 MHz grade's registers took 464 s
+# against 112 s with them, each with 8 threads beside a sign-off run.
+LAYOUT_HINTS ?= $(if $(NETLIST),$(dir $(NETLIST))stages,$(SYNTH_DIR)/stages)
 
 .PHONY: equivalence-layout
 equivalence-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
 	rm -rf $(EQCHECK_LAYOUT_DIR)
 	mkdir -p $(EQCHECK_LAYOUT_DIR)/in
+	@[ -d $(LAYOUT_HINTS) ] || { echo "equivalence-layout: no synthesis stages in $(LAYOUT_HINTS)"; exit 1; }
+	cp -r $(LAYOUT_HINTS) $(EQCHECK_LAYOUT_DIR)/in/stages
 	$(GATESYN) ref --top $(RTL_TOP) --lib $(SLOW_CELLS) --lib $(SLOW_SRAM) $(addprefix -I ,$(RTL_INCLUDES)) \
 	  --remove-port scan_out --findings $(EQCHECK_LAYOUT_DIR)/in/ref.findings -o $(EQCHECK_LAYOUT_DIR)/in/ref.v $(RTL_FILES)
 	$(PYTHON) scripts/drop_port.py scan_out $(LAYOUT_NETLIST) $(EQCHECK_LAYOUT_DIR)/in/net.v
@@ -155,11 +161,31 @@ equivalence-layout: $(LAYOUT_NETLIST) design.json $(RTL_FILES)
 	  "clock: ['clk_core', 'clk_cfg']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
 	  "threads: 8" \
 	  "budget_wall_s: $(EQCHECK_WALL_S)" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
 	  > $(EQCHECK_LAYOUT_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_LAYOUT_DIR)) && $(EQCHECK) --config job.yaml
+
+# The same job on the placed netlist with its first XOR gate drawn as an OR (tests/cases/layout_xor_as_or.sed)
+# must end as not equivalent, exit 1, with the hints in place. It reads the inputs that equivalence-layout wrote.
+EQCHECK_LAYOUT_BAD_DIR = $(CURDIR)/build/eqcheck_layout_bad$(GRADE_SUFFIX)
+
+.PHONY: equivalence-layout-bad
+equivalence-layout-bad:
+	@[ -f $(EQCHECK_LAYOUT_DIR)/job.yaml ] || { echo "equivalence-layout-bad: FAIL, run equivalence-layout first"; exit 1; }
+	rm -rf $(EQCHECK_LAYOUT_BAD_DIR)
+	mkdir -p $(EQCHECK_LAYOUT_BAD_DIR)/in
+	cp -r $(EQCHECK_LAYOUT_DIR)/in/ref.v $(EQCHECK_LAYOUT_DIR)/in/ref.v.boxes $(EQCHECK_LAYOUT_DIR)/in/stages \
+	  $(EQCHECK_LAYOUT_BAD_DIR)/in
+	cp $(EQCHECK_LAYOUT_DIR)/job.yaml $(EQCHECK_LAYOUT_BAD_DIR)
+	sed -f tests/cases/layout_xor_as_or.sed $(EQCHECK_LAYOUT_DIR)/in/net.v > $(EQCHECK_LAYOUT_BAD_DIR)/in/net.v
+	@if cmp -s $(EQCHECK_LAYOUT_DIR)/in/net.v $(EQCHECK_LAYOUT_BAD_DIR)/in/net.v; then \
+	  echo "equivalence-layout-bad: FAIL, layout_xor_as_or.sed changed nothing"; exit 1; fi
+	@cd $$(realpath $(EQCHECK_LAYOUT_BAD_DIR)) && { $(EQCHECK) --config job.yaml; status=$$?; }; \
+	  if [ $$status -eq 1 ]; then echo "equivalence-layout-bad: PASS, the netlist with an OR for an XOR is not equivalent"; \
+	  else echo "equivalence-layout-bad: FAIL, the checker ended with exit $$status, not 1"; exit 1; fi
 
 .DEFAULT_GOAL := $(tools_default_goal)
