@@ -91,7 +91,7 @@ lane_layout() {
     step flow-place-160 make flow-place GRADE=160
     step flow-place-compact make flow-place GRADE=compact
     step equivalence-layout make equivalence-layout
-    step equivalence-layout-160 make equivalence-layout GRADE=160
+    step equivalence-layout-160 make equivalence-layout equivalence-layout-bad GRADE=160
     step window-seeds make check-window-seeds check-window-seeds-bad WINDOW_JOBS=8
     [ $step_failures -eq 0 ]
 }
