@@ -65,20 +65,20 @@ scan_integrator-eco-metal,timed_endpoints,19315
 scan_integrator-eco-metal,wire_length_um,2.16172e+06
 scan_integrator-spare_trial,bench_latency_cycles,13
 scan_integrator-spare_trial,bench_mcells_per_s,34.38
-scan_integrator-spare_trial,cell_area_um2,528170
+scan_integrator-spare_trial,cell_area_um2,529848
 scan_integrator-spare_trial,core_area_um2,2.32128e+06
 scan_integrator-spare_trial,die_area_um2,2.39232e+06
-scan_integrator-spare_trial,excepted_endpoints,2608
+scan_integrator-spare_trial,excepted_endpoints,2612
 scan_integrator-spare_trial,exceptions,10
-scan_integrator-spare_trial,hold_slack_ns,0.087788
+scan_integrator-spare_trial,hold_slack_ns,0.032361
 scan_integrator-spare_trial,max_delays_ns,7.27
 scan_integrator-spare_trial,multicycles,3
 scan_integrator-spare_trial,period_ns,7.27
-scan_integrator-spare_trial,power_mw,45.4968
-scan_integrator-spare_trial,setup_slack_ns,0.593986
-scan_integrator-spare_trial,synth_cells,24827
-scan_integrator-spare_trial,timed_endpoints,19296
-scan_integrator-spare_trial,wire_length_um,2.20412e+06
+scan_integrator-spare_trial,power_mw,45.0531
+scan_integrator-spare_trial,setup_slack_ns,0.593781
+scan_integrator-spare_trial,synth_cells,24767
+scan_integrator-spare_trial,timed_endpoints,19303
+scan_integrator-spare_trial,wire_length_um,2.17158e+06
 scan_integrator_160,bench_latency_cycles,13
 scan_integrator_160,bench_mcells_per_s,39.99
 scan_integrator_160,cell_area_um2,536440
