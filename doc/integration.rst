@@ -511,18 +511,17 @@ enable takes the group's mux as a hold loop. Route the changed nets
 incrementally. If a rerouted net breaks the antenna rule, connect one of the
 group's two diodes, whose pins are open, and route that net again.
 
-The spares were tried on the routed base before any change needs them
-(run 22, ``make spare-trial spare-trial-signoff``). The trial script wired
-the buffer of group t0704 into net ``net7487``, a drive-2 buffer in the north
-channel whose AND-OR loads lie up to 530 um away in the spine, and took the
-two loads near the group behind it. It wired the inverter pair of group t0703
-into ``net6441``, which runs 940 um from a drive-4 buffer at the east edge to
-four AND-OR gates in the spine, and took three of them behind the pair. Seven
-nets were routed again, no net broke the antenna rule, so no diode was
-needed, and every cell of the base kept its master, place and orientation.
-The trial's sign-off (``signoff/spare_trial.toml``) held the cells, their
-places and the fill, the logic, the clock tree, the pins, the pin order, the
-outline and the layers TopVia1 to TopMetal2 to the base, and passed.
+The spares are tried on the routed base before any change needs them
+(``make spare-trial spare-trial-signoff``). On the base of run 41 (run 43)
+the trial script wired the buffer of group t0704 into ``net7190`` and took
+one of its loads behind it, and wired the inverter pair of group t0703 into
+``net10749`` and took one of its loads behind the pair. Seven nets were
+routed again, no net broke the antenna rule, so no diode was needed, and
+every cell of the base kept its master, place and orientation. The trial's
+sign-off (``signoff/spare_trial.toml``) held the cells, their places and the
+fill, the logic, the clock tree, the pins, the pin order, the outline and the
+layers TopVia1 to TopMetal2 to the base, and passed (setup +0.594 ns, hold
++0.032 ns).
 
 Metal-only revisions
 --------------------

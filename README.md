@@ -209,7 +209,7 @@ above, with the figures in [runs/figures-base.rst](runs/figures-base.rst) and
 | Resets and synchronizers | only the test_mode bypasses before them | the two bypasses, in the synthesized and both routed netlists | own check-reset-choices |
 | Window run across seeds | passes at every seed | 38 of 38 runs pass (10 simulator and 10 bench seeds, both simulators) | own check-window-seeds |
 | Spare cells | about 2% of the cell area, a group in every 150 um tile of the channels and spine, by each bank and port group | 979 cells in 89 groups, 10,859 um2 (2.05%), ties and open outputs checked | own check-spare-cells |
-| Metal-only change through spares | shown on the routed base | not yet run on the run-41 layout | sign-off frozen, `signoff/spare_trial.toml` |
+| Metal-only change through spares | shown on the routed base | a spare buffer and an inverter pair wired into two nets of the run-41 base, 7 nets routed again, every base layer and cell held: SIGNOFF PASS, setup +0.594 ns, hold +0.032 ns (run 43) | sign-off frozen, `signoff/spare_trial.toml` |
 | Layer density | given to the chip | Activ 34.0% of the die (35% is the chip's minimum), every Activ window met; metals before fill in [doc/integration.rst](doc/integration.rst) | own density-report |
 
 The ECO revision against its own targets:
