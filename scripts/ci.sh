@@ -26,11 +26,12 @@ steps=(
 )
 
 # Each lane's budget in seconds, and the budget of the whole run
-# CI aims at 20 minutes, which the run of c2e80e7 missed: alone on the machine its layout, function, checks and w128
-# lanes took 1,857, 1,443, 1,185 and 1,716 s, and the run 1,869 s, with both placed-netlist equivalences at 841 and
-# 497 s. The budgets leave about 15% above those times.
-declare -A budgets=([layout]=2130 [function]=1660 [checks]=1360 [w128]=1970)
-ci_budget=2150
+# CI aims at 20 minutes and misses it. With the placed-netlist equivalences guided by the synthesis stages, the
+# run of 1186c78 (its first 14 minutes beside the end of a sign-off run) took 847, 1,314, 1,104 and 1,409 s in the
+# layout, function, checks and w128 lanes, and 1,421 s in all; alone on the machine the run of c2e80e7 took
+# 1,443 s in the function lane and 1,185 s in the checks lane. Each budget leaves about 15% above the larger time.
+declare -A budgets=([layout]=980 [function]=1660 [checks]=1360 [w128]=1620)
+ci_budget=1680
 
 # Print a block of lines in one piece, since the lanes share the output
 say() {
