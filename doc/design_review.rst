@@ -737,8 +737,10 @@ of its budgets.
      - Note
      - The derivative's design and bench run, flow through placement,
        equivalence run, early sign-off and floorplan check go into CI with
-       a budget for each lane. CI stayed within 20 minutes at release 1.6;
-       with the layouts of run 41 it takes about 31 minutes, and the lanes'
-       budgets follow that time.
+       a budget for each lane. CI stayed within 20 minutes at release 1.6.
+       With the layouts of run 41 it took about 31 minutes; with the
+       placed-netlist equivalences guided by the synthesis stages it takes
+       about 24, and the lanes' budgets follow that time.
      - CI's time in the release notes: 38 passed in 1,069 s beside the
-       release run of release 1.6, and 1,869 s alone for ``c2e80e7``
+       release run of release 1.6, 1,869 s alone for ``c2e80e7`` and
+       1,421 s for ``1186c78``

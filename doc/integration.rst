@@ -1061,8 +1061,9 @@ Runs
   commit ``cad7e50`` it ran the sign-off with ``--record``, the own
   checks, the per-interface figures (``runs/figures-compact.rst``), the
   hand-off views and their checks, and the density report. The kit's extra
-  DRC rules ran on the same layout: 862 rules, 0 markers. Run 41 has not
-  been repeated from a clean checkout.
+  DRC rules ran on the same layout: 862 rules, 0 markers. Run 42 repeated
+  the sign-off from a clean checkout of ``99107be`` with the release bars and
+  rebuilt the same DEF.
 * Runs 32 to 35 chose the floorplan and signed off its first layout (run
   record Compact floorplan).
 
@@ -1194,6 +1195,7 @@ Runs
   (``runs/figures-w128.rst``), the hand-off views and their checks, and the
   density report. The SRAM paths (``make sram-paths``) were measured on the
   same layout, and the kit's extra DRC rules ran on it: 862 rules,
-  0 markers. Run 41 has not been repeated from a clean checkout.
+  0 markers. Run 42 repeated the sign-off from a clean checkout of
+  ``99107be`` with the release bars and rebuilt the same DEF.
 * Runs 37a to 37d and 38a chose the floorplan (run record Deeper-memory
   floorplan), and runs 39 and 40 signed off its first layout.

@@ -4,10 +4,11 @@ Scan integrator release notes
 After release 1.6: start write of the history writer
 ----------------------------------------------------
 
-This state is not a release: its eight layouts are signed off in run 41
-(``--record``), but no release run from a clean checkout has been made of
-it. Release 1.6 stays commit ``65fd86a``, and its layouts, like every
-earlier release's, carry the conflict below.
+This state is not a release: no release has been named of it. Its eight
+layouts are signed off in run 41 (``--record``), and run 42 signed them off
+again with the release bars from a clean checkout of ``99107be``. Release
+1.6 stays commit ``65fd86a``, and its layouts, like every earlier release's,
+carry the conflict below.
 
 * A beat that starts the history writer at a new row is written one cycle
   after it used to be, in the cycle in which ``hist_ready`` is low after it
@@ -48,10 +49,22 @@ earlier release's, carry the conflict below.
   ECO revision, the grade, the compact and the derivative. With the kit's
   Liberty copy the grade now misses setup by 0.020 ns and the derivative by
   0.251 ns (integration notes).
-* CI takes about 31 minutes against its aim of 20, and the lanes' budgets
-  follow the CI run of ``c2e80e7`` (1,869 s alone on the machine).
-  ``.ci/run`` in a fresh clone of ``d715e42`` with an empty HOME: 38
-  passed, 0 failed in 1,944 s.
+* Run 42, ``make signoff SIGNOFF_RELEASE=--release`` in a fresh clone of
+  ``99107be`` with an empty build folder, gave ``SIGNOFF PASS`` for all
+  eight layouts under the release bars, with every own check and bad-input
+  check passing, and rebuilt the eight DEFs of run 41 byte for byte (run
+  record 42).
+* The spare trial ran on the base of run 41 (run 43): ``SIGNOFF PASS`` with
+  the base layers frozen, setup +0.594 ns, hold +0.032 ns.
+* The placed-netlist equivalence takes the stages of the synthesis run as
+  hints, which the checker does not believe: in CI the base's fell from
+  841 to 126 s. Its new bad input, the first XOR gate drawn as an OR, is
+  rejected on the grade in CI.
+* CI takes about 24 minutes against its aim of 20: ``.ci/run`` in a fresh
+  clone of ``1186c78`` with an empty HOME, 38 passed, 0 failed in 1,421 s.
+  The lanes' budgets follow that run.
+* ``make w128-bench`` fails its own 40 s bound on an idle machine
+  (44.97 s); the sign-off's bench check times the same runs at 20.9 s.
 
 Release 1.6
 -----------

@@ -26,9 +26,11 @@ the 160 MHz grade have the floorplan of `doc/images/scan_integrator_routed.png`.
 
 ## State after release 1.6
 
-This state is not a release: no release run from a clean checkout has been
-made of it. Its figures are those of run 41
-([runs/41-start-write.rst](runs/41-start-write.rst)). Release 1.6 is commit
+This state is not a release: no release has been named of it. Its figures
+are those of run 41 ([runs/41-start-write.rst](runs/41-start-write.rst)),
+which run 42 repeated with the release bars from a clean checkout of
+`99107be`, with the same DEFs
+([runs/42-clean-checkout.rst](runs/42-clean-checkout.rst)). Release 1.6 is commit
 `65fd86a` (local tag `release-1.6`). Its layouts, like those of every
 earlier release, carry the history writer's conflict of review row S11 in
 [doc/design_review.rst](doc/design_review.rst). Release 1.5 is commit
@@ -283,14 +285,13 @@ every own check and bad-input check passing and the hand-off views built and
 checked. The kit's extra DRC rules gave 0 markers in 862 rules on the base,
 the ECO revision, the grade, the compact and the derivative, each in a run
 of its own on the run's GDS.
-The lanes of the run started at `b204cb1`; four stops were mended on the
-way and the stopped parts ran again (run record 41). `make signoff`
-compares the eight DEFs with those of run 41 (`runs/41-defs.sha256`). The
-metal-only stages of the base and the ECO revision ran before the last two
-changes of the plan script, which give the same plans for those two
-layouts line for line, so a new run redoes those stages and must give the
-same DEFs. `.ci/run` in a fresh clone of `d715e42` with an empty HOME:
-38 passed, 0 failed in 1,944 s, every lane within its budget.
+`make signoff` compares the eight DEFs with those of run 41
+(`runs/41-defs.sha256`). Run 42, `make signoff SIGNOFF_RELEASE=--release`
+in a fresh clone of `99107be` with an empty build folder, gave `SIGNOFF
+PASS` for all eight under the release bars, with the same checks and
+figures, every own and bad-input check passing, and the eight DEFs equal to
+run 41's. Run 43 signed off the metal-only spare trial on the base of run
+41 (setup +0.594 ns, hold +0.032 ns). CI is given below.
 
 Closed since release 1.6:
 
@@ -305,6 +306,10 @@ Closed since release 1.6:
   keeps every net of the start within the Liberty's fanout limit; the spare
   check accepts an input on another net of the same buffer tree, and its bad
   inputs follow each layout's own plan.
+- Run 41 repeated from a clean checkout (run 42), and the spare trial run on
+  the current base (run 43).
+- The placed-netlist equivalence takes the synthesis stages as hints (base
+  841 to 126 s in CI) and has a bad input, which CI runs on the grade.
 
 `signoff/pending` is empty, and no locked limit was found to misstate the
 requirements.
@@ -324,15 +329,15 @@ Open:
 - With the kit's Liberty copy, as the hand-off check reads it, the 160 MHz
   grade misses setup by 0.020 ns at the slow corner in run 41 (sign-off's
   platform Liberty: +0.234 ns).
-- CI aims at 20 minutes and takes about 31 with the layouts of run 41: the
-  CI run of `c2e80e7`, alone on the machine, passed all 38 steps in 1,869 s,
-  with the placed-netlist equivalences of the base and the grade at 841 and
-  497 s (514 and 33 s at release 1.6), which were not looked into. The
-  lanes' budgets now follow that run.
-- `make w128-bench` holds the derivative's twelve runs to 40 s together, as
-  the sign-off asks of a bench. With the start-slot case at the derivative's
-  window they took 53.2 s on a loaded machine, most of it in runs that the
-  case does not touch; they were not timed on an idle one.
+- CI aims at 20 minutes and takes about 24: the CI run of `1186c78` passed
+  all 38 steps in 1,421 s. The function lane's bench build (about 1,000 s)
+  and the w128 lane now set its time. Why the placed netlists of run 41 took
+  longer to pair without hints than those of release 1.6 was not found.
+- `make w128-bench` fails its own bound: on an idle machine the derivative's
+  twelve runs took 44.97 s together against 40 s (run record 42), 18.55 s of
+  it in `reset_sweep`. The sign-off's bench check timed the same runs at
+  20.9 s in its own build, which lacks the target's `--x-initial unique`.
+  The target is in neither `make signoff` nor CI.
 - The derivative's spare share, 2.83%, is held to a bound of its own (2.0 to
   3.5%), not the block's 1.5 to 2.5%, because the 150 um tile rule gives 119
   tile groups on its core against 72 in the base.
@@ -457,7 +462,7 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 2,150 s (CI aims at 20 minutes and takes about 31): the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
+| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 1,680 s (CI aims at 20 minutes and takes about 24): the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL, and its bad input on the grade; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
 | `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each, the compact derivative and the deeper-memory derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports, in two lanes side by side (logs in `build/signoff/lanes/`); then the eight DEFs against the SHA-256 of run 41 (`make compare-recorded-defs`, with the list in `runs/41-defs.sha256`). `SIGNOFF_GRADES=137`, `160`, `compact` or `w128` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
