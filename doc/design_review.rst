@@ -740,7 +740,7 @@ of its budgets.
        a budget for each lane. CI stayed within 20 minutes at release 1.6.
        With the layouts of run 41 it took about 31 minutes; with the
        placed-netlist equivalences guided by the synthesis stages it takes
-       about 24, and the lanes' budgets follow that time.
+       about 21, and the lanes' budgets follow that time.
      - CI's time in the release notes: 38 passed in 1,069 s beside the
        release run of release 1.6, 1,869 s alone for ``c2e80e7`` and
-       1,421 s for ``1186c78``
+       1,239 s alone for ``4421ce7``

@@ -60,9 +60,9 @@ carry the conflict below.
   hints, which the checker does not believe: in CI the base's fell from
   841 to 126 s. Its new bad input, the first XOR gate drawn as an OR, is
   rejected on the grade in CI.
-* CI takes about 24 minutes against its aim of 20: ``.ci/run`` in a fresh
-  clone of ``1186c78`` with an empty HOME, 38 passed, 0 failed in 1,421 s.
-  The lanes' budgets follow that run.
+* CI takes about 21 minutes against its aim of 20: ``.ci/run`` in a fresh
+  clone of ``4421ce7`` with an empty HOME, alone on the machine, 38 passed,
+  0 failed in 1,239 s, every lane within its new budget.
 * ``make w128-bench`` fails its own 40 s bound on an idle machine
   (44.97 s); the sign-off's bench check times the same runs at 20.9 s.
 

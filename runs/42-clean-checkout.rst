@@ -166,10 +166,12 @@ CI
   (w128).
 * ``4421ce7`` sets the budgets to about 15% above the larger of these times
   and those of ``c2e80e7`` alone (layout 980, function 1,660, checks 1,360,
-  w128 1,620, whole run 1,680 s). Its CI run is given in the README.
+  w128 1,620, whole run 1,680 s). Its CI run, alone on the machine: 38
+  passed, 0 failed in 1,239 s (20.7 min); lanes layout 831 s, checks 951 s,
+  function 1,166 s, w128 1,228 s.
 
-CI still misses its 20-minute aim; the function lane's bench build (about
-1,000 s) and the w128 lane's bench-equality builds set it now.
+CI still misses its 20-minute aim, by 39 s; the w128 lane and the function
+lane's bench build set it now.
 
 The derivative's own bench, timed idle
 --------------------------------------

@@ -329,9 +329,11 @@ Open:
 - With the kit's Liberty copy, as the hand-off check reads it, the 160 MHz
   grade misses setup by 0.020 ns at the slow corner in run 41 (sign-off's
   platform Liberty: +0.234 ns).
-- CI aims at 20 minutes and takes about 24: the CI run of `1186c78` passed
-  all 38 steps in 1,421 s. The function lane's bench build (about 1,000 s)
-  and the w128 lane now set its time. Why the placed netlists of run 41 took
+- CI aims at 20 minutes and takes about 21: `.ci/run` in a fresh clone of
+  `4421ce7` with an empty HOME, alone on the machine, passed all 38 steps
+  in 1,239 s, every lane within its budget (layout 831, checks 951,
+  function 1,166, w128 1,228 s). The w128 lane and the function lane's
+  bench build now set its time. Why the placed netlists of run 41 took
   longer to pair without hints than those of release 1.6 was not found.
 - `make w128-bench` fails its own bound: on an idle machine the derivative's
   twelve runs took 44.97 s together against 40 s (run record 42), 18.55 s of
@@ -462,7 +464,7 @@ equivalence checker, and the versions in use, are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 1,680 s (CI aims at 20 minutes and takes about 24): the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL, and its bad input on the grade; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
+| `make ci` | The test command, in four lanes side by side on pinned threads, each held to a time budget and the whole run to 1,680 s (CI aims at 20 minutes and takes about 21): the sign-off's lock, design, bench, mutant and coverage checks of the base and the grade and the design and bench of the base-metal revision, which stand for the compact's (`check-compact-design` holds the two descriptions equal but for the flow); the schedule check; the flows of the base, the grade and the compact through detailed placement; the equivalence of the placed netlists of the base and the grade with their RTL, and its bad input on the grade; the early sign-off of all three; the floorplan, pin, scan-chain, spare-cell, metal-plan and reset checks; the proofs of the beat clock gate and of `FULL_ONLY` at 0; the four-state reset check, the snapshot handshake assertion and the window run across seeds; and for the deeper-memory derivative its flow through detailed placement, the equivalence of its placed netlist, its early sign-off, its floorplan and pin check, the sign-off's design and bench checks and the bench-equality check. It ends with a table of the steps and a line `ci: N passed, M failed in S s`. |
 | `make synth` | Synthesis of the RTL at the slow corner |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | The layout flow to placement, clock trees, routing and GDS; each stage saves a database and a DEF and starts from the one before |
 | `make signoff` | For both revisions of the 137.5 MHz block, the 160 MHz grade, the metal-only revision of each, the compact derivative and the deeper-memory derivative: the whole flow to GDS, the sign-off command on it, the project's own checks, the per-interface figures, the hand-off views with their spare-cell tables and the layer-density reports, in two lanes side by side (logs in `build/signoff/lanes/`); then the eight DEFs against the SHA-256 of run 41 (`make compare-recorded-defs`, with the list in `runs/41-defs.sha256`). `SIGNOFF_GRADES=137`, `160`, `compact` or `w128` takes one of them. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars, which compare with that record |
