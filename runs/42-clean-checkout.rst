@@ -180,6 +180,9 @@ The derivative's own bench, timed idle
 of 0.2: the twelve runs took 44.97 s together, over the 40 s bound of the
 target, which therefore fails; every run passed. ``reset_sweep`` takes
 18.55 s of it. The sign-off's bench check of run 42 timed the same twelve
-runs at 20.9 s (``rtl_simulation_s``) in its own build, which does not use
-the target's ``--x-initial unique --x-assign unique``. The target is not in
-``make signoff`` or CI. This stays open.
+runs at 20.9 s (``rtl_simulation_s``) in its own build. That build uses
+the same ``--x-initial unique --x-assign unique`` as the target's, but
+builds with ``--cc --main --exe`` and compiles at ``-O1``, where the
+target's ``--binary`` build takes the simulator's default options. The
+cause of the gap was not looked into. The target is not in ``make signoff``
+or CI. This stays open.

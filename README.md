@@ -338,8 +338,9 @@ Open:
 - `make w128-bench` fails its own bound: on an idle machine the derivative's
   twelve runs took 44.97 s together against 40 s (run record 42), 18.55 s of
   it in `reset_sweep`. The sign-off's bench check timed the same runs at
-  20.9 s in its own build, which lacks the target's `--x-initial unique`.
-  The target is in neither `make signoff` nor CI.
+  20.9 s in its own build, which uses the same X options but other compile
+  options (`-O1`); the cause of the gap was not looked into. The target is
+  in neither `make signoff` nor CI.
 - The derivative's spare share, 2.83%, is held to a bound of its own (2.0 to
   3.5%), not the block's 1.5 to 2.5%, because the 150 um tile rule gives 119
   tile groups on its core against 72 in the base.
