@@ -138,21 +138,21 @@ is the same. With 8 threads, beside run 42, on the placed netlists of run
    * - 160 MHz grade
      - 464 s, 2,163 s of CPU
      - 112 s, 388 s of CPU
-     - EQUIVALENT, exit 0, both
+     - equal, exit 0, both
    * - base
      - 841 s (CI of ``c2e80e7``)
      - 181 s, 821 s of CPU
-     - EQUIVALENT, exit 0
+     - equal, exit 0
    * - w128
      - not timed alone
      - 136 s
-     - EQUIVALENT, exit 0
+     - equal, exit 0
 
 The check had no bad input. ``equivalence-layout-bad`` runs the same job on
 the placed netlist with its first XOR gate drawn as an OR
 (``tests/cases/layout_xor_as_or.sed``) and passes only on exit 1: on the
 grade the checker found the difference on ``hist_ready`` in 33 s
-(NOT-EQUIVALENT, exit 1). CI runs it on the grade.
+(not equal, exit 1). CI runs it on the grade.
 
 CI
 --
